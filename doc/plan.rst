@@ -1,0 +1,452 @@
+Fabric coherence port: plan
+===========================
+
+The fabric coherence port (level and top module ``ccp``) joins one half of the on-die FPGA fabric to the CPU mesh.
+It holds a 32 KiB line cache and a snoop filter for the fabric, answers the home's snoops for every line that the cache or
+the fabric holds, and moves lines between ``core_clk`` (850 MHz) and ``fab_clk`` (400 MHz) through a bisynchronous bridge.
+It is hardened once, flat, in ASAP7 with the 7.5-track cells, and is signed off by ``signoff run signoff/ccp.toml``.
+What is seen at the ports is specified in ``doc/interface.rst``.
+This document is the implementation plan: units, memories, pipeline, clocking, floorplan, power and the sizes and margins
+behind them.
+
+Targets
+-------
+
+The targets are the specification's and stand, locked, in ``signoff/ccp.limits.toml``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+   * - corners
+     - setup at SS (0.63 V, 100 C), hold at SS and FF, 5% OCV on cells and nets, 10% on the SRAMs (typical view only)
+   * - ``core_clk``
+     - 1.176 ns, uncertainty 35 ps setup and 8 ps hold
+   * - ``fab_clk``
+     - 2.5 ns, uncertainty 75 ps setup and 8 ps hold
+   * - ``scan_clk``
+     - 10 ns, shift mode only
+   * - port budgets
+     - mesh 470 ps in and out, fabric 1,250 ps, scan 4 ns, from the mean clock arrival at the port registers
+   * - clock trees
+     - insertion at most 350 ps on each clock, skew at most 80 ps in each domain with SRAM clock pins
+   * - regional gates
+     - five on ``core_clk``, one on ``fab_clk``, at least 90% of flops behind them, enables timed with no exception
+   * - threshold mix
+     - SLVT at most 32% of cells
+   * - static IR drop
+     - at most 3% on each rail
+   * - throughput
+     - one lookup per ``core_clk`` cycle (``bench_lookups_per_100_cycles`` at least 100)
+   * - snoop response
+     - at most 7 ``core_clk`` cycles, port register to port register
+
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Size (um)
+     - Area (um2)
+   * - line cache data, way w in macros 4w to 4w+3
+     - fakeram_256x128
+     - 8
+     - 16.72 x 84.0
+     - 11,236
+   * - snoop filter tags, one per way
+     - fakeram7_256x34
+     - 4
+     - 8.93 x 42.0
+     - 1,500
+   * - line cache tags, one per way
+     - fakeram7_256x34
+     - 2
+     - 8.93 x 42.0
+     - 750
+   * - bridge FIFOs, four per direction
+     - fakeregfile_64x64
+     - 8
+     - 8.36 x 28.0
+     - 1,873
+   * - total
+     -
+     - 22
+     -
+     - 15,359
+
+Both arrays have 256 sets indexed by address bits 13 to 6, so one lookup address serves the filter and the cache.
+A tag word holds address bits 43 to 14 (30 bits) and four state bits.
+For the cache these are MESI and a spare bit, and for the filter they are valid, cached and fabric-copy.
+Replacement state (1 bit per cache set, 2 bits per filter set) is kept in flops, because writing a tag for every hit would
+cost a lookup slot.
+
+The fakeram macros have only a typical view, so their timing is derated by 10% and every figure that rests on them is an
+estimate.
+Their clock-to-output is 218 ps and their setup 50 ps, which leaves about 840 ps of logic after a tag read inside one
+``core_clk`` period once derate and uncertainty are taken.
+The kit's fakeregfile_64x64 LEF and Liberty have separate write and read clocks, but its shipped Verilog has one, so the
+project models that macro from its LEF pins (``macros/fakeregfile_64x64.v``).
+
+Lookup pipeline
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - C0
+     - flit captured in the input port register
+   * - C1
+     - queue head and arbitration, tag macro addresses driven, tracker address compare
+   * - C2
+     - tag macros read, way compare in filter and cache, tracker match registered
+   * - C3
+     - decision: next MESI state, response, allocation, race rule; tag write and data read scheduled
+   * - C4
+     - data macros read (512 bits); dataless response in the ``txrsp`` output register
+   * - C5, C6
+     - data beats 0 and 1 in the ``txdat`` output register, or pushed into the bridge
+
+A dataless snoop response is presented four edges after its flit is sampled, and the last beat of a data response six edges
+after, against the limit of seven.
+The tag macros have one port, so a lookup that writes tags takes a second issue slot, which the arbiter leaves free one cycle
+ahead.
+Snoops are issued ahead of tracker replays and fabric requests, so a snoop waits for at most one tag-write slot.
+
+The stalls are the set interlock, locked ways, tracker ownership and the race rule, as listed in the collision table of the
+specification.
+There is no bypass of tag state, so every lookup reads the tags that all older lookups wrote, victims included.
+
+Tracker
+~~~~~~~
+
+Each entry holds the line address, its set and ways in both arrays, the opcode and source, a state machine and a 64-byte
+buffer with a byte mask.
+``txnid`` on ``txreq`` is the entry's index.
+A fill arrives as two ``rxdat`` beats into the entry's buffer, is written to the four data macros of its way in one cycle and
+forwarded to the fabric.
+The data macros have no write mask, so a partial store reads the old line into its buffer before merging.
+Tracker depth is the parameter ``TRACKER_DEPTH``, set from the first synthesis within 8 to 24.
+With a mesh round trip of about 100 cycles, 16 entries sustain about 16 fills per 100 cycles.
+
+Credits and queues
+~~~~~~~~~~~~~~~~~~
+
+The snoop credit loop is six cycles: the port's ``lcrdv`` register, the mesh's flit register, the input register, the queue,
+the dequeue at arbitration and the credit register.
+Eight snoop credits therefore let a snoop arrive in every cycle with two to spare.
+The ``rxrsp`` and ``rxdat`` queues hold four flits each, since a response or a data beat is drained into its tracker entry in
+the cycle after it reaches the queue head.
+
+Crossing bridge
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Direction
+     - Storage
+     - Carries
+   * - response stream
+     - core to fab
+     - 4 x 64x64 macros, 256 bits by 64, with a flop sideband (kind, id, last)
+     - read data, write completions, invalidations (address in the data word), status
+   * - write data
+     - fab to core
+     - 4 x 64x64 macros, 256 bits by 64
+     - store beats; a WritePartial's 64 strobe bits ride in one extra word ahead of its beats
+   * - requests
+     - fab to core
+     - flop FIFO, 16 deep
+     - request headers
+
+Each FIFO keeps binary and Gray pointers in its own domain, and each Gray pointer crosses through a two-flop synchronizer,
+as in the bisynchronous FIFO of "Achieving QoS in NoC-based MPSoCs through Dynamic Frequency Scaling" (Section III).
+Full and empty come from the synchronized pointers only.
+A pointer takes about three cycles of the far clock to cross, so a round trip costs about 3 fabric and 3 core cycles
+(11 ns), which four words would cover at the fabric's rate.
+The 64-word depth comes from the macro and absorbs 32 lines of burst from the core side, which writes up to 2.1 times
+faster than the fabric side reads.
+
+The core side of the bridge runs behind the ``bridge`` gate, whose enable is ANDed with a pattern that passes num out of every
+den cycles, as in the clock generation module of the same reference (Section III.A).
+A registered flag that is set while an invalidating snoop with a fabric copy is in C2 overrides the pattern, and stays set
+until the older words and the invalidation are in the FIFO.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period
+     - Relation
+   * - ``core_clk``
+     - south edge, west of the keep-out
+     - 1.176 ns
+     - main clock
+   * - ``fab_clk``
+     - east edge, mid height
+     - 2.5 ns
+     - asynchronous to ``core_clk``
+   * - ``scan_clk``
+     - south edge
+     - 10 ns
+     - shift mode only
+
+In ``func``, ``scan_mode`` and ``scan_en`` are 0.
+In ``shift`` both are 1, a clock mux at each domain root selects ``scan_clk``, and every regional gate is held open by its test
+enable.
+Crossings between ``core_clk`` and ``fab_clk`` are bounded with ``set_max_delay -ignore_clock_latency`` of 1.0 ns and
+``set_false_path -hold``.
+No clock group or blanket false path is used.
+
+Each reset is asserted asynchronously into a two-flop synchronizer of its own domain and released through it.
+Every other flop has a synchronous reset, because the ASAP7 scan flops have no asynchronous reset, and the regional gates
+are held open while their domain is in reset so that the reset reaches every flop.
+The bridge has one reset per side.
+In the domain that keeps running, the other domain's reset pin is synchronized on assertion as well as release before any
+flop sees it, and both sides stop before either clears its pointers.
+
+Clock trunk and regional gates
+------------------------------
+
+``core_clk`` enters on the south edge just west of the keep-out.
+The trunk runs north along the keep-out's west side and splits at its north-west corner into a west arm (mesh, sf) and an
+east arm that passes the engine gate above the keep-out and goes on to the lc and bridge gates.
+Each gate sits on the side of its region nearest the trunk, and the trunk is built of placed buffers on M6 and M7 with a
+double-width, double-spacing rule.
+``fab_clk`` enters on the east edge beside the bridge, with its gate next to it.
+ASAP7 has no mux cell, so the scan clock mux is an AO22, counted in the trunk.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Figure
+   * - pin to gate input (mux and trunk)
+     - at most 210 ps
+   * - gate
+     - at most 30 ps
+   * - gate output to flops and SRAM clock pins
+     - at most 110 ps
+   * - insertion delay, each clock
+     - at most 350 ps
+   * - skew in each domain, SRAM clock pins included
+     - at most 80 ps
+
+The longest arm runs from the pin round the keep-out to the bridge gate on the east edge, about 230 um.
+At roughly 0.55 ps/um for a buffered M6 route with 5% derate, that is about 130 ps, and the AO22 mux and a root buffer add
+about 40 ps, so 210 ps to the gate input holds with about 40 ps in hand.
+
+A gate sees the clock about a third of the insertion delay before its flops.
+Each gate's enable is a register on the region's free-running branch and drives only a short wire into the gate, so the early
+gate clock costs it no more than that wire's slack.
+A few registers run free so that nothing that arrives is lost while a region sleeps: the input registers of both ports, the
+``lcrdv`` capture and transmit credit counters, the link activation state, the gate enable registers, and the pointer and
+reset synchronizers.
+They hang on a free-running branch from the same trunk end as their region's gate, balanced with the gated leaves, so that
+ports and the first gated stage see one clock arrival.
+The mesh enable samples the ``rx*_flitv`` and ``*_lcrdv`` inputs, which the mesh drives from registers, so a flit captured at
+one edge enters the gated queue at the next.
+SRAM clock pins are taken off the macro tree and hung on their region's tree.
+
+Floorplan
+---------
+
+The die is a rectangle, its width 1.5 times its height.
+The first estimate was 50,000 cells, about 9,000 um2 of cells after scan and 15,359 um2 of macros, so 52% utilization
+gives a core of about 265 x 177 um.
+The outline is recomputed from the first synthesis and fixed at RTL freeze.
+
+.. code-block:: text
+
+    north +------------------------------------------------------------------+
+          |      | [A1 | B1][A2 | B2][A3 | B3][A4 | B4]  data, 8 x 256x128 |    | F |
+          | mesh |   pins face the channel inside each pair          | bridge | a |
+          | port |-------------------------------------------------- | 8 x    | b |
+    west  | pins |  tracker line buffers        engine              | 64x64  |   | east
+          |      |  [SF tags x4]   [keep-out]   [LC tags x2]         | 2 cols | p |
+    south +-------------------[core_clk][ PVT monitor ]--------------------+
+
+Macros sit flush with the die's north edge and with each other's backs, so no row narrower than 14 um is left without taps.
+The 512-bit line path runs from the mesh strip along the tracker to the data row.
+The keep-out is a fifth of the width by a sixth of the height (about 53 x 29.5 um), centred on the south edge.
+It holds no cells and no signal or clock wires on M1 to M7, and the grid below M7 stops at its edge.
+Signals route on M2 to M7.
+Pins are placed by script: mesh on the west edge, fabric and ``fab_clk`` on the east edge, clocks, resets and scan on the
+south edge outside the keep-out.
+
+Power
+-----
+
+The grid has M1 and M2 follow-pin rails, M5 and M6 straps, and M7 straps that carry the block's supply pins.
+M8 and M9 belong to the top's grid.
+Macro grids join each macro's M4 rails to M5.
+
+For the static drop, macro power is counted as 6 mW for each 256x128, 2 mW for each 256x34 and 1.5 mW for each 64x64, 72 mW
+in all.
+The block is fed only where the top's M8 straps cross its M7 pins, at the pitch given in ``doc/integration.rst``.
+The limit is 3% on each rail, 21 mV at the typical 0.7 V supply.
+
+Scan and threshold mix
+----------------------
+
+Eight chains, six in the ``core_clk`` domain and two in the ``fab_clk`` domain, balanced within each domain.
+No chain crosses a domain, so no lockup latch is needed, and no chain ends on a synchronizer's first stage.
+Flops are swapped to SDFH after the floorplan and stitched by location after global placement.
+Flops and clock buffers are LVT, and SLVT is used only where timing needs it, at most 32% of cells.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Planned cells
+   * - tracker (about 1,900 cells an entry, 14 entries)
+     - 26,500
+   * - engine control, filter, cache data paths
+     - 10,000
+   * - mesh port and configuration
+     - 5,000
+   * - bridge and fabric port
+     - 8,500
+   * - total
+     - 50,000
+
+Cells are counted at the first synthesis, and ``TRACKER_DEPTH`` is then set within 8 to 24 to come nearest 50,000.
+
+Units and internal interfaces
+-----------------------------
+
+Every module sits in one file under ``rtl/``.
+Shared types and encodings are in ``rtl/ccp_pkg.sv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Region (clock)
+     - Contents
+   * - ``ccp``
+     -
+     - top; instances only
+   * - ``ccp_clock_ctrl``
+     - trunk
+     - scan clock muxes, six regional gates and their enable registers, bridge pace pattern, reset synchronizers
+   * - ``ccp_mesh_port``
+     - mesh
+     - six channels, credit counters, link activation, snoop, response and data queues, configuration decode and registers
+   * - ``ccp_engine``
+     - engine
+     - lookup arbitration, set interlock, pipeline C1 to C6, MESI decisions, race rule, tag walk, tracker control
+   * - ``ccp_tracker``
+     - engine
+     - ``TRACKER_DEPTH`` entries, each with line address, set and ways, opcode, source, state and a 64-byte buffer with byte
+       mask
+   * - ``ccp_snoop_filter``
+     - sf
+     - four ``ccp_sram_256x34`` tag macros, way compare, round-robin replacement state
+   * - ``ccp_line_cache``
+     - lc
+     - two ``ccp_sram_256x34`` tag macros, eight ``ccp_sram_256x128`` data macros, way compare, LRU state, line read and write
+   * - ``ccp_bridge``
+     - bridge (core side), fab (fab side)
+     - response stream and write-data FIFOs on ``ccp_fifo_ram_64x64`` macros, 16-deep request FIFO in flops, Gray pointers,
+       bridge reset handshake
+   * - ``ccp_fabric_port``
+     - fab
+     - ``fab_req``, ``fab_wdat``, ``fab_rsp`` handshakes, owed-beat count, status words
+   * - ``ccp_sram_256x128``, ``ccp_sram_256x34``, ``ccp_fifo_ram_64x64``
+     -
+     - wrappers of fakeram_256x128, fakeram7_256x34 and fakeregfile_64x64
+   * - ``ccp_clock_gate``, ``ccp_clock_mux``, ``ccp_sync``, ``ccp_reset_sync``
+     -
+     - wrappers of the ICG cell, of an AO22 clock mux, of a two-flop synchronizer and of a reset synchronizer
+
+Handshakes between units use valid and ready, and a word moves at a rising edge at which both are high.
+A unit behind a regional gate moves a word only in a cycle in which its gate's enable register is set, so each receiving unit
+ANDs its ready with that register (``en_<region>_q`` from ``ccp_clock_ctrl``) and each sending unit ANDs its valid with its
+own.
+Every unit exports a ``wake`` flag made from its own registers (queue valid bits, pipeline occupancy, open entries).
+``ccp_clock_ctrl`` registers, for each gate, the OR of the wake flags of the unit and of every unit that sends to it, the
+gate's force bit and the domain's reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals (type)
+     - Use
+   * - mesh port
+     - engine
+     - ``snp_valid``, ``snp_ready``, ``snp`` (``snp_flit_t``)
+     - head of the 8-entry snoop queue
+   * - mesh port
+     - engine
+     - ``rsp_valid``, ``rsp_ready``, ``rsp`` (``rsp_flit_t``)
+     - head of the 4-entry rxrsp queue (Comp, CompDBIDResp)
+   * - mesh port
+     - engine
+     - ``dat_valid``, ``dat_ready``, ``dat`` (``dat_flit_t``)
+     - head of the 4-entry rxdat queue (CompData beats only)
+   * - engine
+     - mesh port
+     - ``txreq_valid``, ``txreq_ready``, ``txreq`` (``req_flit_t``)
+     - into the txreq output register
+   * - engine
+     - mesh port
+     - ``txrsp_valid``, ``txrsp_ready``, ``txrsp`` (``rsp_flit_t``)
+     - into the txrsp output register; the mesh port adds CfgAck
+   * - engine
+     - mesh port
+     - ``txdat_valid``, ``txdat_ready``, ``txdat`` (``dat_flit_t``)
+     - into the txdat output register
+   * - mesh port
+     - all
+     - ``cfg`` (``cfg_t``)
+     - configuration registers
+   * - engine
+     - mesh port, bridge
+     - ``init_done``
+     - tag walk finished after a core reset
+   * - bridge
+     - engine
+     - ``freq_valid``, ``freq_ready``, ``freq`` (``freq_t``)
+     - fabric request headers, in order
+   * - bridge
+     - engine
+     - ``fwdat_valid``, ``fwdat_ready``, ``fwdat`` (``fwdat_t``)
+     - store data beats with their strobes, in order
+   * - engine
+     - bridge
+     - ``frsp_valid``, ``frsp_ready``, ``frsp`` (``frsp_t``)
+     - words toward the fabric, in lookup order
+   * - engine
+     - clock control
+     - ``pace_override``
+     - registered flag that opens the bridge gate for an invalidation push
+   * - bridge
+     - engine
+     - ``fab_orphan``
+     - one-cycle pulse in the core domain when a fabric reset has stopped the bridge
+   * - engine
+     - bridge
+     - ``orphans_left``
+     - an orphaned tracker entry remains; holds ``fab_req_ready`` low
+
+The engine drives the tag and data macros of the filter and the cache through ports of ``ccp_snoop_filter`` and
+``ccp_line_cache`` that the engine's author defines.
