@@ -1,0 +1,61 @@
+export DESIGN_NAME = ccp
+export DESIGN_NICKNAME = ccp
+export PLATFORM = asap7
+
+# sources
+# the RTL is the design's own list. The memories come from their Liberty views, so no model of them is read here.
+DESIGN_JSON ?= design.json
+export VERILOG_FILES = $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = constraints/ccp_flow.sdc
+export CCP_FLOW_SDC = constraints/ccp_flow.sdc
+
+# memories
+export CCP_MACROS = fakeram_256x128 fakeram7_256x34 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach macro,$(CCP_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(CCP_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# libraries and corners
+# LVT comes first, so flops, clock buffers, ties and hold buffers are LVT
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# synthesis
+export DFF_LIB_FILE = $(firstword $(WC_NLDM_DFF_LIB_FILE))
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_CANONICALIZE_TCL = flow/synth_keep.tcl
+# the tracker line buffers are flops by design
+export SYNTH_MEMORY_MAX_BITS = 16384
+
+# floorplan
+export CCP_UTILIZATION = 52
+export CCP_ASPECT = 1.5
+export CCP_CORE_MARGIN = 0.54
+export PRE_FLOORPLAN_TCL = flow/die_size.tcl
+export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = flow/macro_place.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = flow/pdn.tcl
+export POST_PDN_TCL = flow/pdn_keepout.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PRE_IO_PLACEMENT_TCL = flow/pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PLACE_PINS_ARGS = -min_distance 3 -min_distance_in_tracks
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.60
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 0
