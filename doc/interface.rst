@@ -203,20 +203,24 @@ Each direction of the link has a request and an acknowledge and follows the CHI 
 
 The port requests the transmit link (``mesh_txlinkactivereq``) once it is initialized after a core reset, and the mesh answers
 with ``mesh_txlinkactiveack`` when it is ready to receive.
+The port counts transmit credits that arrive while its request is high, in ACTIVATE or RUN, and sends flits only in RUN.
 The mesh requests the receive link (``mesh_rxlinkactivereq``), and the port answers with ``mesh_rxlinkactiveack`` once it is
 initialized.
 Once a link is in RUN, the receiver grants its credits.
 The port grants 8 credits on ``rxsnp``, 4 on ``rxrsp`` and 4 on ``rxdat``, and returns each credit when the buffer entry that it
 stands for is freed.
 The 8 snoop credits cover the credit loop, so the mesh can send a snoop in every cycle.
-The mesh must return transmit credits within a few cycles of each flit, and grants the port up to 15 on each transmit channel.
+The mesh grants the port up to 15 credits on each transmit channel.
+The port tolerates any delay in their return, but the throughput and latency figures below assume that the mesh returns each
+credit within four cycles of the flit that spent it.
 
 The port never deactivates a link except by a core reset.
 A core reset drives ``mesh_txlinkactivereq`` and ``mesh_rxlinkactiveack`` low at once, so both links leave RUN, and both
 sides drop every credit that they hold.
 The mesh must not deactivate the receive link while it has an open transaction with the port.
-If it lowers ``mesh_rxlinkactivereq``, the port lowers ``mesh_rxlinkactiveack`` within 4 cycles and drops the receive credits
-that it had granted, and the mesh must send no flit after lowering the request.
+If it lowers ``mesh_rxlinkactivereq``, the port lowers ``mesh_rxlinkactiveack`` within 4 cycles, the credits that the mesh
+held return to the port, and the mesh must send no flit after lowering the request.
+The port grants its full credits again at the next RUN.
 
 After a core reset, the mesh must complete or cancel every transaction and snoop that was open with the port, and drop every
 directory entry that names the port as a holder, before it acknowledges the transmit link or requests the receive link
@@ -339,10 +343,10 @@ Responses from the home carry that ``txnid`` back, and the home's own identifier
      - Port ends with
    * - ReadShared, ReadUnique
      - two CompData beats (txnid, dbid, state)
-     - CompAck with txnid = dbid, after both beats
+     - CompAck with txnid = dbid, once the fill is installed in the tags
    * - CleanUnique
      - Comp (txnid, dbid, state UC)
-     - CompAck with txnid = dbid
+     - CompAck with txnid = dbid, once the line is E in the tags
    * - WriteBackFull, WriteCleanFull
      - CompDBIDResp (txnid, dbid)
      - two CopyBackWrData beats with txnid = dbid
@@ -353,8 +357,14 @@ Responses from the home carry that ``txnid`` back, and the home's own identifier
      -
      - SnpResp, or two SnpRespData beats, with the snoop's txnid
 
-The home never snoops the port for a line between sending CompData or Comp for it and receiving the port's CompAck.
+The home never snoops the port for a line between sending CompData or Comp for it and receiving the port's CompAck, nor
+between sending CompDBIDResp for it and receiving the CopyBackWrData.
 A snoop that reaches the port while a request for the same line is still open was therefore ordered before that request.
+CompAck is sent only once the tags hold the new state, so a later snoop always finds it.
+After WriteCleanFull the home keeps the port as a sharer (SC) unless the copy-back carries state I.
+Flits on different channels are not ordered with each other, so a request for a line (an Evict or a CleanUnique, say) can
+reach the home ahead of the response to an older snoop of the same line, and the home must wait for that response.
+The home sends SnpMakeInvalid only on behalf of a requester that will write the whole line, since a dirty line is dropped.
 
 CopyBackWrData carries the state of the line as it leaves.
 UD with pass_dirty set means dirty data.
@@ -369,7 +379,10 @@ Configuration
 A CfgWrite flit on ``rxdat`` carries the register address in data[7:0] and the value in data[63:32].
 The port answers every CfgWrite with a CfgAck on ``txrsp`` that carries the CfgWrite's txnid, and the new value is in force
 from the cycle in which CfgAck is sent.
-A write to an address not listed is acknowledged and ignored.
+A write to an address not listed is acknowledged and ignored, and the other fields of a CfgWrite (``be``, ``dataid``,
+``dbid``, ``state`` and the other data bits) are ignored.
+A CfgWrite waits at the head of the ``rxdat`` queue until the port holds a ``txrsp`` credit, and later ``rxdat`` flits wait
+behind it.
 
 .. list-table::
    :header-rows: 1
@@ -388,12 +401,14 @@ A write to an address not listed is acknowledged and ignored.
      - GATE_FORCE
      - [5:0]
      - 0
-     - one bit per regional clock gate (mesh, engine, sf, lc, bridge, fab from bit 0); 1 holds the gate open
+     - one bit per regional clock gate (mesh, engine, sf, lc, bridge, fab from bit 0); 1 holds the gate open, and the
+       bridge bit opens the bridge gate in every cycle that PACE lets through
    * - 0x08
      - TRACKER_LIMIT
      - [4:0]
      - 0
-     - most tracker entries that fabric requests may hold at once; 0 or more than ``TRACKER_DEPTH`` means all
+     - most tracker entries that fabric requests may hold at once (entries opened for victims do not count); 0 or more than
+       ``TRACKER_DEPTH`` means all
 
 The registers are cleared by a core reset only.
 
@@ -428,7 +443,9 @@ drain responses (see Ordering for what waits on it).
      - store the bytes whose strobes are set, two data beats
 
 Store data is sent on ``fab_wdat`` in the order of the store requests, two beats each, with ``fab_wdat_last`` on beat 1.
-The port accepts a data beat only for a store request that it has already accepted.
+The port accepts a data beat only for a store request that it has accepted, at the earliest in the same cycle as that
+request.
+``fab_wdat_ready`` can also be low while the write-data crossing is nearly full.
 
 .. list-table::
    :header-rows: 1
@@ -439,7 +456,7 @@ The port accepts a data beat only for a store request that it has already accept
      - Fields used
    * - 0
      - read data
-     - two, ``last`` on the second
+     - two, ``last`` on the second; other words may come between them
      - id, data
    * - 1
      - write completion
@@ -461,6 +478,8 @@ Responses to different ids may arrive in any order.
 
 A write completion is sent once the store's bytes are in the line cache with the line held unique (M), so a store is
 visible to every later snoop from then on.
+The fabric applies its own store's bytes to any copy it keeps when the completion arrives, and the port sends that
+completion ahead of any later invalidation of the line.
 A fabric request is served by this port alone.
 Read data is the line's value as of the lookup that served it, which is ordered with the mesh's snoops by the lookup
 pipeline.
@@ -474,6 +493,9 @@ The port sends an invalidation for a recorded copy when the home takes the line 
 or when the filter needs the entry for another line.
 A fabric store does not change the record of the fabric's own copy, because the fabric orders its own store with its own
 copy.
+An invalidation is pushed toward the fabric before the snoop's response is sent, but the fabric may go on using its copy
+until it takes the invalidation from ``fab_rsp``.
+The port guarantees only that the invalidation reaches the fabric ahead of every later word.
 
 Coherence
 ---------
@@ -485,7 +507,10 @@ The line cache keeps MESI state for each of its lines.
 The snoop filter keeps, for each line that the port holds, whether the line is in the line cache and whether the fabric may
 hold a shared copy.
 The filter includes the cache, so every cached line has a filter entry.
-The state that the home sees for a line follows from them.
+The port's state for a line, as the home may see it, follows from them.
+The port may drop a clean line silently, as CHI allows, so the home's record can be UC or SC for a line that the port no
+longer caches, and the port may then send ReadShared, ReadUnique or CleanUnique for a line that the home records it as
+holding.
 
 .. list-table::
    :header-rows: 1
@@ -561,6 +586,9 @@ Fabric requests
    * - ReadOnce
      - read data from the cache
      - as ReadShared, but no copy is recorded
+
+A ReadShared or ReadOnce that misses on a line whose filter entry holds only a fabric copy uses that entry.
+ReadOnce data is the line's value at its lookup.
    * - WriteLine, WritePartial
      - M or E: bytes merged once the data arrives, line becomes M; S: CleanUnique first, then as E
      - ReadUnique; the fill is installed, the store's bytes merged over it, and the line becomes M
@@ -575,8 +603,12 @@ A fill needs a cache way and a filter way in the line's set (address bits 13 to 
 An invalid way is used first.
 Otherwise the cache takes its least recently used way, and the filter an entry whose line is not cached, in round-robin
 order.
-A way that an open transaction holds is never chosen, and a request whose set has no free choice waits and is looked up
-again later.
+A way that an open transaction holds is never chosen, and a request whose set has no free choice waits until a transaction
+of that set ends and is then looked up again.
+The filter victim is chosen on the tags as they were before the lookup, so the line that leaves the cache in the same lookup
+is never the filter victim.
+A victim's WriteBackFull, WriteCleanFull or Evict is an open transaction of its line, and a WriteCleanFull holds its filter
+way until CompDBIDResp.
 
 .. list-table::
    :header-rows: 1
@@ -633,8 +665,12 @@ These are the cases in which two requests meet on one line or one resource, with
      - the snoop is answered from the cache as if the store did not exist; the store is looked up again once its data is
        present, and then issues CleanUnique (line now S) or ReadUnique (line now invalid) and merges its bytes into the new
        data
-   * - snoop that only shares a line (SnpShared) while a fabric store to it is open
+   * - snoop that only shares a line (SnpShared) while a fabric store to it is open and the line is in M or E
      - the line becomes S; the store is looked up again and issues CleanUnique
+   * - SnpShared while a store's CleanUnique waits for Comp
+     - SnpResp SC; the line's data is unchanged, so the store completes on Comp with no second CleanUnique
+   * - invalidating snoop while a store's CleanUnique waits for Comp
+     - SnpResp I; on Comp the port sends CompAck and then ReadUnique, although the home records it as UC
    * - fabric request to a line that an open transaction of the port holds
      - the request waits until that transaction ends; later fabric requests wait behind it
    * - snoop and fabric request to one line in the same cycle
@@ -652,6 +688,8 @@ These are the cases in which two requests meet on one line or one resource, with
      - taken in the order received
    * - PACE written while words are in the crossing
      - no word is lost or reordered; the new pattern starts within one pattern period
+
+Replacement state is updated by every lookup that hits.
 
 Ordering toward the fabric
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -681,18 +719,25 @@ The rates that follow are measured by the workload run of the testbench.
    * - fabric reads that hit, copy already recorded
      - 100 on lookups; the fabric port's beat rate bounds the sustained rate
 
-A snoop is answered within 7 ``core_clk`` cycles.
-Cycle 0 is the rising edge at which the port samples ``mesh_rxsnp_flitv`` high, and the bound is met when the last flit of
-the response (the SnpResp, or beat 1 of SnpRespData) is presented with ``flitv`` high at or before edge 7.
-The bound holds whether the port was idle or busy, with any PACE setting, provided that no older lookup of the same set is in
-flight, the port holds a credit on the response channel, and the stream toward the fabric has room for an invalidation.
+A snoop is answered within 7 ``core_clk`` cycles, port register to port register.
+Edge 0 is the rising edge at which the port samples ``mesh_rxsnp_flitv`` high, and the bound is met when the output register
+that drives the last flit of the response (the SnpResp, or beat 1 of SnpRespData) is loaded at or before edge 7.
+The bound holds without contention, whether the port was idle or busy and with any PACE setting.
+Without contention means that no older snoop waits in the snoop queue, no older lookup of the same set is in flight, the port
+holds at edge 0 a credit on the response channel (two on ``txdat`` for data), and the stream toward the fabric has room for
+an invalidation.
+Fabric requests and tracker work in other sets do not delay a snoop beyond the bound.
 
-The sustained fill rate is about ``TRACKER_DEPTH`` lines per mesh round trip.
+``TRACKER_DEPTH`` is 8 in this implementation.
+Up to that many transactions are open at once, and a fill whose victim must be written back or evicted shares the entries
+with that victim's transaction, so at least 6 fills can be open at once.
+The sustained fill rate is about that many lines per mesh round trip.
 
 Resets
 ------
 
 Each reset is asserted asynchronously and released inside the port through a synchronizer in its own domain.
+Each must be held low for at least one cycle of its own clock.
 No port accepts a transfer while the logic behind it is in reset or initializing.
 
 Core reset
@@ -705,8 +750,12 @@ transmit link and acknowledges the receive link.
 ``fab_req_ready`` rises once the tags are clear.
 
 A core reset alone, with ``fab_clk`` running and ``fab_rst_n`` high, also does the following on the fabric side.
+The fabric side sees the core reset through a two-flop synchronizer, so ``fab_req_ready`` falls by the fourth ``fab_clk`` edge
+after ``core_rst_n`` falls.
 
-* Every word in the crossing is dropped, in both directions.
+* A request accepted in that window gets no response, and the status word cancels it.
+* A word already presented on ``fab_rsp`` when the fabric side stops stays until it is taken, and the status word follows it.
+* Every other word in the crossing is dropped, in both directions.
 * Store data beats still owed for stores accepted before the reset are taken (``fab_wdat_ready`` high for them) and dropped.
 * A status word with code 1 is sent on ``fab_rsp`` as the first word after the bridge has restarted.
   It cancels every outstanding fabric id, and tells the fabric that its shared copies are no longer recorded, so the fabric
@@ -722,10 +771,13 @@ A fabric reset alone, with ``core_clk`` running and ``core_rst_n`` high, does th
 
 * Every word in the crossing is dropped, in both directions, and words bound for the fabric are dropped while its side is in
   reset, so snoops never wait for it.
+  Words made by lookups before the reset and still inside the port when the bridge restarts are dropped too, so the status
+  word is the first word that the fabric receives after the release.
 * Every open transaction started by a fabric request is orphaned.
   A store still waiting for its data ends without writing, after it has finished any CleanUnique or ReadUnique that it had
   sent (a ReadUnique fill is installed as it arrives, E or M, with no store bytes).
-  A read waiting for its fill installs the line and forwards nothing.
+  A store whose data has arrived is merged as usual, with no write completion.
+  A read waiting for its fill installs the line and forwards nothing, and an orphaned ReadShared records no fabric copy.
 * The filter's records of fabric copies are left as they are, so later snoops may send invalidations that the fabric ignores.
 * ``fab_req_ready`` stays low until no orphaned transaction remains, so an id can be reused safely.
 * A status word with code 2 is the first word on ``fab_rsp`` after release.
@@ -735,6 +787,8 @@ Both resets
 
 With both resets asserted, the port starts as after a core reset, with no status word for the fabric reset.
 A status word with code 1 is sent once both are released.
+Code 1 also replaces code 2 when a core reset starts during a fabric reset or during the tag walk, and when a code 2 word is
+already presented as a core reset starts, a code 1 word follows it.
 
 Both sides of the bridge stop before either side clears its pointers, and restart with empty pointers, so no stale or
 repeated word crosses after any reset.

@@ -123,6 +123,15 @@ Snoops are issued ahead of tracker replays and fabric requests, so a snoop waits
 The stalls are the set interlock, locked ways, tracker ownership and the race rule, as listed in the collision table of the
 specification.
 There is no bypass of tag state, so every lookup reads the tags that all older lookups wrote, victims included.
+Only a lookup writes tags, in its write slot, and a transaction that ends writes none, so a filter entry whose cache-present
+and fabric-copy bits are both clear counts as free.
+A store that looks up again with ReadUnique writes its pending tag into its held cache way and sets cache-present in its
+filter entry, as a miss does.
+A lookup that may make a word toward the fabric is issued only when the queue toward the bridge has room for it and for the
+words of the lookups already in flight.
+A request that finds its set full waits for a tracker entry of that set to end, and an entry that ends in the cycle of that
+decision still wakes it.
+These rules come from the pipeline model (``doc/models.rst``).
 
 Tracker
 ~~~~~~~

@@ -1,5 +1,5 @@
 module ccp #(
-  parameter int TRACKER_DEPTH = 16
+  parameter int TRACKER_DEPTH = 8
 ) (
   input  logic core_clk,
   input  logic core_rst_n,

@@ -86,6 +86,7 @@ module ccp_bridge (
     .clk_bridge        (clk_bridge),
     .clk_fab           (clk_fab),
     .clk_fab_gated     (clk_fab_gated),
+    .core_rst          (core_rst),
     .en_bridge_q       (en_bridge_q),
     .core_run          (core_run),
     .core_clear        (core_clear),

@@ -3,6 +3,7 @@ module ccp_bridge_rsp (
   input  logic clk_bridge,
   input  logic clk_fab,
   input  logic clk_fab_gated,
+  input  logic core_rst,
   input  logic en_bridge_q,
   input  logic core_run,
   input  logic core_clear,
@@ -28,7 +29,10 @@ module ccp_bridge_rsp (
   logic [6:0] release_gray_q;
   logic [6:0] release_gray_seen;
   logic full;
+  logic take;
   logic push;
+  logic group_open_q;
+  logic skip_q;
   logic [7:0] side_q [64];
 
   logic [6:0] next_q;
@@ -58,7 +62,25 @@ module ccp_bridge_rsp (
   assign full = (write_gray_q == {~release_gray_seen[6:5], release_gray_seen[4:0]});
   // words are taken and dropped while the bridge is stopped, so snoops never wait for the fabric
   assign frsp_ready = en_bridge_q && (!core_run || !full);
-  assign push = frsp_valid && frsp_ready && core_run;
+  assign take = frsp_valid && frsp_ready;
+  assign push = take && core_run && !skip_q;
+
+  // a read whose first word was dropped while the bridge was stopped loses the rest of its words too
+  always_ff @(posedge clk_bridge) begin
+    if (core_rst) begin
+      group_open_q <= 1'b0;
+    end else if (take) begin
+      group_open_q <= !frsp.last;
+    end
+  end
+
+  always_ff @(posedge clk_bridge) begin
+    if (core_rst || (take && frsp.last)) begin
+      skip_q <= 1'b0;
+    end else if (!core_run && (group_open_q || (take && !frsp.last))) begin
+      skip_q <= 1'b1;
+    end
+  end
   assign write_next = write_q + 7'd1;
 
   always_ff @(posedge clk_bridge) begin

@@ -1,0 +1,34 @@
+SHELL := /bin/bash
+export TMPDIR := /tmp
+
+BUILD := build
+SIGNOFF_OUT := $(BUILD)/signoff
+RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+MACRO_MODELS := $(wildcard macros/*.v)
+
+.PHONY: all lint function early ci ci-flow signoff clean
+
+all: place
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY --top-module ccp \
+	  --bbox-unsup $(RTL) $(MACRO_MODELS)
+
+# bench, design rules and mutants on the sources
+function:
+	signoff run signoff/ccp.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+
+# constraints and taps on the placed database
+early: place
+	signoff run signoff/ccp.toml --early $(FLOW_RESULTS)/3_place.odb --out $(SIGNOFF_OUT)/early
+
+include flow/flow.mk
+-include murphi/model.mk
+-include scripts/checks.mk
+
+# what CI runs
+ci:
+	scripts/ci.sh
+
+clean:
+	rm -rf $(BUILD)/*
