@@ -24,7 +24,7 @@ First review
        later, and S2 overwrites S1. A ``txrsp`` credit returned while the region sleeps is never counted.
      - Credit capture, transmit credit counters and link state run free. The mesh enable samples the raw ``flitv`` and
        ``lcrdv`` inputs at the same edge as the input register.
-     - ``test=idle``: back-to-back snoops and credit returns into an idle port, idle snoop latency against 7 cycles
+     - ``test=credits`` (credit returns into an idle port) and ``test=latency`` (idle-port snoops, back-to-back burst, latency against 7 cycles)
    * - DR-2
      - high
      - Free-running registers clocked at the trunk end feed gated flops 170 ps later, breaking skew and hold on about 770
@@ -37,27 +37,27 @@ First review
        reading a stale copy.
      - The port stays a sharer while its filter entry is valid. A dirty victim with a fabric copy is written back with
        WriteCleanFull and a clean one is dropped silently.
-     - ``murphi/ccp_messages.m``; ``test=snoops`` (fabric copy outliving its cache line)
+     - ``murphi/ccp_messages.m``; ``test=fabric`` (fabric copy outliving its cache line)
    * - DR-4
      - high
      - A miss chooses a victim whose line a snoop in C2 is about to write, the snoop's tag write lands over the new line,
        dirty data leaves twice and the fill lands under the wrong tag.
      - The set interlock compares sets, and a lookup waits while an older lookup of its set is in C1 to C3 or has a tag
        write pending.
-     - ``murphi/ccp_pipeline.m``; ``test=races`` (same-set miss and snoop back to back)
+     - ``murphi/ccp_pipeline.m``; ``test=snoops`` (same-set miss and snoop back to back at 12 offsets)
    * - DR-5
      - high
      - A store's data waits in its tracker entry while CleanUnique is pending, a SnpUnique takes the line and another node
        writes it, and the store merges into the stale line.
      - A store is exposed from its lookup until its bytes are merged with ownership held. A snoop in that span marks it to
        be looked up again, and it then fetches the new data.
-     - both models; ``test=races`` (snoop during each phase of a store)
+     - both models; ``test=snoops`` (snoop during each phase of a store)
    * - DR-6
      - high
      - A store waits for data on a line in M, two misses of the same set make that line the LRU victim, and it is written
        back with old data.
      - Tracker entries record their set and ways, and victims are chosen only among ways that no entry holds.
-     - ``murphi/ccp_pipeline.m``; ``test=races`` (a set filled while a store is pending in it)
+     - ``murphi/ccp_pipeline.m``; ``test=fabric`` (a set filled while a store is pending in it)
    * - DR-7
      - medium
      - At a pace of 1 in 4, an invalidation push waits for the pattern and the snoop response leaves at cycle 8 or 9.
@@ -67,19 +67,19 @@ First review
      - high
      - A core reset clears the write pointer while the fabric side still compares against it, and a stale entry crosses.
      - One bridge reset per side, and both sides stop before either clears its pointers.
-     - ``test=core_reset`` and ``test=fab_reset`` in mid-traffic, scoreboard checking for duplicate or stale words
+     - ``test=reset_core``, ``test=reset_fab`` and ``test=reset_both`` in mid-traffic, scoreboard checking for duplicate or stale words
    * - DR-9
      - high
      - After a core reset alone, owed store beats pair with the next store. After a fabric reset alone, entries wait for
        data forever and a reused id gets an old fill.
      - Owed beats are dropped after a core reset and a status word cancels every id. After a fabric reset, orphaned entries
        finish without forwarding and ``fab_req_ready`` stays low until none remain.
-     - ``test=core_reset``, ``test=fab_reset``, each with an access in the first cycle after release
+     - ``test=reset_core``, ``test=reset_fab``, each with an access in the first cycle after release
    * - DR-10
      - high
      - A core reset zeroes the port's credits while the mesh still counts those it was given.
      - CHI link activation on both links. A core reset deactivates them and both sides drop their credits.
-     - ``test=core_reset`` with a mesh model that follows link activation
+     - ``test=reset_core`` with a mesh model that follows link activation
    * - DR-11
      - medium
      - The trunk round the keep-out makes insertion about 388 ps against 350.
@@ -115,7 +115,7 @@ Second review
        and if not, the later copy-back can overwrite newer data.
      - A snoop that matches a waiting write-back is answered with its data, and the copy-back then carries the state that
        the snoop left (I with no byte enabled after an invalidating snoop).
-     - ``murphi/ccp_messages.m``; ``test=races`` (snoop on a pending write-back)
+     - ``murphi/ccp_messages.m``; ``test=snoops`` (snoop on a pending WriteBackFull and WriteCleanFull)
    * - R2-2
      - high
      - With pacing on, an invalidation pushed by the override overtakes older read data of its line, and the fabric keeps
@@ -129,21 +129,21 @@ Second review
        can be miscounted.
      - In the running domain the other reset is synchronized on assertion and release, and both sides stop before pointers
        are cleared.
-     - ``test=core_reset`` (core reset during a WriteLine offer)
+     - ``test=reset_core`` (six core resets near fabric clock edges while a store is offered)
    * - R2-4
      - high
      - After a core reset, old CompData for a forgotten transaction id arrives and is installed as a new line.
      - The mesh completes or cancels every transaction and snoop open with the port before it acknowledges link
        activation. This is a rule for the mesh in the specification.
-     - ``test=core_reset`` (mesh model follows the rule and checks that the port issues nothing before activation)
+     - ``test=reset_core`` (mesh model follows the rule and checks that the port issues nothing before activation)
    * - R2-5
      - high
      - After a fabric reset alone, invalidations are dropped and the fabric keeps using its old copies.
      - The fabric drops every shared copy when ``fab_rst_n`` is asserted, and a status word with code 2 is its first
        response after release.
-     - ``test=fab_reset``
+     - ``murphi/ccp_messages.m``; ``test=reset_fab``
    * - R2-6
      - high
      - An idle bridge gate stays shut during a fabric reset alone, so the core-side pointers are never cleared.
      - The bridge reset of each side is ORed into that side's gate enable after the pace pattern.
-     - ``test=fab_reset`` with an idle port after 32 reads
+     - ``test=reset_fab``

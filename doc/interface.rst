@@ -346,7 +346,7 @@ Responses from the home carry that ``txnid`` back, and the home's own identifier
      - CompAck with txnid = dbid, once the fill is installed in the tags
    * - CleanUnique
      - Comp (txnid, dbid, state UC)
-     - CompAck with txnid = dbid, once the line is E in the tags
+     - CompAck with txnid = dbid, when Comp arrives
    * - WriteBackFull, WriteCleanFull
      - CompDBIDResp (txnid, dbid)
      - two CopyBackWrData beats with txnid = dbid
@@ -360,7 +360,9 @@ Responses from the home carry that ``txnid`` back, and the home's own identifier
 The home never snoops the port for a line between sending CompData or Comp for it and receiving the port's CompAck, nor
 between sending CompDBIDResp for it and receiving the CopyBackWrData.
 A snoop that reaches the port while a request for the same line is still open was therefore ordered before that request.
-CompAck is sent only once the tags hold the new state, so a later snoop always finds it.
+CompAck for a fill is sent only once the tags hold the installed line, so a later snoop always finds it.
+CompAck for CleanUnique is sent when Comp arrives, while the tags still hold the line as S, and a snoop that comes before the
+store's bytes are merged is handled by the race rule (see Collisions).
 After WriteCleanFull the home keeps the port as a sharer (SC) unless the copy-back carries state I.
 Flits on different channels are not ordered with each other, so a request for a line (an Evict or a CleanUnique, say) can
 reach the home ahead of the response to an older snoop of the same line, and the home must wait for that response.
@@ -407,8 +409,9 @@ behind it.
      - TRACKER_LIMIT
      - [4:0]
      - 0
-     - most tracker entries that fabric requests may hold at once (entries opened for victims do not count); 0 or more than
-       ``TRACKER_DEPTH`` means all
+     - most tracker entries that fabric requests may hold at once (fills, stores, read hits until their data is pushed, and
+       requests waiting for a free way); entries opened for victims do not count; 0 or more than ``TRACKER_DEPTH`` means
+       all
 
 The registers are cleared by a core reset only.
 
@@ -591,7 +594,9 @@ A ReadShared or ReadOnce that misses on a line whose filter entry holds only a f
 ReadOnce data is the line's value at its lookup.
    * - WriteLine, WritePartial
      - M or E: bytes merged once the data arrives, line becomes M; S: CleanUnique first, then as E
-     - ReadUnique; the fill is installed, the store's bytes merged over it, and the line becomes M
+     - ReadUnique; the fill is installed at once (E, or M when granted dirty) and acknowledged, and the store's bytes are
+       merged by a later lookup once its data is present; a fill granted SC is installed S and the store then issues
+       CleanUnique
 
 A store's write completion is sent after its bytes are merged.
 Fabric requests are looked up in the order in which the port accepted them.
@@ -603,6 +608,7 @@ A fill needs a cache way and a filter way in the line's set (address bits 13 to 
 An invalid way is used first.
 Otherwise the cache takes its least recently used way, and the filter an entry whose line is not cached, in round-robin
 order.
+Among invalid ways, the lowest index is used first.
 A way that an open transaction holds is never chosen, and a request whose set has no free choice waits until a transaction
 of that set ends and is then looked up again.
 The filter victim is chosen on the tags as they were before the lookup, so the line that leaves the cache in the same lookup
@@ -676,8 +682,13 @@ These are the cases in which two requests meet on one line or one resource, with
    * - snoop and fabric request to one line in the same cycle
      - the snoop is looked up first
    * - invalidation and read data for one line toward the fabric
-     - words leave in the order of the lookups that made them; an invalidation never overtakes older read data of its
-       line, with pacing on or off
+     - words of one line leave in the order of the lookups that made them; an invalidation never overtakes older read data
+       of its line, with pacing on or off
+   * - invalidation and words of other lines toward the fabric
+     - a snoop's invalidation may pass older words of other lines, so that it is not held behind a paced stream
+   * - snoop of a line whose filter entry is being evicted (invalidation pushed, Evict not yet sent)
+     - the snoop pushes a second invalidation and its response waits for it, so the fabric must accept an invalidation of a
+       line it no longer holds
    * - two fabric requests to one line
      - served in the order accepted
    * - fabric requests to different lines
@@ -689,12 +700,15 @@ These are the cases in which two requests meet on one line or one resource, with
    * - PACE written while words are in the crossing
      - no word is lost or reordered; the new pattern starts within one pattern period
 
-Replacement state is updated by every lookup that hits.
+The cache's replacement state is updated by fabric lookups that hit, by installs and by store merges, and not by snoops.
+The filter's round-robin pointer moves past a way only when a valid entry is evicted from it.
 
 Ordering toward the fabric
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Read data, write completions, invalidations and status words share one stream with one order.
+Read data, write completions, invalidations and status words share one stream.
+Words of one line keep the order of the lookups that made them, and all other words keep lookup order too, except that a
+snoop's invalidation may pass older words of other lines.
 An invalidation caused by a snoop is pushed into that stream before the snoop's response is sent, and the response waits
 while the stream is full.
 A fabric that holds ``fab_rsp_ready`` low can therefore delay invalidating snoops.
@@ -703,6 +717,8 @@ Throughput and latency
 ----------------------
 
 One lookup (a snoop, a fabric request, or a tracker entry looked up again) starts in each ``core_clk`` cycle.
+Snoops are issued first, then tracker lookups, then fabric requests, and lookups other than snoops are issued at most every
+other cycle.
 A lookup that changes no tag state (snoop miss, read hit with the copy already recorded) costs one cycle, and a lookup that
 writes tags costs two, because the tag memories have one port.
 The rates that follow are measured by the workload run of the testbench.
@@ -717,7 +733,8 @@ The rates that follow are measured by the workload run of the testbench.
    * - invalidating snoops that hit
      - 50
    * - fabric reads that hit, copy already recorded
-     - 100 on lookups; the fabric port's beat rate bounds the sustained rate
+     - 50, because lookups other than snoops are issued at most every other cycle; the fabric port's beat rate (one line
+       in 5 ns, about 4.25 ``core_clk`` cycles) bounds the sustained rate further
 
 A snoop is answered within 7 ``core_clk`` cycles, port register to port register.
 Edge 0 is the rising edge at which the port samples ``mesh_rxsnp_flitv`` high, and the bound is met when the output register

@@ -81,8 +81,9 @@ Memories
      - 15,359
 
 Both arrays have 256 sets indexed by address bits 13 to 6, so one lookup address serves the filter and the cache.
-A tag word holds address bits 43 to 14 (30 bits) and four state bits.
-For the cache these are MESI and a spare bit, and for the filter they are valid, cached and fabric-copy.
+A tag word holds address bits 43 to 14 (30 bits) in bits 29 to 0 and four state bits.
+For the filter, bit 30 is valid, bit 31 cached and bit 32 fabric-copy, and bit 33 is 0.
+For the cache, bits 31 and 30 name the filter way that holds the line's entry and bits 33 and 32 hold MESI.
 Replacement state (1 bit per cache set, 2 bits per filter set) is kept in flops, because writing a tag for every hit would
 cost a lookup slot.
 
@@ -104,21 +105,23 @@ Lookup pipeline
    * - C0
      - flit captured in the input port register
    * - C1
-     - queue head and arbitration, tag macro addresses driven, tracker address compare
+     - queue head and arbitration, tag macro addresses driven, tracker address compare; tags read at its end
    * - C2
-     - tag macros read, way compare in filter and cache, tracker match registered
+     - way compare in filter and cache, victim and free-entry choice, tracker match registered
    * - C3
-     - decision: next MESI state, response, allocation, race rule; tag write and data read scheduled
+     - decision: next MESI state, response, allocation, race rule; data macros read
    * - C4
-     - data macros read (512 bits); dataless response in the ``txrsp`` output register
-   * - C5, C6
-     - data beats 0 and 1 in the ``txdat`` output register, or pushed into the bridge
+     - tag write in this cycle's issue slot; dataless response handed to the ``txrsp`` output register; beat 0 of a data
+       response straight from the data macros (or a write-back entry's buffer); invalidation offered to the bridge
+   * - C5
+     - beat 1 of a data response, or read data pushed toward the bridge
 
-A dataless snoop response is presented four edges after its flit is sampled, and the last beat of a data response six edges
-after, against the limit of seven.
-The tag macros have one port, so a lookup that writes tags takes a second issue slot, which the arbiter leaves free one cycle
-ahead.
-Snoops are issued ahead of tracker replays and fabric requests, so a snoop waits for at most one tag-write slot.
+A snoop flit sampled at edge 0 reaches the queue head in C1 (edge 1 to 2), so a dataless response is loaded into its output
+register at edge 5 and the last beat of a data response at edge 6, one edge inside the limit of seven.
+The tag macros have one port, so a lookup that writes tags takes the issue slot of its C4, and the arbiter leaves that slot
+free.
+Snoops are issued ahead of tracker lookups and fabric requests, and lookups other than snoops are issued at most every other
+cycle, so a snoop waits for at most one tag-write slot.
 
 The stalls are the set interlock, locked ways, tracker ownership and the race rule, as listed in the collision table of the
 specification.
