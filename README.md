@@ -1,0 +1,57 @@
+# Crabapple-CCP: fabric coherence port
+
+`ccp` joins one half of the on-die FPGA fabric to the CPU mesh.
+It keeps a 32 KiB, 2-way line cache and a 4-way snoop filter for the fabric, speaks a CHI-style protocol to the mesh's home on `core_clk` (850 MHz), answers the home's snoops for every line that the cache or the fabric holds, and carries lines to and from the fabric on `fab_clk` (400 MHz) through a bisynchronous bridge.
+It is one flat ASAP7 block with 22 SRAM macros, a clock trunk with six regional gates and eight scan chains.
+
+![placed ccp](runs/ccp_place.png)
+
+*Placed database of run P2 (commit given in the table below): data macros along the north edge, filter tags west and cache tags east of the keep-out (hatched), bridge macros in two columns in the north-east, flops dark blue.*
+
+## Status
+
+The design is **not signed off**.
+The RTL, the specification, the protocol models, the testbench and the flow through placement are in place.
+Clock tree, routing, GDS and a complete `signoff run` have not been run yet, so timing with a built tree, IR drop, DRC and LVS are open.
+
+| Target | Limit | Measured | Run |
+| --- | --- | --- | --- |
+| lookups per 100 `core_clk` cycles (snoops to absent lines) | at least 100 | 100 | bench `test=workload`, commit COMMIT |
+| state-changing lookups per 100 cycles | stated as 50 | 50 | bench `test=workload` |
+| snoop response, port register to port register | at most 7 cycles | 7 | bench `test=latency` |
+| cells (logic, synthesized) | about 50,000 planned | CELLS | flow run P2, synthesis |
+| utilization at the floorplan | 52% | UTIL | flow run P2 |
+| die, width 1.5 times height | from 52% | DIE | flow run P2 |
+| `core_clk` setup at SS, placed, ideal clocks | within about 5% of 1.176 ns | WNS | flow run P2 |
+| clock insertion, skew, regional gate share, SLVT share, IR drop, DRC, LVS | see `doc/plan.rst` | not measured yet | |
+
+Figures come from the runs in `runs/runs.rst`.
+
+## Layout of the repository
+
+| Path | Contents |
+| --- | --- |
+| `doc/` | specification (`interface.rst`), plan (`plan.rst`), review table, protocol models, integration notes |
+| `rtl/` | SystemVerilog, one module per file; `macros/` holds models of the three memory macros written from their LEF pins |
+| `tb/`, `model/` | top-level testbench and its transaction-level reference model |
+| `murphi/` | message-level and pipeline models of the protocol |
+| `constraints/` | SDC for the `func` and `shift` modes and for the flow |
+| `flow/` | OpenROAD-flow-scripts configuration and hooks (die size, macros, keep-out, grid, pins, scan) |
+| `scripts/` | the project's own checks and the CI script |
+| `signoff/` | sign-off configuration; `ccp.limits.toml` is the specification's, locked |
+| `runs/` | run table, run records and the layout picture |
+
+## Tools
+
+These must be installed: the `signoff` command (the project's sign-off; only its verdict SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout, and Rumur (Debian package `rumur`) for the models.
+
+## Use
+
+| Command | Does |
+| --- | --- |
+| `make ci` | the test command: bench, design rules and mutants through `signoff`, the flow through placement, `signoff run --early` on the placed database, the floorplan and scan check and the own checks' self-tests |
+| `make function` | bench, design rules and mutants only |
+| `make synth`, `make floorplan`, `make place` | flow stages into `build/flow/`, each redone only when its inputs' content changes |
+| `make model` | both Murphi models and their fault runs (about 8 minutes, outside CI) |
+
+`build/` is created on first use; point it at a large disk if needed.
