@@ -701,7 +701,8 @@ These are the cases in which two requests meet on one line or one resource, with
      - no word is lost or reordered; the new pattern starts within one pattern period
 
 The cache's replacement state is updated by fabric lookups that hit, by installs and by store merges, and not by snoops.
-The filter's round-robin pointer moves past a way only when a valid entry is evicted from it.
+The filter's round-robin pointer of each set starts at way 0 after a core reset, and when a valid entry is evicted from a
+way the next search starts at the way after it.
 
 Ordering toward the fabric
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -711,6 +712,7 @@ Words of one line keep the order of the lookups that made them, and all other wo
 snoop's invalidation may pass older words of other lines.
 An invalidation caused by a snoop is pushed into that stream before the snoop's response is sent, and the response waits
 while the stream is full.
+The stream holds 64 words in the crossing, and the port holds a few more in its own queues before the crossing.
 A fabric that holds ``fab_rsp_ready`` low can therefore delay invalidating snoops.
 
 Throughput and latency

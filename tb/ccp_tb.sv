@@ -579,6 +579,128 @@ module ccp_tb;
       fab_rst_n = 1'b1;
     endtask
 
+    // filter replacement in every set at once, checked against a model of the set's ways
+    task filter_round_robin();
+      line_addr_t way_line [256][4];
+      bit way_valid [256][4];
+      bit way_cached [256][4];
+      line_addr_t cache_line [256][2];
+      bit cache_valid [256][2];
+      int lru [256];
+      int pointer [256];
+      int newest_way [256];
+      line_addr_t target [256];
+      bit evicted [line_addr_t];
+      bit requested [line_addr_t];
+      int tickets [$];
+      int ticket, log_start, step_kind;
+      int tag = fresh_tag();
+      next_tag += 16;
+      // the starting way of each set's round robin is not specified, so its first eviction sets it
+      foreach (lru[s]) begin
+        for (int w = 0; w < 4; w++) way_valid[s][w] = 0;
+        cache_valid[s][0] = 0;
+        cache_valid[s][1] = 0;
+        lru[s] = 0;
+        pointer[s] = -1;
+      end
+
+      // four fills, then rounds of: new line, hit on the older cached line, read again of an uncached fabric copy
+      for (int step = 0; step < 13; step++) begin
+        step_kind = step < 4 ? 0 : (step - 4) % 3;
+        tickets.delete();
+        log_start = home.log_addr.size();
+        for (int s = 0; s < 256; s++) begin
+          case (step_kind)
+            0: target[s] = line_at(tag + step, s);
+            1: target[s] = cache_line[s][cache_line[s][0] == way_line[s][newest_way[s]] ? 1 : 0];
+            default: begin
+              for (int k = 1; k < 4; k++) begin
+                int w = (newest_way[s] + k) % 4;
+                if (way_valid[s][w] && !way_cached[s][w]) begin
+                  target[s] = way_line[s][w];
+                  break;
+                end
+              end
+            end
+          endcase
+          submit(step_kind == 1 ? FOP_READ_ONCE : FOP_READ_SHARED, target[s], '0, '0, ticket);
+          tickets.push_back(ticket);
+        end
+        foreach (tickets[i]) finish_ticket(tickets[i], "read in the filter replacement sweep");
+        quiesce("filter replacement sweep");
+        evicted.delete();
+        requested.delete();
+        for (int i = log_start; i < home.log_addr.size(); i++) begin
+          requested[home.log_addr[i]] = 1;
+          if (home.log_op[i] == REQ_EVICT) evicted[home.log_addr[i]] = 1;
+        end
+
+        for (int s = 0; s < 256; s++) begin
+          int cache_way = !cache_valid[s][0] ? 0 : !cache_valid[s][1] ? 1 : lru[s];
+          int filter_way = -1;
+          int expected = -1;
+          int seen = -1;
+          int seen_count = 0;
+          for (int w = 0; w < 4; w++) begin
+            if (way_valid[s][w] && evicted.exists(way_line[s][w])) begin
+              seen = w;
+              seen_count++;
+            end
+          end
+          if (step_kind == 1) begin
+            check(!requested.exists(target[s]),
+                  $sformatf("set %0d: read hit on line %h went to the home", s, target[s]));
+            check(seen_count == 0, $sformatf("set %0d: read hit evicted a filter entry", s));
+            lru[s] = cache_line[s][0] == target[s] ? 1 : 0;
+            continue;
+          end
+          if (step_kind == 2) begin
+            for (int w = 0; w < 4; w++) if (way_valid[s][w] && way_line[s][w] == target[s]) filter_way = w;
+            check(requested.exists(target[s]), $sformatf("set %0d: uncached line %h was read without a fill", s,
+                                                         target[s]));
+            check(seen_count == 0, $sformatf("set %0d: read of a line with its own filter entry evicted another", s));
+          end else begin
+            for (int w = 3; w >= 0; w--) if (!way_valid[s][w]) filter_way = w;
+            if (filter_way >= 0) begin
+              check(seen_count == 0,
+                    $sformatf("set %0d: filter entry evicted while way %0d was invalid", s, filter_way));
+            end else begin
+              if (pointer[s] >= 0) begin
+                for (int k = 3; k >= 0; k--) if (!way_cached[s][(pointer[s] + k) % 4]) expected = (pointer[s] + k) % 4;
+              end
+              if (seen_count != 1 || way_cached[s][seen]) begin
+                fail($sformatf("set %0d: %0d filter entries evicted for one fill, not one uncached entry", s,
+                               seen_count));
+                seen = expected;
+              end else if (expected >= 0 && seen != expected) begin
+                fail($sformatf("set %0d: filter evicted way %0d (line %h), round robin from way %0d gives way %0d", s,
+                               seen, way_line[s][seen], pointer[s], expected));
+              end
+              filter_way = seen < 0 ? 0 : seen;
+              check(!fabric.copies.exists(way_line[s][filter_way]),
+                    $sformatf("set %0d: evicted line %h left its fabric copy", s, way_line[s][filter_way]));
+              pointer[s] = (filter_way + 1) % 4;
+            end
+          end
+
+          // install in the cache and the filter
+          if (cache_valid[s][cache_way]) begin
+            for (int w = 0; w < 4; w++) begin
+              if (way_valid[s][w] && way_line[s][w] == cache_line[s][cache_way]) way_cached[s][w] = 0;
+            end
+          end
+          cache_line[s][cache_way] = target[s];
+          cache_valid[s][cache_way] = 1;
+          lru[s] = 1 - cache_way;
+          way_line[s][filter_way] = target[s];
+          way_valid[s][filter_way] = 1;
+          way_cached[s][filter_way] = 1;
+          if (step_kind == 0) newest_way[s] = filter_way;
+        end
+      end
+    endtask
+
     // tests
 
     task test_fabric();
@@ -762,6 +884,10 @@ module ccp_tb;
       fabric.data_early = 1;
       fabric.data_stall_pm = 0;
       quiesce("late store data");
+
+      // filter round robin in every set, from empty sets
+      flush("before the replacement sweep");
+      filter_round_robin();
     endtask
 
     task test_snoops();
@@ -1080,7 +1206,8 @@ module ccp_tb;
       foreach (tickets[i]) finish_ticket(tickets[i], "miss under txreq starvation");
       quiesce("txreq starvation");
 
-      // receive link down and up
+      // receive link down and up, from an idle port
+      cycles(300);
       home.rx_down_request = 1;
       cycles(30);
       check(!mesh_rxlinkactiveack, "rxlinkactiveack still high after the receive link was deactivated");
@@ -1123,6 +1250,55 @@ module ccp_tb;
       fabric.data_stall_pm = 0;
       fabric.ready_pm = 1000;
       fabric.data_early = 1;
+
+      // a full response stream, three times; each round moves the stall by 21 or 22 words, so that it starts in each
+      // third of the 64-word crossing
+      warm_lines(32, fresh_sets(32), ST_SC, lines);
+      pool.delete();
+      tickets.delete();
+      for (int i = 0; i < 64; i++) begin
+        line_addr_t addr = line_at(fresh_tag(), fresh_set());
+        home.grant_override[addr] = ST_SC;
+        submit(FOP_READ_SHARED, addr, '0, '0, ticket);
+        tickets.push_back(ticket);
+        pool.push_back(addr);
+      end
+      foreach (tickets[i]) finish_ticket(tickets[i], "shared read before the stream fills");
+      quiesce("shared copies before the stream fills");
+      foreach (pool[i]) home.grant_override.delete(pool[i]);
+      for (int round = 0; round < 3; round++) begin
+        line_addr_t copies [$];
+        for (int i = 0; i < (round == 2 ? 22 : 21); i++) copies.push_back(pool.pop_front());
+        stream_full(lines, copies, $sformatf("full response stream, round %0d", round));
+      end
+    endtask
+
+    // read hits and snoop invalidations pile up in the response stream while the fabric holds fab_rsp_ready low
+    task stream_full(line_addr_t hits [$], line_addr_t copies [$], string what);
+      int tickets [$];
+      int ids [$];
+      int ticket, id, earlier;
+      earlier = fabric.invalidations;
+      fabric.ready_block = 1;
+      foreach (hits[i]) begin
+        submit(FOP_READ_ONCE, hits[i], '0, '0, ticket);
+        tickets.push_back(ticket);
+      end
+      cycles(300);
+      foreach (copies[i]) begin
+        snoop_start(SNP_CLEAN_INVALID, copies[i], INTENT_NONE, id);
+        ids.push_back(id);
+      end
+      cycles(300);
+      fabric.ready_block = 0;
+      foreach (tickets[i]) finish_ticket(tickets[i], $sformatf("%s: read hit", what));
+      foreach (ids[i]) snoop_finish(ids[i]);
+      quiesce(what);
+      check(fabric.invalidations == earlier + copies.size(),
+            $sformatf("%s: %0d invalidations reached the fabric for %0d snoops of shared copies", what,
+                      fabric.invalidations - earlier, copies.size()));
+      foreach (copies[i])
+        check(!fabric.copies.exists(copies[i]), $sformatf("%s: fabric copy of line %h kept", what, copies[i]));
     endtask
 
     // invalidating snoops under pacing
