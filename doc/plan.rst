@@ -145,8 +145,8 @@ buffer with a byte mask.
 A fill arrives as two ``rxdat`` beats into the entry's buffer, is written to the four data macros of its way in one cycle and
 forwarded to the fabric.
 The data macros have no write mask, so a partial store reads the old line into its buffer before merging.
-Tracker depth is the parameter ``TRACKER_DEPTH``, set from the first synthesis within 8 to 24.
-With a mesh round trip of about 100 cycles, 16 entries sustain about 16 fills per 100 cycles.
+Tracker depth is the parameter ``TRACKER_DEPTH``, set from the first synthesis within 8 to 24, and is 8.
+The workload run measures 66 fills per 1,000 cycles at that depth, with a fill round trip of about 110 cycles.
 
 Credits and queues
 ~~~~~~~~~~~~~~~~~~
@@ -339,6 +339,9 @@ Size
      - 50,000
 
 Cells are counted at the first synthesis, and ``TRACKER_DEPTH`` is then set within 8 to 24 to come nearest 50,000.
+The first synthesis (run S1 in ``runs/``) gave 117,491 cells at 16 entries, with about 3,500 cells an entry, so
+``TRACKER_DEPTH`` is 8, the nearest to 50,000 in the accepted range.
+At that depth the block synthesizes to 80,979 cells (run P2), 60% above the estimate, and the die is 279.45 x 186.30 um.
 
 Units and internal interfaces
 -----------------------------

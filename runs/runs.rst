@@ -1,0 +1,71 @@
+Runs
+====
+
+Each run that decided something has a record beside this table.
+Flow runs use OpenROAD-flow-scripts at 6 threads with the configuration in ``flow/``, and timing at placement is the slow
+corner with ideal clocks, 5% derate and the locked uncertainty.
+Function runs are ``signoff run signoff/ccp.toml --only lock,design,bench,mutants``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - S1
+     - 8b37011 with the engine of 89254ff in progress
+     - synthesis, ``TRACKER_DEPTH`` 16
+     -
+     -
+     -
+     -
+     -
+     - 117,491 cells
+     - ``s1_first_synthesis.rst``
+   * - P1
+     - 8b37011 with the engine of 89254ff in progress, ``TRACKER_DEPTH`` 8
+     - detailed placement
+     - 0 (worst +28.9)
+     - 0
+     - -13.8 (fast, no tree)
+     - 7.8% of tiles (placer estimate)
+     - not run
+     - 78,980 cells, 10,114 um2 of cells
+     - ``p1_p2_placement.rst``
+   * - P2
+     - 89254ff
+     - detailed placement
+     - 0 (worst +26.1)
+     - 0
+     - -10.0 (fast, no tree)
+     - 7.0% of tiles (placer estimate)
+     - not run
+     - 80,979 cells, 10,305 um2 of cells, die 279.45 x 186.30 um
+     - ``p1_p2_placement.rst``
+   * - F1
+     - 89254ff
+     - bench and mutants
+     -
+     -
+     -
+     -
+     -
+     - 25 of 30 and 19 of 20 mutants caught
+     - ``f1_f2_mutants.rst``
+   * - F2
+     - 43971e9
+     - bench and mutants
+     -
+     -
+     -
+     -
+     -
+     - 27 of 30 and 19 of 20 mutants caught
+     - ``f1_f2_mutants.rst``

@@ -6,24 +6,36 @@ It is one flat ASAP7 block with 22 SRAM macros, a clock trunk with six regional 
 
 ![placed ccp](runs/ccp_place.png)
 
-*Placed database of run P2 (commit given in the table below): data macros along the north edge, filter tags west and cache tags east of the keep-out (hatched), bridge macros in two columns in the north-east, flops dark blue.*
+*Placed database of run P2 (commit 89254ff): data macros along the north edge, filter tags west and cache tags east of the keep-out (hatched), bridge macros in two columns in the north-east, flops dark blue.*
 
 ## Status
 
 The design is **not signed off**.
-The RTL, the specification, the protocol models, the testbench and the flow through placement are in place.
-Clock tree, routing, GDS and a complete `signoff run` have not been run yet, so timing with a built tree, IR drop, DRC and LVS are open.
+
+Closed: the specification (`doc/interface.rst`) and plan, both protocol models (`make model`, no error, `doc/models.rst`), the RTL with `TRACKER_DEPTH` set from the first synthesis, the twelve-run bench passing with mutants above both bars, and the full design placed on the designed floorplan with setup met at the slow corner before the clock tree.
+
+Open: the clock trunk and trees, routing, GDS and a complete `signoff run` in both modes have not been run, so timing with a built tree, clock insertion and skew, IR drop, DRC and LVS are unmeasured.
+Coverage has not been measured and is not in CI yet.
+The placer's congestion estimate (7% of tiles over) is the first risk for routing.
+The block is one flat level, so flat timing across a hierarchy does not apply.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| lookups per 100 `core_clk` cycles (snoops to absent lines) | at least 100 | 100 | bench `test=workload`, commit COMMIT |
-| state-changing lookups per 100 cycles | stated as 50 | 50 | bench `test=workload` |
-| snoop response, port register to port register | at most 7 cycles | 7 | bench `test=latency` |
-| cells (logic, synthesized) | about 50,000 planned | CELLS | flow run P2, synthesis |
-| utilization at the floorplan | 52% | UTIL | flow run P2 |
-| die, width 1.5 times height | from 52% | DIE | flow run P2 |
-| `core_clk` setup at SS, placed, ideal clocks | within about 5% of 1.176 ns | WNS | flow run P2 |
-| clock insertion, skew, regional gate share, SLVT share, IR drop, DRC, LVS | see `doc/plan.rst` | not measured yet | |
+| lookups per 100 `core_clk` cycles (snoops to absent lines) | at least 100 | 100 | F2, bench `test=workload`, commit 43971e9 |
+| state-changing lookups per 100 cycles | stated as 50 | 50 | F2, bench `test=workload` |
+| snoop response, port register to port register | at most 7 cycles | 7 | F2, bench `test=latency` |
+| mutants caught, all and control | 85% and 70% | 90% (27 of 30) and 95% (19 of 20) | F2 |
+| synthesized cells, with 22 macros | about 50,000 planned, 100,000 locked | 80,979 at `TRACKER_DEPTH` 8 | P2, commit 89254ff |
+| utilization at the floorplan | 52% | 52.3% | P2 |
+| die, width 1.5 times height | from 52% | 279.45 x 186.30 um | P2 |
+| `core_clk` setup at SS after placement, ideal clocks | within about 5% of 1.176 ns | met, worst slack +26 ps (minimum period 1.106 ns) | P2 |
+| `fab_clk` setup at SS after placement, ideal clocks | within about 5% of 2.5 ns | met (minimum period 1.926 ns) | P2 |
+| flops behind the six regional gates | at least 90% | 96.1% | P2, `scripts/gate_share.tcl` |
+| SLVT share of cells | at most 32% | 10.1% | P2, `scripts/vt_share.tcl` |
+| clock insertion and skew, setup and hold with a built tree, IR drop, DRC, LVS | see `doc/plan.rst` | not measured yet | |
+
+The cell count is 60% above the plan's estimate even at the smallest accepted tracker depth (run S1).
+Figures that rest on the fakeram macros' typical-only timing views are estimates.
 
 Figures come from the runs in `runs/runs.rst`.
 
