@@ -407,3 +407,36 @@ The plan must add these rules for the pipeline:
   the words of the lookups already in flight, which is the model's form of "the response waits if the bridge is full".
 * The pace override stays set until every word older than the invalidation, and the invalidation, have entered the
   bridge.
+
+Bench cases for the counterexamples
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counterexample
+     - Bench run
+   * - clean victim with a fabric copy sent as Evict (DR-3)
+     - ``test=fabric``, fabric copy outliving its cache line, with victims that have copies (silent drop and
+       WriteCleanFull)
+   * - store merges after SnpShared took its line (DR-5)
+     - ``test=snoops``, snoops during each phase of a store
+   * - snoop misses a waiting write-back (R2-1)
+     - ``test=snoops``, snoops of a waiting WriteBackFull and WriteCleanFull
+   * - invalidation overtakes paced read data (R2-2)
+     - ``test=pace``, read hit then SnpUnique of the same line at 1 in 8 and with no pacing
+   * - fabric keeps its copies through a fabric reset (R2-5)
+     - ``test=reset_fab``, snoops of lines with copies during the reset
+   * - read data from before a fabric reset arrives after it
+     - ``test=reset_fab``: the fabric model fails on any word for an id that is not open, and the first word after the
+       release must be the status word
+   * - lines compared instead of sets (DR-4)
+     - ``test=snoops``, same-set miss and snoop back to back at 12 offsets
+   * - held way chosen as a victim (DR-6)
+     - ``test=fabric``, a set filled while a store is pending in it
+   * - CompAck before the fill is in the tags
+     - no directed case; the home model's directory check would fail a SnpResp I for a line granted by a completed fill,
+       which the random runs can reach, but how often they snoop inside that window was not measured
+   * - tags written by a retiring write-back; replayed store without its cache-present bit; lost wake-up
+     - no directed case; the first two are inside the pipeline and seen at the ports only through later victims, and the
+       third would end a run at its watchdog
