@@ -14,9 +14,9 @@ lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY --top-module ccp \
 	  --bbox-unsup $(RTL) $(MACRO_MODELS)
 
-# bench, design rules and mutants on the sources
+# bench, design rules, coverage and mutants on the sources
 function:
-	signoff run signoff/ccp.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	signoff run signoff/ccp.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 # constraints and taps on the placed database
 early: place
