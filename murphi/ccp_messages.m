@@ -160,7 +160,7 @@ var
   fab_copy: array [line_t] of copy_t;
   fab_reset: boolean;
 
--- helpers
+-- common functions
 
 function is_unique(s: chi_t): boolean;
 begin

@@ -199,7 +199,7 @@ module ccp_tb;
 
   class test_program;
 
-    // helpers
+    // common tasks
     task cycles(int count);
       repeat (count) @(negedge core_clk);
     endtask
