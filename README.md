@@ -15,7 +15,6 @@ The design is **not signed off**.
 Closed: the specification (`doc/interface.rst`) and plan, both protocol models (`make model`, no error, `doc/models.rst`), the RTL with `TRACKER_DEPTH` set from the first synthesis, the twelve-run bench passing with mutants above both bars, and the full design placed on the designed floorplan with setup met at the slow corner before the clock tree.
 
 Open: the clock trunk and trees, routing, GDS and a complete `signoff run` in both modes have not been run, so timing with a built tree, clock insertion and skew, IR drop, DRC and LVS are unmeasured.
-Coverage has not been measured and is not in CI yet.
 The placer's congestion estimate (7% of tiles over) is the first risk for routing.
 The block is one flat level, so flat timing across a hierarchy does not apply.
 
@@ -25,6 +24,7 @@ The block is one flat level, so flat timing across a hierarchy does not apply.
 | state-changing lookups per 100 cycles | stated as 50 | 50 | F2, bench `test=workload` |
 | snoop response, port register to port register | at most 7 cycles | 7 | F2, bench `test=latency` |
 | mutants caught, all and control | 85% and 70% | 90% (27 of 30) and 95% (19 of 20) | F2 |
+| RTL coverage, lines and branches | 90% each | 99.6% and 99.7% | `signoff run --only coverage`, commit 9c25da0 |
 | synthesized cells, with 22 macros | about 50,000 planned, 100,000 locked | 80,979 at `TRACKER_DEPTH` 8 | P2, commit 89254ff |
 | utilization at the floorplan | 52% | 52.3% | P2 |
 | die, width 1.5 times height | from 52% | 279.45 x 186.30 um | P2 |
@@ -61,7 +61,7 @@ These must be installed: the `signoff` command (the project's sign-off; only its
 
 | Command | Does |
 | --- | --- |
-| `make ci` | the test command: bench, design rules and mutants through `signoff`, the flow through placement, `signoff run --early` on the placed database, the floorplan and scan check and the own checks' self-tests |
+| `make ci` | the test command (about 40 minutes on 15 cores): bench, design rules, coverage and mutants through `signoff`, the flow through placement, `signoff run --early` on the placed database, the floorplan and scan check, and the own checks' self-tests |
 | `make function` | bench, design rules and mutants only |
 | `make synth`, `make floorplan`, `make place` | flow stages into `build/flow/`, each redone only when its inputs' content changes |
 | `make model` | both Murphi models and their fault runs (about 8 minutes, outside CI) |
