@@ -69,3 +69,13 @@ Function runs are ``signoff run signoff/ccp.toml --only lock,design,bench,mutant
      -
      - 27 of 30 and 19 of 20 mutants caught
      - ``f1_f2_mutants.rst``
+   * - C1
+     - placed database of P2 (89254ff), tree hooks committed with this record
+     - clock tree; hold repair and global routing stopped
+     - +17.8 before repair
+     - 0
+     - -168.3 slow, -147.5 fast, before repair
+     - 1,418 gcells (0.9%) after 15 of 30 extra iterations, stopped
+     - not run
+     - 8,658 hold buffers when repair was stopped
+     - ``c1_first_tree.rst``

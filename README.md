@@ -14,7 +14,7 @@ The design is **not signed off**.
 
 Closed: the specification (`doc/interface.rst`) and plan, both protocol models (`make model`, no error, `doc/models.rst`), the RTL with `TRACKER_DEPTH` set from the first synthesis, the twelve-run bench passing with mutants above both bars, and the full design placed on the designed floorplan with setup met at the slow corner before the clock tree.
 
-Open: the clock trunk and trees, routing, GDS and a complete `signoff run` in both modes have not been run, so timing with a built tree, clock insertion and skew, IR drop, DRC and LVS are unmeasured.
+Open: the planned clock trunk is not built yet. A first stock tree (run C1) misses the insertion and skew limits on `core_clk`, mostly because the line cache's data macros sit far from the `lc` registers, and hold repair and global routing were stopped before they ended; the router's remaining overflow lies over the two back-to-back data macros in the middle of the data row. Detailed routing, GDS and a complete `signoff run` in both modes have not been run, so timing with a routed tree, IR drop, DRC and LVS are unmeasured.
 The placer's congestion estimate (7% of tiles over) is the first risk for routing.
 The block is one flat level, so flat timing across a hierarchy does not apply.
 
@@ -32,7 +32,9 @@ The block is one flat level, so flat timing across a hierarchy does not apply.
 | `fab_clk` setup at SS after placement, ideal clocks | within about 5% of 2.5 ns | met (minimum period 1.926 ns) | P2 |
 | flops behind the six regional gates | at least 90% | 96.1% | P2, `scripts/gate_share.tcl` |
 | SLVT share of cells | at most 32% | 10.1% | P2, `scripts/vt_share.tcl` |
-| clock insertion and skew, setup and hold with a built tree, IR drop, DRC, LVS | see `doc/plan.rst` | not measured yet | |
+| `core_clk` insertion and skew, SRAM clock pins included | at most 350 ps, 80 ps | 680 ps, 276 ps (stock tree, placement estimates, failing) | C1, `scripts/trunk_report.tcl` |
+| `fab_clk` insertion and skew | at most 350 ps, 80 ps | 355 ps, 70 ps (stock tree, failing on insertion) | C1 |
+| setup and hold with a routed tree, IR drop, DRC, LVS | see `doc/plan.rst` | not measured yet | |
 
 The cell count is 60% above the plan's estimate even at the smallest accepted tracker depth (run S1).
 Figures that rest on the fakeram macros' typical-only timing views are estimates.
@@ -65,5 +67,6 @@ These must be installed: the `signoff` command (the project's sign-off; only its
 | `make function` | bench, design rules and mutants only |
 | `make synth`, `make floorplan`, `make place` | flow stages into `build/flow/`, each redone only when its inputs' content changes |
 | `make model` | both Murphi models and their fault runs (about 8 minutes, outside CI) |
+| `make route-seed tree global-route` | first clock tree and global route on the placed database, in `build/flow-cts/` (work in progress, run C1) |
 
 `build/` is created on first use; point it at a large disk if needed.
