@@ -590,14 +590,14 @@ Fabric requests
      - read data from the cache
      - as ReadShared, but no copy is recorded
 
-A ReadShared or ReadOnce that misses on a line whose filter entry holds only a fabric copy uses that entry.
-ReadOnce data is the line's value at its lookup.
    * - WriteLine, WritePartial
      - M or E: bytes merged once the data arrives, line becomes M; S: CleanUnique first, then as E
      - ReadUnique; the fill is installed at once (E, or M when granted dirty) and acknowledged, and the store's bytes are
        merged by a later lookup once its data is present; a fill granted SC is installed S and the store then issues
        CleanUnique
 
+A ReadShared or ReadOnce that misses on a line whose filter entry holds only a fabric copy uses that entry.
+ReadOnce data is the line's value at its lookup.
 A store's write completion is sent after its bytes are merged.
 Fabric requests are looked up in the order in which the port accepted them.
 
