@@ -6,7 +6,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 MACRO_MODELS := $(wildcard macros/*.v)
 
-.PHONY: all lint function early ci ci-flow signoff clean
+.PHONY: all lint function early picture ci clean
 
 all: place
 
@@ -26,6 +26,13 @@ include flow/flow.mk
 include flow/route.mk
 -include murphi/model.mk
 -include scripts/checks.mk
+
+# the layout picture in runs/, from the placed database
+picture: place
+	mkdir -p $(BUILD)/picture
+	PICTURE_ODB=$(FLOW_RESULTS)/3_place.odb PICTURE_SHAPES=$(BUILD)/picture/shapes.txt \
+	  openroad -no_init -exit scripts/layout_shapes.tcl < /dev/null
+	klayout -zz -r scripts/layout_picture.py -rd source=$(BUILD)/picture/shapes.txt -rd out=runs/ccp_place.png
 
 # what CI runs
 ci:

@@ -6,7 +6,7 @@ It is one flat ASAP7 block with 22 SRAM macros, a clock trunk with six regional 
 
 ![placed ccp](runs/ccp_place.png)
 
-*Placed database of run P2 (commit 89254ff): data macros along the north edge, filter tags west and cache tags east of the keep-out (hatched), bridge macros in two columns in the north-east, flops dark blue.*
+*Placed database of run P2 (commit 89254ff), drawn by `make picture`: data macros along the north edge, filter tags west and cache tags east of the keep-out (hatched), bridge macros in two columns in the north-east, flops dark blue.*
 
 ## Status
 
