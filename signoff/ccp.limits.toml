@@ -66,3 +66,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_lookups_per_100_cycles"
 min = 100
+
+# outline fixed at RTL freeze: 280.26 x 186.84 um, width 1.5 times height, 52% utilization at the first full pass
+[[goal]]
+figure = "die_area_um2"
+min = 52363
+max = 52364
