@@ -8,7 +8,16 @@ This document lists what the top level receives and what it must provide.
 Hand-off views
 --------------
 
-``make handoff`` builds every view from a clean checkout into ``build/handoff/``.
+``make handoff`` builds every view from the final database into ``build/handoff/``.
+The database and its parasitics are make variables, so the same target serves the output of any run.
+``HANDOFF_RESULTS`` names the flow's results folder (or ``HANDOFF_ODB`` and ``HANDOFF_GDS`` name the two files), and
+``HANDOFF_SPEF_DIR`` names a sign-off parasitics folder of the same database, with ``SS.spef``, ``TT.spef`` and
+``FF.spef``.
+Without ``HANDOFF_SPEF_DIR`` the parasitics are extracted again with the platform's rules.
+For example::
+
+   make handoff HANDOFF_RESULTS=<run>/flow/results/asap7/ccp/base \
+       HANDOFF_SPEF_DIR=<run>/signoff/ccp/parasitics
 
 .. list-table::
    :header-rows: 1
@@ -21,33 +30,194 @@ Hand-off views
      - the flow's final stream, with the kit's cells and macros as references
    * - abstract
      - ``ccp.lef``
-     - OpenROAD's abstract writer on the final database, every obstruction cut around the keep-out
-   * - timing, functional mode
-     - ``ccp_func_<corner>.lib`` for SS and FF
-     - ``write_timing_model``, one corner loaded in each session, from an SDC without driving cells
-   * - timing, shift mode
-     - ``ccp_shift_<corner>.lib`` for SS and FF
-     - as above, with the shift-mode SDC
+     - OpenROAD's abstract writer on the final database, checked against the database before it is handed off
+   * - timing models
+     - ``ccp_<mode>_<corner>.lib``, for modes ``func`` and ``shift`` and corners ``ss``, ``tt`` and ``ff``
+     - ``write_timing_model``, with one corner loaded in each session
+   * - constraints
+     - ``ccp_<mode>_<corner>.sdc``
+     - the mode's SDC in ``constraints/`` with its port budgets resolved at the corner
    * - netlist
      - ``ccp.v``
-     - the final netlist, with scan
+     - the final netlist with the scan chains, without fillers, taps and decaps
    * - parasitics
      - ``ccp_<corner>.spef``
-     - OpenRCX on the final database, with the platform's one set of rules for both corners
-   * - constraints
-     - ``ccp_func.sdc``, ``ccp_shift.sdc``
-     - copies of ``constraints/``
+     - OpenRCX on the final database, or a copy of sign-off's extraction
    * - trunk report
      - ``ccp_trunk.rpt``
-     - ``scripts/trunk_report.tcl``: insertion delay and skew for each region, each clock and each corner, with a last
-       line per corner that gives the verdict against the plan's limits and names any limit missed
+     - ``scripts/trunk_report.tcl``: insertion delay and skew for each region and each clock at the slow and fast corners,
+       with a last line per corner that gives the verdict against the plan's limits and names any limit missed
 
-The timing views are written from an SDC without ``set_driving_cell``, because ``write_timing_model`` would otherwise count
-the clock port's driving cell into every arc.
-The SDC files take their port budgets from ``at_mean_arrival``, which the sign-off installation's ``sdc.tcl`` defines, so
-the top must source that file ahead of them.
-The platform ships one OpenRCX rules file with a single model, so both SPEF files carry the same wire parasitics, and the
+The abstract and the six timing models are also committed in ``views/``, where ``make handoff-commit`` copies them.
+Each of these files begins with a comment line that names its generator.
+Sign-off's ``rebuilt`` check compares the committed files with the ones in ``build/handoff/``, which ``make signoff-run``
+builds first.
+The abstract must be equal, and the Liberty figures must agree within 1% or 0.5 ps.
+The committed views were written from the final database of run R2 and will be written again from the release database.
+GDS, netlist, parasitics and constraints are built and never committed.
+
+Timing models
+-------------
+
+Each model is one cell, ``ccp``, in a library named ``ccp_<mode>_<corner>``, with times in ps and capacitances in fF.
+The top loads the models of the mode that it times, and in each corner's session the file of that corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Files
+     - Clock pins with arcs
+     - Case analysis inside the block
+   * - functional
+     - ``ccp_func_ss.lib``, ``ccp_func_tt.lib``, ``ccp_func_ff.lib``
+     - ``core_clk`` and ``fab_clk``
+     - ``scan_mode`` and ``scan_en`` low
+   * - scan shift
+     - ``ccp_shift_ss.lib``, ``ccp_shift_tt.lib``, ``ccp_shift_ff.lib``
+     - ``scan_clk``
+     - ``scan_mode`` and ``scan_en`` high
+
+A model holds only for the case analysis that it was written with, so the top must hold ``scan_mode`` and ``scan_en`` at
+the mode's values.
+The arcs count from the block's clock pins and include the block's own clock tree.
+Each model is written in a session of its own with only its corner loaded, because with several corners in one session the
+fast view took the slow corner's clock-to-output, which hides hold misses at the top.
+The models are written from a copy of the mode's SDC without ``set_driving_cell``, because ``write_timing_model`` counts the
+clock port's driving cell into every arc.
+
+``write_timing_model`` leaves out the SDC's derates.
+A functional SS model written with the sign-off derates equals one written without any, in every figure.
+The arcs are therefore nominal for their corner, and the top must derate the ``ccp`` cell as it derates any other cell.
+Inside the block the memories are derated by 10% because they have a typical view only, and that extra margin is not in the
+models.
+
+In scan shift, ``scan_en`` holds every regional clock gate open.
+OpenSTA then passes no rising edge through the kit's clock gate, because the condition on its falling-only arc disables the
+default arc, and the registers behind the gates would have no clock.
+The timers of the hand-off read a copy of each sequential library without that condition, as sign-off does.
+With the mended copy, ``ccp_shift_ss.lib`` has 679 clock-to-output arcs on ``scan_clk``, where the earlier view had 11.
+
+Constraints
+-----------
+
+The hand-off SDC files can be read without the sign-off installation.
+``constraints/ccp_func.sdc`` and ``constraints/ccp_shift.sdc`` count their port budgets from the mean clock arrival at the
+block's registers, through ``at_mean_arrival`` of the sign-off installation's ``sdc.tcl``, which picks the register nearest
+the mean as a reference pin.
+The top has no such pin, so each hand-off file gives the budgets as plain delays against the clock's edge at the block's
+pin, for one corner.
+OpenSTA counts a ``-max`` delay from the reference pin's late arrival and a ``-min`` delay from its early arrival, so the
+hand-off delays are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Delay
+     - ``-max``
+     - ``-min``
+   * - input
+     - budget + late arrival
+     - budget + early arrival
+   * - output
+     - budget - late arrival
+     - budget - early arrival
+
+The arrivals at the reference registers of run R2 are listed below in ps.
+Each file also states them in a comment above the delays that use them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS early
+     - SS late
+     - TT early
+     - TT late
+     - FF early
+     - FF late
+   * - ``core_clk``
+     - 329.272
+     - 383.762
+     - 264.757
+     - 306.522
+     - 230.103
+     - 265.500
+   * - ``fab_clk``
+     - 299.217
+     - 353.879
+     - 229.166
+     - 270.064
+     - 190.793
+     - 223.486
+   * - ``scan_clk``
+     - 416.869
+     - 485.070
+     - 328.362
+     - 380.239
+     - 279.728
+     - 321.514
+
+The sign-off helper also sets every clock propagated once the tree is built, and the hand-off files say so in a
+``set_propagated_clock`` of their own.
+Everything else is carried over unchanged, with its comments: clocks and uncertainty, case analysis, derates, driving cell
+and load, and every exception with its written reason.
+A file is handed off only when every port's worst setup and hold slack, timed with the file alone, equals the slack with the
+mode's own SDC to 0.01 ps at that corner.
+``make handoff-selftest`` shows this check failing on a file whose ``-max`` delay of the mesh inputs lacks the clock
+arrival.
+The delays belong to their corner, so the SDC must be read with the Liberty and SPEF of the same corner.
+
+Parasitics
+----------
+
+The platform ships one OpenRCX rules file with a single model, so every SPEF file carries the same wire parasitics, and the
 corners differ only in their cell libraries.
+The layout is flat, and some net names contain a slash (``u_bridge\.u_rsp\.u_ram_0/net16053``).
+The SPEF files therefore declare ``|`` as their divider, as sign-off's own extraction does, so that such names stay whole.
+A reader that splits hierarchical names must use the divider of the file's header.
+In OpenSTA, sign-off sets ``sta::set_path_divider |`` ahead of ``read_spef`` and ``sta::set_path_divider /`` after it, and
+the hand-off scripts do the same.
+Every loaded net of the final database is annotated, and the timing sessions of the hand-off fail otherwise.
+
+Abstract
+--------
+
+The abstract is the block's full outline, 280.26 by 186.84 um, and obstructs M1 to M7 and the threshold-voltage implant
+layers over the whole block.
+M8 and M9 carry nothing of the block and are free for the top's grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+     - Count
+   * - mesh port
+     - west
+     - M4
+     - 786
+   * - fabric port and ``fab_clk``
+     - east
+     - M4
+     - 643
+   * - ``core_clk``, ``scan_clk``, resets and scan
+     - south, beside the keep-out
+     - M5
+     - 22
+   * - ``VDD`` (``USE POWER``) and ``VSS`` (``USE GROUND``)
+     - M7 straps
+     - M7
+     - 26 straps each
+
+Each supply pin is the set of the block's M7 straps of that net, 0.544 um wide at a pitch of about 10.8 um, running from
+y = 0.531 to 186.309 um.
+The straps cross the keep-out, since they carry no signal.
+Before the abstract is handed off, ``scripts/handoff_views.tcl`` checks it against the database: the die, every port with its
+direction, each supply pin on exactly the database's M7 straps, the obstructions on M1 to M7 over the keep-out, no signal pin
+in the keep-out, and no shape on M8 or M9.
+``make handoff-selftest`` shows the check failing on an abstract with the keep-out open on M3 and the ``VDD`` pin off M7.
 
 Supplies
 --------
@@ -58,7 +228,6 @@ top's grid crosses an M7 pin.
 The analysis takes one M8 strap pair every 24 um across the block's width, which the top must provide or improve on.
 The block's own drop adds to the drop in the top's grid, so the top's budget for its own grid is the chip's limit less the
 block's figure in the README.
-M8 and M9 over the block are free for the top.
 
 Clocks and resets
 -----------------
@@ -79,4 +248,21 @@ Keep-out
 
 The block leaves a keep-out centred on its south edge, a fifth of its width by a sixth of its height, for the chip's process
 and voltage monitor.
-It holds no cells and no wires on M1 to M7.
+In the database it is the blockage from x = 112.104 to 168.156 um and y = 0 to 31.32 um.
+It holds no cells and no signal wires on M1 to M7, and the abstract obstructs it on M1 to M7, so that the top routes no
+signal of its own there on those layers.
+
+Estimates
+---------
+
+The fakeram macros have a typical view only, which every corner reads.
+These figures rest on it and are estimates:
+
+- the setup and hold arcs of ``fab_rsp_ready`` in both modes and at every corner,
+- the slack of every path inside the block that starts or ends at a memory,
+- the clock arrivals at the memories' clock pins in the trunk report, whose load is the typical view's pin capacitance,
+- power and static drop, which count each memory at a fixed power.
+
+``fab_rsp_ready`` is the only port that reaches memory pins with no register between, the read enables of the four bridge
+response memories (``u_bridge.u_rsp.u_ram_0`` to ``u_ram_3``).
+The fan-in and fan-out of every other port end at registers only, so its arcs do not rest on a memory's view.

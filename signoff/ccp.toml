@@ -113,6 +113,16 @@ scheme = "qualified"
 from = ["u_bridge.u_req.entry_q", "u_bridge.u_rsp.side_q", "u_bridge.u_wdat.side_q"]
 reason = "FIFO words held in flops, read only at addresses that the reader's own pointer reaches after the writer's Gray pointer has crossed"
 
+# hand-off views
+# make handoff builds them from the final database, and make handoff-commit copies them to views/.
+[[rebuilt]]
+committed = "views/ccp.lef"
+built = "build/handoff/ccp.lef"
+
+[[rebuilt]]
+committed = "views/ccp_*.lib"
+built = "build/handoff/ccp_*.lib"
+
 # static drop
 # The block is fed only where the top's M8 straps cross its M7 pins, one strap pair every 24 um. make feed-points writes
 # the sources from the die and the M7 straps of flow/pdn.tcl.
