@@ -58,28 +58,33 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
 export HOLD_SLACK_MARGIN = 20
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 20
 
 # clock tree
-# the trunk is placed by flow/trunk.tcl, and the tree builder builds only below each gate and free-running tap.
+# the trunk and the trees below the gates are placed by flow/trunk.tcl, and the tree builder builds only below the
+# free-running taps.
 # Timing is repaired after the SDC is read again with the built tree, so the stock repair in the tree step is skipped.
 # The tree nets keep no non-default rule, to avoid ODB-0445 in that repair.
 export PRE_CTS_TCL = flow/trunk.tcl
 export POST_CTS_TCL = flow/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CCP_CTS_SDC = constraints/ccp_flow.sdc
-export CCP_TRUNK_BUFFER = BUFx12_ASAP7_75t_SL
+export CCP_TRUNK_BUFFER = BUFx24_ASAP7_75t_SL
+export CCP_GATE_CELL = ICGx2_ASAP7_75t_SL
+export CCP_MUX_CELL = AO22x2_ASAP7_75t_SL
 export CCP_CTS_ARGS = -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 50 -repair_clock_nets -apply_ndr none -buf_list {BUFx12_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} -root_buf BUFx24_ASAP7_75t_SL
-export CCP_MEMORY_BUFFER = BUFx24_ASAP7_75t_SL
+export CCP_TREE_BUFFER = BUFx24_ASAP7_75t_SL
+export CCP_LEAF_BUFFER = BUFx24_ASAP7_75t_SL
 export CCP_DELAY_BUFFER = BUFx2_ASAP7_75t_L
 export CCP_DELAY_STEP = 20
+export CCP_SETUP_MARGIN = 30
 
 # global route
-# the stock repair after global routing mended about 20 hold endpoints a minute with the routes updated after each
-# buffer, against some 10,000 left after the tree step, so it is skipped here and the routed database gets an ECO.
+# repair runs again on global-routing parasitics, with hold buffers kept off paths with less than 20 ps of setup slack.
 export PRE_GLOBAL_ROUTE_TCL = flow/pre_grt.tcl
+export CCP_CLOCK_LAYERS = M6-M7
 export POST_GLOBAL_ROUTE_TCL = flow/grt.tcl
-export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # detailed route
 # cells added by the repairs after the tree get their supplies before routing

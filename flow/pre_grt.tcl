@@ -1,14 +1,15 @@
 # trunk rule
-# the placed trunk, from the root muxes to the trunk ends, gets double spacing. A double width left width markers on M4
-# (M4.W.3) and Rect Only shapes on M5 beside the split buffer, so the width stays at the minimum. The nets below the
-# gates and taps keep the default rule.
+# the placed trunk, from the root muxes to the trunk ends, and the root and spoke nets below each gate get double
+# spacing. A double width left width markers on M4 (M4.W.3) and Rect Only shapes on M5 beside the split buffer in run
+# R1, so the width stays at the minimum. The other nets below the gates and taps keep the default rule.
 set block [ord::get_db_block]
 set trunk_nets {}
 foreach mux {u_clock_ctrl.u_mux_core/u_mux u_clock_ctrl.u_mux_fab/u_mux} {
   lappend trunk_nets [[[$block findInst $mux] findITerm Y] getNet]
 }
 foreach net [$block getNets] {
-  if {[string match clknet_trunk_* [$net getName]] && ![regexp {_(free|registers)$} [$net getName]]} {
+  if {([string match clknet_trunk_* [$net getName]] && ![regexp {_(free|registers)$} [$net getName]]) ||
+      [regexp {^clknet_tree_[a-z]+_(root|spoke[0-9]+)$} [$net getName]]} {
     lappend trunk_nets $net
   }
 }
@@ -19,5 +20,6 @@ foreach net $trunk_nets {
 puts "trunk rule on [llength $trunk_nets] nets"
 
 # clock layers
-# every clock net is routed on M4 to M7, whose resistance is half that of M2 and M3, as the tree was built for M5 wires.
-set_routing_layers -clock M4-M7
+# every clock net is routed on M6 and M7, whose resistance is 12 ohm/um against 19 to 20 on M4 and M5. In the tree
+# trials this took the latest register of core_clk from 480 to 418 ps on global-routing parasitics.
+set_routing_layers -clock $::env(CCP_CLOCK_LAYERS)

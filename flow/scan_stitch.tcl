@@ -98,21 +98,25 @@ foreach inst [$block getInsts] {
     utl::error FLW 930 "scan stitch: [$inst getName] is clocked from {$ports}"
   }
   lassign [$inst getLocation] x y
-  dict lappend flops $domain [list $inst $x $y]
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  set group [expr {$driver ne "NULL" && [[$driver getInst] findITerm GCLK] ne "NULL" ? [[$driver getInst] getName] : "free"}]
+  dict lappend flops $domain [list $inst $x $y $group]
 }
 
-# serpentine order, 10 um bands
+# serpentine order, 10 um bands, one clock gate's flops after another
+# a chain that hops between the trees of two gates sees their skew at every hop, which made most of the hold misses
+# on scan inputs in the tree trials, so the flops of each gate are stitched together.
 proc serpentine {entries} {
   set band [expr {10 * [[ord::get_db_block] getDbUnitsPerMicron]}]
   set keyed {}
   foreach entry $entries {
-    lassign $entry inst x y
+    lassign $entry inst x y group
     set row [expr {$y / $band}]
-    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+    lappend keyed [list $group $row [expr {$row % 2 ? -$x : $x}] $inst]
   }
   set ordered {}
-  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend ordered [lindex $entry 2]
+  foreach entry [lsort -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {
+    lappend ordered [lindex $entry 3]
   }
   return $ordered
 }

@@ -1,6 +1,6 @@
-# clock wires on M5
-# the platform's clock wire estimate is 51 ohm/um, while the trunk and trees are routed on M4 and up (M5 has 19).
-set_wire_rc -clock -layer M5
+# clock wires on M6
+# the platform's clock wire estimate is 51 ohm/um, while the trunk and trees are routed on M6 and M7 (12 ohm/um).
+set_wire_rc -clock -layer M6
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -61,28 +61,6 @@ proc trunk_run {name input from to} {
   return $net
 }
 
-proc sink_centroid {iterms} {
-  set x 0
-  set y 0
-  foreach iterm $iterms {
-    lassign [[$iterm getInst] getLocation] inst_x inst_y
-    incr x $inst_x
-    incr y $inst_y
-  }
-  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
-}
-
-proc pin_centroid {iterms} {
-  set x 0
-  set y 0
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    incr x $pin_x
-    incr y $pin_y
-  }
-  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
-}
-
 proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
@@ -91,7 +69,7 @@ set ::trunk_buffers {}
 
 # memory clock pins off the tree
 # the tree builder would give the memories a macro tree of their own, clocked well apart from the registers. Their
-# pins are hung on their region's tree after it is built.
+# pins become leaves of their region's distribution below.
 set ::memory_clock_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -125,76 +103,181 @@ lassign $keepout keepout_x0 keepout_y0 keepout_x1 keepout_y1
 
 set ::gate_names {mesh engine sf lc bridge fab}
 
-# memories far from their registers
-# a memory clock pin with no register of its gate within 40 um gets a branch of its own after the tree is built
-set ::far_pins [dict create]
-foreach entry $::memory_clock_pins {
-  lassign $entry inst_name pin_name net_name
-  set region ""
-  foreach name $::gate_names {
-    if {[[[[$block findInst u_clock_ctrl.u_gate_$name/u_icg] findITerm GCLK] getNet] getName] eq $net_name} {
-      set region $name
-    }
+# distribution below each gate
+# a root buffer beside the gate drives one spoke buffer for each top, also beside the gate, so that every long wire
+# below the gate runs from one driver to one load. Each top drives at most 8 middles within 100 um, each middle at most
+# 6 leaves within 40 um, and each leaf at most 36 registers within 32 um, every buffer at the middle of what it drives.
+# A region of at most 64 leaves has no middles, and its tops drive the leaves.
+# Each SRAM clock pin is a leaf of its own, with its buffer beside the pin, so that a memory is clocked at the same
+# depth as the registers around it.
+set ::tree_master [[ord::get_db] findMaster $::env(CCP_TREE_BUFFER)]
+set ::gate_master [[ord::get_db] findMaster $::env(CCP_GATE_CELL)]
+set ::leaf_master [[ord::get_db] findMaster $::env(CCP_LEAF_BUFFER)]
+
+proc pin_point {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
   }
-  if {$region eq ""} {
-    continue
-  }
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
-  set pin_point [[$iterm getInst] getLocation]
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  if {$found} {
-    set pin_point [list $pin_x $pin_y]
-  }
-  set near 0
-  foreach sink [[[[$block findInst u_clock_ctrl.u_gate_$region/u_icg] findITerm GCLK] getNet] getITerms] {
-    if {[$sink isInputSignal] && [distance $pin_point [[$sink getInst] getLocation]] <= [um 40]} {
-      set near 1
-      break
-    }
-  }
-  if {!$near} {
-    dict lappend ::far_pins $region $iterm
-  }
-}
-dict for {region iterms} $::far_pins {
-  puts "trunk: $region has [llength $iterms] memory clock pins far from its registers"
+  return [list $x $y]
 }
 
-# regional gates at the middle of their registers
-set gates [dict create]
+# beside the macro edge that the pin lies on, in the pin channel
+proc beside_pin {iterm} {
+  lassign [pin_point $iterm] x y
+  set box [[$iterm getInst] getBBox]
+  set x [expr {abs($x - [$box xMin]) < abs($x - [$box xMax]) ? [$box xMin] - 3 * $::trunk_row : [$box xMax] + 2 * $::trunk_row}]
+  return [list $x $y]
+}
+
+# items are {x y weight payload}. A group is split across its longer side, in shares that leave each part at most
+# limit weight, until it also fits within the diameter (half perimeter).
+proc split_groups {items limit diameter} {
+  set xs {}
+  set ys {}
+  set weight 0
+  foreach item $items {
+    lassign $item x y item_weight
+    lappend xs $x
+    lappend ys $y
+    incr weight $item_weight
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] == 1 || ($weight <= $limit && $width + $height <= $diameter)} {
+    return [list $items]
+  }
+  set parts [expr {max(2, int(ceil(double($weight) / $limit)))}]
+  set share [expr {double($weight) * ($parts / 2) / $parts}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+  set sum 0
+  set cut 0
+  foreach item $sorted {
+    if {$cut > 0 && $sum + [lindex $item 2] / 2.0 > $share} {
+      break
+    }
+    incr sum [lindex $item 2]
+    incr cut
+  }
+  set cut [expr {min(max($cut, 1), [llength $sorted] - 1)}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$cut - 1}]] $limit $diameter] \
+    [split_groups [lrange $sorted $cut end] $limit $diameter]]
+}
+
+proc group_middle {group} {
+  set x 0
+  set y 0
+  foreach item $group {
+    incr x [lindex $item 0]
+    incr y [lindex $item 1]
+  }
+  return [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+}
+
+# a buffer driving the group's pins, returned as an item of the level above
+proc tree_buffer {name master group {point {}}} {
+  set block [ord::get_db_block]
+  if {![llength $point]} {
+    set point [group_middle $group]
+  }
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block [string map {clkbuf_ clknet_} $name]]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
+  foreach item $group {
+    set iterm [lindex $item 3]
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+    $iterm connect $output
+  }
+  place_at $buffer {*}$point
+  incr ::tree_buffer_count
+  return [list {*}$point 1 [$buffer findITerm A]]
+}
+
+set ::tree_buffer_count 0
+set ::tree_tops [dict create]
 foreach region $::gate_names {
   set gate [$block findInst u_clock_ctrl.u_gate_$region/u_icg]
   if {$gate eq "NULL"} {
     utl::error FLW 931 "trunk: no $region gate"
   }
-  set sinks {}
-  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+  set gated [[$gate findITerm GCLK] getNet]
+  set registers {}
+  foreach iterm [$gated getITerms] {
     if {[$iterm isInputSignal]} {
-      lappend sinks $iterm
+      lappend registers [list {*}[pin_point $iterm] 1 $iterm]
     }
   }
-  set point [sink_centroid $sinks]
-
-  # a gate with far memories stands at the middle of its clock pin load, where a memory clock pin (25 fF) counts as 40
-  # register clock pins (about 0.6 fF each)
-  if {[dict exists $::far_pins $region]} {
-    set memories [dict get $::far_pins $region]
-    lassign [pin_centroid $memories] memory_x memory_y
-    set weight [expr {40.0 * [llength $memories] / (40.0 * [llength $memories] + [llength $sinks])}]
-    set point [list [expr {round([lindex $point 0] + ($memory_x - [lindex $point 0]) * $weight)}] \
-      [expr {round([lindex $point 1] + ($memory_y - [lindex $point 1]) * $weight)}]]
+  set leaves {}
+  set index 0
+  foreach group [split_groups $registers 36 [um 32]] {
+    lappend leaves [tree_buffer clkbuf_tree_${region}_leaf[incr index] $::leaf_master $group]
   }
+  set memories 0
+  foreach entry $::memory_clock_pins {
+    lassign $entry inst_name pin_name net_name
+    if {$net_name ne [$gated getName]} {
+      continue
+    }
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    lappend leaves [tree_buffer clkbuf_tree_${region}_leaf[incr index] $::leaf_master \
+      [list [list 0 0 1 $iterm]] [beside_pin $iterm]]
+    incr memories
+  }
+  set middles {}
+  set index 0
+  if {[llength $leaves] > 64} {
+    foreach group [split_groups $leaves 6 [um 40]] {
+      lappend middles [tree_buffer clkbuf_tree_${region}_middle[incr index] $::tree_master $group]
+    }
+  } else {
+    set middles $leaves
+  }
+  set tops {}
+  set index 0
+  foreach group [split_groups $middles 8 [um 100]] {
+    lappend tops [tree_buffer clkbuf_tree_${region}_top[incr index] $::tree_master $group]
+  }
+  dict set ::tree_tops $region $tops
+  puts [format "trunk: %s tree, %d registers and %d memory clock pins, %d leaves, %d middles, %d tops" $region \
+    [llength $registers] $memories [llength $leaves] [llength $middles] [llength $tops]]
+}
+foreach entry $::memory_clock_pins {
+  lassign $entry inst_name pin_name net_name
+  if {[[[$block findInst $inst_name] findITerm $pin_name] getNet] eq "NULL"} {
+    utl::error FLW 932 "trunk: memory clock pin $inst_name/$pin_name on $net_name is behind no regional gate"
+  }
+}
+
+# regional gates at the middle of their tops, each with its root and spokes beside it
+set gates [dict create]
+foreach region $::gate_names {
+  set gate [$block findInst u_clock_ctrl.u_gate_$region/u_icg]
+  set tops [dict get $::tree_tops $region]
+  set point [group_middle $tops]
   place_at $gate {*}$point
   dict set gates $region $point
+  $gate swapMaster $::gate_master
+  set beside [list [lindex $point 0] [expr {[lindex $point 1] + $::trunk_row}]]
+  set spokes {}
+  set index 0
+  foreach top $tops {
+    lappend spokes [tree_buffer clkbuf_tree_${region}_spoke[incr index] $::tree_master [list $top] $beside]
+  }
+  set root [tree_buffer clkbuf_tree_${region}_root $::tree_master $spokes $beside]
+  [lindex $root 3] connect [[$gate findITerm GCLK] getNet]
 
   # the enable register beside its gate
   set enable_driver [[[$gate findITerm ENA] getNet] getFirstOutput]
   if {$enable_driver ne "NULL" && [[[$enable_driver getInst] getMaster] isSequential]} {
     place_at [$enable_driver getInst] {*}$point
   }
-  puts [format "trunk: %s gate at %.1f %.1f, %d registers" $region [expr {double([lindex $point 0]) / $dbu}] \
-    [expr {double([lindex $point 1]) / $dbu}] [llength $sinks]]
+  puts [format "trunk: %s gate at %.1f %.1f" $region [expr {double([lindex $point 0]) / $dbu}] \
+    [expr {double([lindex $point 1]) / $dbu}]]
 }
+puts "trunk: $::tree_buffer_count tree buffers below the gates"
 
 # free-running registers to the nearest trunk end of their domain
 proc free_sinks {mux_name} {
@@ -214,11 +297,15 @@ proc free_sinks {mux_name} {
 }
 
 # root muxes at their pins
+# the muxes are SLVT, as the trunk buffers are
+set mux_master [[ord::get_db] findMaster $::env(CCP_MUX_CELL)]
 set core_pin [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 set core_mux [$block findInst u_clock_ctrl.u_mux_core/u_mux]
+$core_mux swapMaster $mux_master
 place_at $core_mux [$core_pin xMin] [expr {[$core_pin yMax] + $::trunk_row}]
 set fab_pin [[lindex [[$block findBTerm fab_clk] getBPins] 0] getBBox]
 set fab_mux [$block findInst u_clock_ctrl.u_mux_fab/u_mux]
+$fab_mux swapMaster $mux_master
 place_at $fab_mux [expr {[$fab_pin xMin] - [[$fab_mux getMaster] getWidth] - [um 2]}] [$fab_pin yMin]
 
 # trunk ends
@@ -231,7 +318,8 @@ proc trunk_end {region net} {
 }
 
 # core_clk
-# north along the keep-out's west side to its north-west corner, where one buffer drives an arm to each gate
+# north along the keep-out's west side to its north-west corner, where each arm to a gate has a head buffer of its own.
+# The mux drives the heads, with no root buffer between.
 lassign [free_sinks u_clock_ctrl.u_mux_core/u_mux] core_root core_free
 foreach iterm [$core_root getITerms] {
   if {[$iterm isInputSignal]} {
@@ -241,13 +329,12 @@ foreach iterm [$core_root getITerms] {
 set margin [um 4]
 set root_point [list [$core_pin xMin] [expr {[$core_pin yMax] + 3 * $::trunk_row}]]
 set corner_point [list [expr {$keepout_x0 - $margin}] [expr {$keepout_y1 + $margin}]]
-set trunk [trunk_buffer clkbuf_trunk_root $core_root {*}$root_point]
-set trunk [trunk_run clkbuf_trunk_south $trunk $root_point $corner_point]
-set split [trunk_buffer clkbuf_trunk_split $trunk {*}$corner_point]
+set trunk [trunk_run clkbuf_trunk_south $core_root $root_point $corner_point]
 set ends [dict create]
 foreach region {mesh sf engine lc bridge} {
   set point [dict get $gates $region]
-  dict set ends $region [trunk_end $region [trunk_run clkbuf_trunk_$region $split $corner_point $point]]
+  set head [trunk_buffer clkbuf_trunk_${region}_head $trunk {*}$corner_point]
+  dict set ends $region [trunk_end $region [trunk_run clkbuf_trunk_$region $head $corner_point $point]]
 }
 
 # fab_clk from its east pin to its gate
@@ -267,9 +354,6 @@ dict set ends fab [trunk_end fab [trunk_run clkbuf_trunk_fab $fab_trunk $fab_poi
 # each free-running register hangs on a tap beside the nearest gate of its domain, so that it and the first gated
 # stage see one arrival
 set ::tree_nets {}
-foreach region $::gate_names {
-  lappend ::tree_nets [[[$block findInst u_clock_ctrl.u_gate_$region/u_icg] findITerm GCLK] getNet]
-}
 foreach {domain regions free} [list core {mesh engine sf lc bridge} $core_free fab {fab} $fab_free] {
   set taps [dict create]
   foreach iterm $free {
@@ -286,7 +370,7 @@ foreach {domain regions free} [list core {mesh engine sf lc bridge} $core_free f
   }
   dict for {region iterms} $taps {
     lassign [dict get $gates $region] x y
-    set tap [trunk_buffer clkbuf_trunk_${region}_free [dict get $ends $region] $x [expr {$y + $::trunk_row}]]
+    set tap [trunk_buffer clkbuf_trunk_${region}_free [dict get $ends $region] $x [expr {$y + 2 * $::trunk_row}]]
     foreach iterm $iterms {
       $iterm connect $tap
     }
@@ -295,29 +379,8 @@ foreach {domain regions free} [list core {mesh engine sf lc bridge} $core_free f
   }
 }
 
-# registers of a gate with far memories
-# the gate drives one buffer ahead of its registers, where delay can be added to meet the memory branch
-dict for {region iterms} $::far_pins {
-  set gated [[[$block findInst u_clock_ctrl.u_gate_$region/u_icg] findITerm GCLK] getNet]
-  set registers [odb::dbNet_create $block clknet_trunk_${region}_registers]
-  $registers setSigType CLOCK
-  foreach iterm [$gated getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $registers
-    }
-  }
-  set buffer [odb::dbInst_create $block $::trunk_buffer clkbuf_trunk_${region}_registers]
-  [$buffer findITerm A] connect $gated
-  [$buffer findITerm Y] connect $registers
-  place_at $buffer {*}[dict get $gates $region]
-  lappend ::trunk_buffers [$buffer getName]
-  set position [lsearch $::tree_nets $gated]
-  set ::tree_nets [lreplace $::tree_nets $position $position $registers]
-}
-
-# the tree below each gate and each free-running tap only
-# the trunk above them is placed here, so the tree builder must not buffer it again
+# the tree builder below the free-running taps only
+# the trunk and the trees below the gates are placed here, so the tree builder must not buffer them again
 set names {}
 foreach net $::tree_nets {
   lappend names [$net getName]

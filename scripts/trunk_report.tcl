@@ -112,6 +112,17 @@ if {$routed} {
   read_spef $spef
   file delete $spef
   set parasitics "extracted from the routing"
+} elseif {[info exists ::env(CHECK_GLOBAL_ROUTE)]} {
+  # a tree judged before detailed routing, on the flow's global routing rules
+  source $platform/setRC.tcl
+  set_global_routing_layer_adjustment M2-M7 0.25
+  set_routing_layers -signal M2-M7
+  source flow/pre_grt.tcl
+  if {[catch {global_route -congestion_iterations 30} message]} {
+    stop "global routing failed: $message"
+  }
+  estimate_parasitics -global_routing
+  set parasitics "estimated from global routing"
 } else {
   source $platform/setRC.tcl
   estimate_parasitics -placement
