@@ -51,12 +51,12 @@
     "plusargs": [
       "+test=workload",
       "+test=fabric",
-      "+test=snoops,compack",
+      "+test=snoops,compack,compack_idle",
       "+test=config",
       "+test=credits",
       "+test=pace",
       "+test=latency",
-      "+test=reset_core",
+      "+test=reset_core,stray",
       "+test=reset_fab +seed=3",
       "+test=reset_both",
       "+test=random +seed=1",

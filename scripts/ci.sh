@@ -1,42 +1,90 @@
 #!/usr/bin/env bash
-# function checks beside the flow through placement, then the checks on the placed design
+# function checks and the bench selftest beside the flow through placement, then the checks on the placed design
 set -u
 cd "$(dirname "$0")/.."
 out=build/ci
 mkdir -p $out
+rm -f $out/*.seconds
 passed=0
 failed=0
+declare -A pids
+
+# Placement gets 8 threads, the function checks 4 and the bench selftest 3, so that the three fit 15 cores. Placement
+# sets the length of a run, and the other two end well inside it.
+FLOW_THREADS=${FLOW_THREADS:-8}
+FUNCTION_CORES=${FUNCTION_CORES:-4}
+BENCH_SELFTEST_JOBS=${BENCH_SELFTEST_JOBS:-3}
+export BENCH_SELFTEST_JOBS
 
 record() {
+  local seconds
+  seconds=$(cat $out/$1.seconds 2>/dev/null || echo "?")
   if [ "$2" -eq 0 ]; then
-    echo "PASS $1"
+    echo "PASS $1 ($seconds s)"
     passed=$((passed + 1))
   else
-    echo "FAIL $1 (exit $2, log $out/$1.log)"
+    echo "FAIL $1 (exit $2, $seconds s, log $out/$1.log)"
     tail -25 $out/$1.log
     failed=$((failed + 1))
   fi
 }
 
-step() {
+# $1 the step's name, then its command, run in the background
+start() {
   local name=$1
   shift
-  "$@" > $out/$name.log 2>&1
-  record $name $?
+  (
+    begin=$SECONDS
+    "$@" > $out/$name.log 2>&1
+    status=$?
+    echo $((SECONDS - begin)) > $out/$name.seconds
+    exit $status
+  ) &
+  pids[$name]=$!
 }
 
-make function > $out/function.log 2>&1 &
-function_job=$!
+finish() {
+  local status
+  wait "${pids[$1]}"
+  status=$?
+  record "$1" $status
+  return $status
+}
 
-step place make place FLOW_THREADS=8
-step early make early
-step floorplan make floorplan-check
-step floorplan-bad make floorplan-check-bad
-step checks-selftest make checks-selftest
-step bench-selftest make bench-selftest
+# a step that needs the placed design fails without running when placement failed
+not_run() {
+  echo "not run: placement failed" > $out/$1.log
+  echo 0 > $out/$1.seconds
+  record "$1" 1
+}
 
-wait $function_job
-record function $?
+# make function's command, with its cores set
+start function signoff run signoff/ccp.toml -j "$FUNCTION_CORES" --only lock,design,bench,coverage,mutants \
+  --out build/signoff/function
+start bench-selftest make bench-selftest
+start place make place FLOW_THREADS="$FLOW_THREADS"
+finish place
+place_status=$?
+
+# The placed design is only read from here on, and each step writes to a folder of its own. The selftests of the own
+# checks are independent of one another, and the scan shift pair takes longest.
+if [ $place_status -eq 0 ]; then
+  start early make early
+  start floorplan make floorplan-check FLOW_THREADS=2
+  start floorplan-bad make floorplan-check-bad FLOW_THREADS=2
+  start checks-selftest make -j 7 -O checks-selftest
+  finish early
+  finish floorplan
+  finish floorplan-bad
+  finish checks-selftest
+else
+  for name in early floorplan floorplan-bad checks-selftest; do
+    not_run $name
+  done
+fi
+
+finish bench-selftest
+finish function
 grep -E "^SIGNOFF" $out/function.log $out/early.log
 
 echo "$passed passed, $failed failed"

@@ -73,6 +73,15 @@ module ccp_mesh_home
   int unsigned service_per_cycle = 2;
   bit armed /* verilator public_flat_rw */ = 0;
 
+  // Out of protocol: ReadUnique or CleanUnique of such a line is answered with CompDBIDResp and no grant, and the home
+  // takes the request as ended. Its dbid stays reserved until a core reset, and a CompAck or CopyBackWrData that names
+  // it is counted, not judged.
+  bit dbid_for_unique [line_addr_t];
+  bit stray_open [256];
+  int stray_answers = 0;
+  int stray_acks = 0;
+  int stray_copies = 0;
+
   // snoops issued as the CompAck of a line's grant arrives, so that they reach the port in the next cycle
   logic [3:0] ack_snoop_op [line_addr_t];
   int ack_snoop_intent [line_addr_t];
@@ -226,6 +235,7 @@ module ccp_mesh_home
       grant_open[i] = 0;
       grant_sent[i] = 0;
       wb_open[i] = 0;
+      stray_open[i] = 0;
       cfg_open[i] = 0;
       cfg_acked[i] = 0;
     end
@@ -384,7 +394,7 @@ module ccp_mesh_home
   function automatic int alloc_dbid();
     for (int n = 0; n <= DBID_LAST - DBID_FIRST; n++) begin
       int candidate = DBID_FIRST + (next_dbid - DBID_FIRST + n) % (DBID_LAST - DBID_FIRST + 1);
-      if (!grant_open[candidate] && !wb_open[candidate]) begin
+      if (!grant_open[candidate] && !wb_open[candidate] && !stray_open[candidate]) begin
         next_dbid = candidate + 1 > DBID_LAST ? DBID_FIRST : candidate + 1;
         return candidate;
       end
@@ -434,6 +444,7 @@ module ccp_mesh_home
       grant_open[i] = 0;
       grant_sent[i] = 0;
       wb_open[i] = 0;
+      stray_open[i] = 0;
       cfg_open[i] = 0;
     end
     cfg_order.delete();
@@ -558,7 +569,9 @@ module ccp_mesh_home
           complete_snoop(int'(txnid), 1'b0, state, pass_dirty, '0);
       end
       RSP_COMP_ACK: begin
-        if (!grant_open[txnid] || !grant_sent[txnid])
+        if (stray_open[txnid])
+          stray_acks++;
+        else if (!grant_open[txnid] || !grant_sent[txnid])
           fail($sformatf("CompAck with txnid %0d for no open grant", txnid));
         else if (edge_now <= grant_last_edge[txnid])
           fail($sformatf("CompAck %0d before the port took the grant", txnid));
@@ -640,7 +653,9 @@ module ccp_mesh_home
         end
       end
       DAT_COPY_BACK: begin
-        if (!wb_open[txnid])
+        if (stray_open[txnid])
+          stray_copies++;
+        else if (!wb_open[txnid])
           fail($sformatf("CopyBackWrData with txnid %0d for no open write-back", txnid));
         else begin
           string problem;
@@ -671,6 +686,18 @@ module ccp_mesh_home
     int dbid;
     trace(addr, $sformatf("home serves opcode %0d txnid %0d", opcode, txnid));
     if (ack_snoop_op.exists(addr)) cover_left = cover_limit;
+    if (flag(dbid_for_unique, addr) && opcode inside {REQ_READ_UNIQUE, REQ_CLEAN_UNIQUE}) begin
+      dbid = alloc_dbid();
+      trace(addr, $sformatf("CompDBIDResp dbid %0d for opcode %0d", dbid, opcode));
+      response_queue.push_back(rsp_flit(RSP_COMP_DBID, 8'(txnid), 8'(dbid), 1'b0, ST_I));
+      response_queue_tag.push_back(-1);
+      stray_open[dbid] = 1;
+      stray_answers++;
+      req_open[txnid] = 0;
+      line_request[addr] = 0;
+      if (fabric_open_now > 0) fabric_open_now--;
+      return;
+    end
     case (opcode)
       REQ_READ_SHARED, REQ_READ_UNIQUE: begin
         logic [1:0] state = choose_grant(addr, opcode);

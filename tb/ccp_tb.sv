@@ -1141,6 +1141,53 @@ module ccp_tb;
                       what, opcode, addr));
     endtask
 
+    // A home that answers a store's CleanUnique or ReadUnique with CompDBIDResp grants nothing, so the store must not
+    // complete before the core reset that ends the case. Fills held open at the home occupy other tracker entries, so
+    // the cases put the store's request in different entries.
+    task stray_dbid(bit clean_unique, int busy, string what);
+      line_addr_t addr = line_at(fresh_tag(), fresh_set());
+      line_addr_t held [$];
+      int ticket, answers, before_links;
+      line_t value;
+      line_t data = random_line();
+      logic [63:0] mask = random_mask();
+      if (clean_unique) make_state(addr, HOLD_S);
+      quiesce(what);
+      for (int i = 0; i < busy; i++) begin
+        line_addr_t other = line_at(fresh_tag(), fresh_set());
+        home.hold_line[other] = 1;
+        void'(fabric.submit(FOP_READ_ONCE, other, '0, '0, 0));
+        wait_request(other, REQ_READ_SHARED, $sformatf("%s: held fill %0d", what, i));
+        held.push_back(other);
+      end
+      answers = home.stray_answers;
+      home.dbid_for_unique[addr] = 1;
+      submit(FOP_WRITE_PARTIAL, addr, data, mask, ticket);
+      `CCP_WAIT(home.stray_answers > answers, 5000, $sformatf("%s: CompDBIDResp", what))
+      cycles(300);
+      check(!fabric.finished(ticket),
+            $sformatf("%s: the store to line %h completed, though the home never made the line unique", what, addr));
+
+      // a core reset ends the case, and the line is then stored and read as usual
+      home.dbid_for_unique.delete(addr);
+      foreach (held[i]) home.hold_line.delete(held[i]);
+      before_links = home.tx_links_up;
+      pulse_core_reset(0.0, 16);
+      `CCP_WAIT(home.tx_links_up > before_links, 20000, $sformatf("%s: transmit link after the core reset", what))
+      wait_port_up(what);
+      finish_ticket(ticket, what);
+      quiesce(what);
+      store_line(FOP_WRITE_PARTIAL, addr, data, mask);
+      read_line(FOP_READ_ONCE, addr, value);
+    endtask
+
+    task test_stray();
+      cancel_allowed = 1;
+      for (int busy = 0; busy < 8; busy++)
+        stray_dbid(1'b1, busy, $sformatf("CompDBIDResp to CleanUnique behind %0d held fills", busy));
+      stray_dbid(1'b0, 0, "CompDBIDResp to ReadUnique");
+    endtask
+
     task test_compack();
       logic [3:0] kinds [4] = '{SNP_SHARED, SNP_UNIQUE, SNP_CLEAN_INVALID, SNP_MAKE_INVALID};
       logic [1:0] grants [3] = '{ST_SC, ST_UC, ST_UD};
@@ -1230,6 +1277,59 @@ module ccp_tb;
                         response_name(home.snoop_data[ids[i]], home.snoop_state[ids[i]]),
                         response_name(with_data, response)));
       end
+    endtask
+
+    // Six fills answered by the home in one cycle, with nothing else in flight, each line snooped in the cycle after its
+    // own CompAck. Their installs wait for the lookup slot behind one another and behind those snoops.
+    task compack_released(int round, string what);
+      logic [3:0] kinds [4] = '{SNP_SHARED, SNP_UNIQUE, SNP_CLEAN_INVALID, SNP_MAKE_INVALID};
+      logic [1:0] grants [3] = '{ST_SC, ST_UC, ST_UD};
+      line_addr_t lines [$];
+      int tickets [$];
+      int ids [$];
+      int ticket, id;
+      int tag = fresh_tag();
+      int first_set = fresh_sets(6);
+      bit with_data;
+      logic [1:0] response;
+      quiesce(what);
+      for (int i = 0; i < 6; i++) begin
+        line_addr_t addr = line_at(tag, first_set + i);
+        home.hold_line[addr] = 1;
+        home.grant_override[addr] = grants[(round * 6 + i) % 3];
+        arm_ack_snoop(addr, kinds[(round * 6 + i) % 4]);
+        submit(i % 2 ? FOP_READ_SHARED : FOP_READ_ONCE, addr, '0, '0, ticket);
+        lines.push_back(addr);
+        tickets.push_back(ticket);
+      end
+      foreach (lines[i]) wait_request(lines[i], REQ_READ_SHARED, $sformatf("%s: fill request", what));
+      cycles(30);
+      foreach (lines[i]) home.hold_line.delete(lines[i]);
+      foreach (lines[i]) begin
+        ack_snoop_finish(lines[i], what, id);
+        ids.push_back(id);
+      end
+      foreach (tickets[i]) finish_ticket(tickets[i], what);
+      quiesce(what);
+      foreach (lines[i]) begin
+        logic [1:0] grant = grants[(round * 6 + i) % 3];
+        logic [3:0] kind = kinds[(round * 6 + i) % 4];
+        home.grant_override.delete(lines[i]);
+        if (ids[i] < 0 || home.snoop_cancelled[ids[i]]) continue;
+        expected_response(grant == ST_UD ? HOLD_M : grant == ST_UC ? HOLD_E : HOLD_S, kind, with_data, response);
+        check(home.snoop_data[ids[i]] == with_data && home.snoop_state[ids[i]] == response,
+              $sformatf("%s: snoop %0d of line %h granted %s answered %s, expected %s", what, kind, lines[i],
+                        ccp_ref_model::state_name(grant), response_name(home.snoop_data[ids[i]], home.snoop_state[ids[i]]),
+                        response_name(with_data, response)));
+      end
+    endtask
+
+    // On an idle port the install of a single fill is looked up in the cycle in which an early CompAck would leave, so
+    // this form lets installs wait for the lookup slot instead.
+    task test_compack_idle();
+      flush("before the idle-port CompAck cases");
+      next_set = 0;
+      for (int round = 0; round < 2; round++) compack_released(round, "idle port, fills answered together");
     endtask
 
     task test_config();
@@ -2087,6 +2187,14 @@ module ccp_tb;
         minimum_requests += 300;
         minimum_snoops += 100;
         tests.test_random(1'b1);
+      end
+      "stray": begin
+        tests.test_stray();
+      end
+      "compack_idle": begin
+        minimum_requests += 12;
+        minimum_snoops += 12;
+        tests.test_compack_idle();
       end
       "compack": begin
         minimum_requests += 200;
