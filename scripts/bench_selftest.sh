@@ -1,6 +1,9 @@
 #!/usr/bin/env bash
 # The directed bench tests must pass on the sources and fail on copies with a known fault: the compack tests, busy and
-# idle port, with CompAck sent ahead of the install, and the stray test with CompDBIDResp taken as a grant.
+# idle port, with CompAck sent ahead of the install, and the stray test with CompDBIDResp taken as a grant. Every build
+# also carries the gate checks (tb/ccp_gate_checks.sv), which read the clock enables and tag macro pins inside the
+# design and so stay out of the sign-off bench. They must pass in all twelve runs on the sources and fail on copies
+# whose gates or tag macros break the plan's rules while the ports stay the same.
 set -eu
 cd "$(dirname "$0")/.."
 work=${BENCH_SELFTEST_WORK:-build/bench-selftest}
@@ -24,19 +27,21 @@ build() {
   sources=$(python3 -c "import json, sys; print(' '.join(sys.argv[1] + '/' + f for f in json.load(open('design.json'))['files']))" "$1")
   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
     -Wno-TIMESCALEMOD -Wno-ZERODLY --Mdir "$work/$2" --top-module ccp_tb -o bench -j "$jobs" \
-    "$work/cells.v" macros/*.v $sources $bench_files > "$work/$2.build.log" 2>&1 \
+    "$work/cells.v" macros/*.v $sources $bench_files tb/ccp_gate_checks.sv > "$work/$2.build.log" 2>&1 \
     || { echo "bench selftest: the $2 build failed (log $work/$2.build.log)"; exit 1; }
 }
 
-# $1 the build's name, $2 the test
+# $1 the build's name, $2 the test, then further plusargs
 run() {
-  "$work/$1/bench" "+test=$2" +period_ns=1.176 > "$work/$1.$2.log" 2>&1 || true
-  echo "$1, test=$2: $(grep -E '^BENCH (PASS|FAIL)' "$work/$1.$2.log" | tail -n 1)"
+  local name=$1 test=$2
+  shift 2
+  "$work/$name/bench" "+test=$test" "$@" +period_ns=1.176 > "$work/$name.$test.log" 2>&1 || true
+  echo "$name, test=$test${*:+ $*}: $(grep -E '^BENCH (PASS|FAIL)' "$work/$name.$test.log" | tail -n 1)"
 }
 
-# $1 the build's name, $2 the test
+# $1 the build's name, $2 the test, then further plusargs
 expect_pass() {
-  run "$1" "$2"
+  run "$@"
   grep -q '^BENCH PASS' "$work/$1.$2.log" || { echo "bench selftest: test=$2 fails on the sources"; exit 1; }
 }
 
@@ -52,9 +57,17 @@ expect_fail() {
 
 make_copy early tests/cases/bench/compack_early.patch
 make_copy ownership tests/cases/bench/compdbid_ownership.patch
+make_copy link_wake tests/cases/bench/mesh_link_wake.patch
+make_copy credit_wake tests/cases/bench/mesh_credit_wake.patch
+make_copy sf_force tests/cases/bench/sf_gate_force.patch
+make_copy tag_enable tests/cases/bench/cache_tag_enable.patch
+make_copy walk_rewrite tests/cases/bench/tag_walk_rewrite.patch
 build . sources
 build "$work/early" early
 build "$work/ownership" ownership
+for name in link_wake credit_wake sf_force tag_enable walk_rewrite; do
+  build "$work/$name" "$name"
+done
 
 expect_pass sources compack
 expect_pass sources compack_idle
@@ -62,4 +75,21 @@ expect_pass sources stray
 expect_fail early compack 'busy port, .*answered SnpResp I, expected SnpResp SC'
 expect_fail early compack_idle 'idle port, fills answered together: .*answered SnpResp I, expected SnpResp'
 expect_fail ownership stray 'CompDBIDResp to CleanUnique behind .* completed, though the home never made the line unique'
+
+# the twelve runs with the gate checks, which must have judged the port at rest
+python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" > "$work/plusargs"
+while read -r test extra; do
+  expect_pass sources "${test#+test=}" $extra
+  grep -q '^gate checks: ' "$work/sources.${test#+test=}.log" \
+    || { echo "bench selftest: the gate checks did not run in $test"; exit 1; }
+done < "$work/plusargs"
+rest=$(sed -n 's/^gate checks: \([0-9]*\) rest points.*/\1/p' "$work"/sources.*.log | awk '{ total += $1 } END { print total + 0 }')
+[ "$rest" -gt 0 ] || { echo "bench selftest: the gate checks judged no rest point"; exit 1; }
+echo "gate checks: $rest rest points judged on the sources"
+
+expect_fail link_wake latency 'port at rest: the mesh gate enable is 1 with its GATE_FORCE bit 0'
+expect_fail credit_wake credits 'mesh flit or credit taken while the mesh gate stays closed at the next edge'
+expect_fail sf_force config 'port at rest: the sf gate enable is 0 with its GATE_FORCE bit 1'
+expect_fail tag_enable latency 'tag macro of cache way 1 read with no lookup in C1'
+expect_fail walk_rewrite latency 'tag macro of .* written outside the tag walk and C4'
 echo "bench selftest: PASS"

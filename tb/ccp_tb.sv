@@ -63,6 +63,7 @@ module ccp_tb;
   int minimum_snoops = 0;
   int next_tag = 16;
   int next_set = 0;
+  int rest_points = 0;
 
   // mesh port
   logic mesh_txreq_flitv;
@@ -332,6 +333,7 @@ module ccp_tb;
                         home.hold[2]));
       end
       check(fabric.beats_owed == 0, $sformatf("%s: %0d store data beats were never taken", where, fabric.beats_owed));
+      rest_points++;
     endtask
 
     // every line snooped out
