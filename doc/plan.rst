@@ -234,48 +234,116 @@ Clock trunk and regional gates
 ------------------------------
 
 ``core_clk`` enters on the south edge just west of the keep-out.
-The AO22 root mux and a root buffer stand at the pin, and the trunk runs north along the keep-out's west side to a split
-buffer at its north-west corner.
-From there one arm runs to each of the five gates (mesh, engine, sf, lc, bridge), with a repeater every 90 um.
+Its AO22 root mux stands at the pin and drives one head buffer for each of the five arms (mesh, engine, sf, lc, bridge)
+at the keep-out's north-west corner, and each arm runs from its head to its gate with a repeater every 90 um.
 ``fab_clk`` enters on the east edge at mid height, and its mux and root buffer drive one arm to the fab gate.
-Trunk, arms and trees use SLVT BUFx12 and BUFx24 buffers, which are faster than LVT by about a quarter.
-The trunk nets carry a double-spacing rule from global routing on, and every clock net is routed on M4 to M7.
-A double width as well left width and Rect Only markers beside the split buffer in run R1.
+The muxes, trunk and tree buffers are SLVT, which is faster than LVT by about a quarter, and the trunk buffers are
+BUFx24.
 ASAP7 has no mux cell, so the scan clock mux is an AO22, counted in the trunk.
 
-Each gate stands at the middle of its clock pin load, where a memory clock pin (25 fF) counts as 40 register clock pins.
-The tree builder builds only below the gates and below the free-running taps, so the placed trunk is not buffered again.
-The tree builder's leaf clusters hold at most 30 registers within 50 um.
-An SRAM clock pin within 40 um of a register of its gate gets a BUFx24 beside the pin, fed from the net ahead of that
-register's leaf buffer, so that the memory is clocked with the leaf.
-The others get a branch of their own from the gate, one for each 80 um square of pins, and such a gate drives one buffer
-ahead of its registers, so that registers and memory branches can be brought to one arrival.
-The tree builder balances nothing across the nets it is given, so every branch is then brought to the latest one with
-delay buffers ahead of its gate or tap, first inside each gate with memory branches and then across both domains.
-Both domains end at one arrival, and delay buffers ahead of the ``core_clk`` mux's scan input make ``scan_clk`` reach
-both muxes together, so shift paths between the domains see the same skew as any other.
+Every clock net is routed on M6 and M7, whose resistance is about 12 ohm/um against 19 to 20 on M4 and M5.
+The trunk carries a double-spacing rule from global routing on.
+A double width as well left width and Rect Only markers beside the split buffer in run R1.
+
+Distribution below the gates
+----------------------------
+
+The tree below each gate is built by ``flow/trunk.tcl`` ahead of the tree builder, which is left only the small trees
+below the free-running taps.
+Its levels follow from the sink count and spread of each region, with every buffer placed at the middle of what it
+drives.
 
 .. list-table::
    :header-rows: 1
 
-   * - Budget
-     - Figure
-   * - pin to gate input (mux and trunk)
-     - at most 210 ps
+   * - Level
+     - Cell
+     - Drives
+   * - root
+     - BUFx24, beside the gate
+     - one spoke for each top
+   * - spoke
+     - BUFx24, beside the gate
+     - one wire to one top
+   * - top
+     - BUFx24
+     - at most 8 middles within 100 um (half perimeter)
+   * - middle
+     - BUFx24
+     - at most 6 leaves within 40 um, only in regions of more than 64 leaves
+   * - leaf
+     - BUFx24
+     - at most 36 registers within 32 um, or one SRAM clock pin from beside the pin
+
+A root that drove its tops directly spread their arrivals over 100 ps in the trials, because each long wire then
+carried the load of every other, so each top has a spoke of its own and each long wire runs from one driver to one load.
+An SRAM clock pin is a leaf of its region, so the memory is clocked at the depth of the registers around it and never
+waits on a wire from a distant net.
+
+.. list-table:: Engine tree (8,586 registers over 162 x 111 um)
+   :header-rows: 1
+
+   * - Level
+     - Count
+   * - tops
+     - 12
+   * - middles
+     - 62
+   * - leaves
+     - 273
+
+Balancing is done with BUFx2 delay buffers, each about 20 ps at the slow corner.
+The spokes of each gate are first brought to the latest of them, and then every gate and free-running tap to the
+latest branch of its own domain.
+The two domains are balanced apart, since no timed path crosses between them in a signed-off mode, so ``fab_clk`` is
+built for its own least insertion.
+Delay buffers ahead of the ``core_clk`` mux's scan input make ``scan_clk`` reach both muxes together.
+
+Clock budget
+------------
+
+Stage delays at the slow corner with the 5% late derate, read on global-routing parasitics in the tree trials
+(``runs/t3_tree_trials.rst``, trial f, engine branch), against the budget that meets the insertion limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Budget (ps)
+     - Trial f (ps)
+   * - mux and arm to the gate input
+     - 115
+     - about 120 (engine, without delay buffers)
    * - gate
-     - at most 30 ps
-   * - gate output to flops and SRAM clock pins
-     - at most 110 ps
-   * - insertion delay, each clock
-     - at most 350 ps
+     - 20
+     - 19
+   * - root
+     - 28
+     - 28
+   * - spoke and its wire
+     - 45
+     - 28 and 2 to 57
+   * - top and its wire
+     - 35
+     - 27 to 48
+   * - middle and its wire
+     - 32
+     - 28 to 39
+   * - leaf and its wire
+     - 32
+     - 24 to 37
+   * - insertion, latest register
+     - 350
+     - 418
    * - skew in each domain, SRAM clock pins included
-     - at most 80 ps
+     - 80
+     - 131 (``core_clk``), 24 (``fab_clk``)
 
-The longest arm runs from the pin round the keep-out to the bridge gate on the east edge, about 230 um.
-At roughly 0.55 ps/um for a buffered M6 route with 5% derate, that is about 130 ps, and the AO22 mux and a root buffer add
-about 40 ps, so 210 ps to the gate input holds with about 40 ps in hand.
+The far tops set the latest arrival, because their spokes and subtrees run 50 to 60 ps behind the mean, so the spokes
+are now balanced within each gate before the gates are balanced.
+The figures of record are the trunk report's on the routed and extracted database (``make trunk-report``).
 
-A gate sees the clock about a third of the insertion delay before its flops.
+A gate sees the clock a third to a half of the insertion delay before its flops.
 Each gate's enable is a register on the region's free-running branch and drives only a short wire into the gate, so the early
 gate clock costs it no more than that wire's slack.
 A few registers run free so that nothing that arrives is lost while a region sleeps: the input registers of both ports, the

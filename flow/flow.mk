@@ -45,7 +45,7 @@ GRT_STAMP := $(call flow_stamp,grt,5_1_grt.odb,GRT_KEY)
 ROUTE_STAMP := $(call flow_stamp,route,5_route.odb,ROUTE_KEY)
 FINAL_STAMP := $(call flow_stamp,final,6_final.gds,FINAL_KEY)
 
-.PHONY: synth floorplan place cts grt route final floorplan-check floorplan-check-bad
+.PHONY: synth floorplan place cts grt route final floorplan-check floorplan-check-bad tree-levels
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
@@ -111,3 +111,9 @@ floorplan-check-bad: $(PLACE_STAMP)
 	CHECK_ODB=$(FLOW_RESULTS)/3_place.odb $(FLOW_CHECK_INPUTS) CHECK_FEED_DIE='280 186.84' \
 	  openroad -no_init -exit -threads $(FLOW_THREADS) scripts/check_floorplan.tcl < /dev/null > $(FLOW_WORK)/check/feed_die.log 2>&1 || true
 	grep -q '^FAIL feed-point die' $(FLOW_WORK)/check/feed_die.log
+
+# clock arrival at each level of the trees below the gates (slow corner), on the tree step's database before repair
+TREE_LEVELS_ODB ?= 4_1_tree.odb
+tree-levels: $(CTS_STAMP)
+	$(ORFS) TREE_ODB=$(TREE_LEVELS_ODB) TREE_SDC=$(TREE_LEVELS_ODB:.odb=.sdc) $(if $(TREE_GLOBAL_ROUTE),TREE_GLOBAL_ROUTE=1) \
+	  run RUN_SCRIPT=scripts/tree_levels.tcl RUN_LOG_NAME_STEM=tree_levels

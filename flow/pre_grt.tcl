@@ -1,15 +1,15 @@
 # trunk rule
-# the placed trunk, from the root muxes to the trunk ends, and the root and spoke nets below each gate get double
-# spacing. A double width left width markers on M4 (M4.W.3) and Rect Only shapes on M5 beside the split buffer in run
-# R1, so the width stays at the minimum. The other nets below the gates and taps keep the default rule.
+# the placed trunk, from the root muxes to the trunk ends, gets double spacing. A double width left width markers on M4
+# (M4.W.3) and Rect Only shapes on M5 beside the split buffer in run R1, so the width stays at the minimum. The nets
+# below the gates and taps keep the default rule: with the rule on the 53 root and spoke nets as well, global routing
+# had not ended after 45 minutes in the tree trials, against about 16 without.
 set block [ord::get_db_block]
 set trunk_nets {}
 foreach mux {u_clock_ctrl.u_mux_core/u_mux u_clock_ctrl.u_mux_fab/u_mux} {
   lappend trunk_nets [[[$block findInst $mux] findITerm Y] getNet]
 }
 foreach net [$block getNets] {
-  if {([string match clknet_trunk_* [$net getName]] && ![regexp {_(free|registers)$} [$net getName]]) ||
-      [regexp {^clknet_tree_[a-z]+_(root|spoke[0-9]+)$} [$net getName]]} {
+  if {[string match clknet_trunk_* [$net getName]] && ![regexp {_(free|registers)$} [$net getName]]} {
     lappend trunk_nets $net
   }
 }
