@@ -2,7 +2,7 @@
 # the placed trunk, from the root muxes to the trunk ends, gets double spacing. A double width left width markers on M4
 # (M4.W.3) and Rect Only shapes on M5 beside the split buffer in run R1, so the width stays at the minimum. The nets
 # below the gates and taps keep the default rule: with the rule on the 53 root and spoke nets as well, global routing
-# had not ended after 45 minutes in the tree trials, against about 16 without.
+# had not ended after 45 minutes in the tree trials, against 6 minutes without.
 set block [ord::get_db_block]
 set trunk_nets {}
 foreach mux {u_clock_ctrl.u_mux_core/u_mux u_clock_ctrl.u_mux_fab/u_mux} {

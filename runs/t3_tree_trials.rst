@@ -39,7 +39,8 @@ f
 g
    e, with the spokes of each gate balanced to the latest of them and clock estimates on M6.
    With the double-spacing rule on the 53 root and spoke nets as well, its global routing had not ended after 45
-   minutes and was stopped, so the rule stays on the trunk only.
+   minutes and was stopped; without it, the same database routed globally in 6 minutes. The rule stays on the trunk
+   only.
 
 Global-routing readings are at the slow corner, clock nets on M4 to M7 unless stated.
 
