@@ -11,6 +11,42 @@ set_case_analysis 1 [get_ports scan_mode]
 # scan_en high holds every regional gate open and selects SI at every scan flop
 set_case_analysis 1 [get_ports scan_en]
 
+# paths between the domains
+# scan_en high selects SI at every scan flop, so in shift a flop captures only its chain predecessor, and no chain
+# crosses between the core_clk and fab_clk registers (6 chains on core_clk, 2 on fab_clk). The functional paths from
+# one domain's registers to the other's D pins are therefore never captured in shift, and they keep only the bound of
+# the crossings in func. The domains are traced from the root muxes through the clock network.
+proc domain_registers {root} {
+  set registers {}
+  set pending [get_nets -of_objects [get_pins $root]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      set output [get_pins -quiet -of_objects $cell -filter "direction == output && name =~ GCLK"]
+      if {![llength $output] && [regexp {^(BUF|INV|HB)} [get_property $cell ref_name]]} {
+        set output [get_pins -quiet -of_objects $cell -filter "direction == output"]
+      }
+      if {[llength $output]} {
+        lappend pending [get_nets -quiet -of_objects $output]
+      } elseif {[get_property $pin name] eq "CLK"} {
+        lappend registers $cell
+      }
+    }
+  }
+  return $registers
+}
+set core_registers [domain_registers u_clock_ctrl.u_mux_core/u_mux/Y]
+set fab_registers [domain_registers u_clock_ctrl.u_mux_fab/u_mux/Y]
+foreach {from to} [list $core_registers $fab_registers $fab_registers $core_registers] {
+  set data_pins [get_pins -of_objects $to -filter "direction == input && name == D"]
+  # the bound of the crossings in func
+  set_max_delay 1000 -ignore_clock_latency -from $from -to $data_pins
+  # D is not captured while scan_en is high
+  set_false_path -hold -from $from -to $data_pins
+}
+
 # derates
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

@@ -9,10 +9,16 @@ CHECKS_ODB ?= $(call checks_latest,1_synth.odb 2_floorplan.odb 3_place.odb 4_cts
 CHECKS_PLACED ?= $(call checks_latest,3_place.odb 4_cts.odb 5_route.odb 6_final.odb)
 CHECKS_TREE ?= $(call checks_latest,4_cts.odb 5_route.odb 6_final.odb)
 
-.PHONY: checks gate-share vt-share xcheck scan-shift trunk-report checks-selftest \
-	selftest-gate-share selftest-vt-share selftest-xcheck selftest-scan-shift selftest-trunk-report
+# extracted parasitics of CHECKS_TREE, one SPEF for each corner (SS.spef, TT.spef, FF.spef), such as sign-off's own.
+# Without them a routed database is extracted in each session and a placed one is estimated.
+CHECKS_SPEF ?=
+checks_spef = $(if $(CHECKS_SPEF),$(CHECKS_SPEF)/$(1).spef)
 
-checks: gate-share vt-share xcheck scan-shift trunk-report
+.PHONY: checks gate-share vt-share xcheck scan-shift trunk-report enable-slack hold-classes checks-selftest \
+	selftest-gate-share selftest-vt-share selftest-xcheck selftest-scan-shift selftest-trunk-report \
+	selftest-enable-slack selftest-hold-classes
+
+checks: gate-share vt-share xcheck scan-shift trunk-report enable-slack
 
 gate-share:
 	CHECK_ODB=$(CHECKS_ODB) $(CHECKS_OPENROAD) scripts/gate_share.tcl < /dev/null
@@ -35,6 +41,64 @@ trunk-report:
 	  sed -n '/^trunk report/,/^trunk report: /p' $(CHECKS_WORK)/trunk_$$corner.log | tee -a $(CHECKS_WORK)/trunk_report.txt; \
 	done; exit $$status
 
+# sequential views for the timing checks
+# The kit's clock gates pass no rising edge while SE is held at 1, so in shift the registers behind them would go
+# untimed. These copies drop the condition of that arc in every ICG cell, which is how sign-off times them.
+CHECKS_NLDM = /opt/orfs/flow/platforms/asap7/lib/NLDM
+CHECKS_LIBERTY = $(CHECKS_WORK)/liberty
+CHECKS_SEQ = $(foreach flavour,RVT LVT SLVT,$(foreach corner,SS TT FF,$(CHECKS_LIBERTY)/asap7sc7p5t_SEQ_$(flavour)_$(corner)_nldm_220123.lib))
+
+$(CHECKS_LIBERTY)/%.lib: $(CHECKS_NLDM)/%.lib
+	@mkdir -p $(@D)
+	awk '/^ *cell \(ICG/ { cells++; gate = 1 } gate && /when : "\(ENA\) \+ \(!ENA \* SE\)";/ { gate = 0; dropped++; next } { print } \
+	  END { if (cells == 0 || dropped != cells) { print "ICG arcs: " dropped " of " cells " changed" > "/dev/stderr"; exit 1 } }' $< > $@.part
+	mv $@.part $@
+
+# enable slack of the six regional gates, the two modes of a corner side by side
+CHECKS_ENABLE = $(CHECKS_WORK)/enable
+checks_enable_run = CHECK_ODB=$(1) CHECK_MODE=$(2) CORNER=$(3) CHECK_SPEF=$(4) CHECK_LIBERTY=$(CHECKS_LIBERTY) \
+	$(CHECKS_OPENROAD) scripts/enable_slack.tcl < /dev/null
+
+enable-slack: $(CHECKS_SEQ)
+	@mkdir -p $(CHECKS_ENABLE)
+	@status=0; for corner in SS TT FF; do \
+	  jobs=; \
+	  for mode in func shift; do \
+	    $(call checks_enable_run,$(CHECKS_TREE),$$mode,$$corner,$(call checks_spef,$$corner)) > $(CHECKS_ENABLE)/$${mode}_$$corner.log 2>&1 & \
+	    jobs="$$jobs $$!"; \
+	  done; \
+	  for job in $$jobs; do wait $$job || status=1; done; \
+	done; \
+	logs=$$(for corner in SS TT FF; do for mode in func shift; do echo $(CHECKS_ENABLE)/$${mode}_$$corner.log; done; done); \
+	{ grep -h '^enable slack for' $$logs; grep -h -m1 '^gate ' $$logs | head -1; \
+	  grep -hE '^(mesh|engine|sf|lc|bridge|fab) +(func|shift) ' $$logs; grep -h '^enable slack: FAIL' $$logs; } > $(CHECKS_WORK)/enable_slack.txt; \
+	rows=$$(grep -cE '^(mesh|engine|sf|lc|bridge|fab) +(func|shift) +(SS|TT|FF) +-?[0-9.]+ +-?[0-9.]+ ' $(CHECKS_WORK)/enable_slack.txt); \
+	if [ $$status -eq 0 ] && [ $$rows -eq 36 ]; then echo "enable slack: PASS (6 gates, 2 modes, 3 corners)"; \
+	else echo "enable slack: FAIL ($$rows of 36 gate, mode and corner rows with both slacks)"; status=1; fi >> $(CHECKS_WORK)/enable_slack.txt; \
+	cat $(CHECKS_WORK)/enable_slack.txt; exit $$status
+
+# hold misses by class on a database with a tree, with the flow's SDC and each sign-off mode's, slow and fast side by side
+CHECKS_HOLD_SDC ?= constraints/ccp_flow.sdc constraints/ccp_func.sdc constraints/ccp_shift.sdc
+CHECKS_HOLD_CORNERS ?= SS FF
+CHECKS_HOLD = $(CHECKS_WORK)/hold
+checks_hold_run = CHECK_ODB=$(1) CHECK_SDC=$(2) CORNER=$(3) CHECK_SPEF=$(4) CHECK_LIBERTY=$(CHECKS_LIBERTY) \
+	$(CHECKS_OPENROAD) scripts/hold_classes.tcl < /dev/null
+
+hold-classes: $(CHECKS_SEQ)
+	@mkdir -p $(CHECKS_HOLD)
+	@rm -f $(CHECKS_WORK)/hold_classes.txt
+	@status=0; for sdc in $(CHECKS_HOLD_SDC); do \
+	  jobs=; \
+	  for corner in $(CHECKS_HOLD_CORNERS); do \
+	    $(call checks_hold_run,$(CHECKS_TREE),$$sdc,$$corner,$(call checks_spef,$$corner)) > $(CHECKS_HOLD)/$$(basename $$sdc .sdc)_$$corner.log 2>&1 & \
+	    jobs="$$jobs $$!"; \
+	  done; \
+	  for job in $$jobs; do wait $$job || status=1; done; \
+	  for corner in $(CHECKS_HOLD_CORNERS); do \
+	    sed -n '/^hold classes for/,/^hold classes: /p; /^hold classes: FAIL/p' $(CHECKS_HOLD)/$$(basename $$sdc .sdc)_$$corner.log; echo; \
+	  done | tee -a $(CHECKS_WORK)/hold_classes.txt; \
+	done; exit $$status
+
 # selftest
 # Each check must pass on the flow's database or the checkout, and fail on its bad input with the failure that the
 # input was made to show.
@@ -42,7 +106,8 @@ trunk-report:
 expect_fail = if $(1) > $(2) 2>&1; then cat $(2); echo "selftest: the check passed on its bad input"; exit 1; fi; \
 	cat $(2); grep -q -e '$(3)' $(2) || { echo "selftest: the failure does not show '$(3)'"; exit 1; }
 
-checks-selftest: selftest-gate-share selftest-vt-share selftest-xcheck selftest-scan-shift selftest-trunk-report
+checks-selftest: selftest-gate-share selftest-vt-share selftest-xcheck selftest-scan-shift selftest-trunk-report \
+	selftest-enable-slack selftest-hold-classes
 	@echo "checks selftest: PASS"
 
 selftest-gate-share: gate-share
@@ -83,3 +148,20 @@ selftest-trunk-report:
 	awk '$$1 == "core_clk" && $$2 == "sf" { mean[FILENAME] = $$8 } END { good = mean[ARGV[1]]; bad = mean[ARGV[2]]; \
 		printf "sf mean arrival %s ps, %s ps with the delay\n", good, bad; exit !(good != "" && bad != "" && bad - good >= 100) }' \
 		$(CHECKS_WORK)/cases/trunk_tree.log $(CHECKS_WORK)/cases/trunk_delay.log
+
+# One mode and corner only. The database that the case starts from must pass, and the case, with the bridge enable
+# behind a chain of delay cells and the fab enable cut from its register, must fail on both.
+selftest-enable-slack: $(CHECKS_SEQ)
+	mkdir -p $(CHECKS_WORK)/cases
+	CASE_IN=$(or $(CHECKS_TREE),$(CHECKS_PLACED)) CASE_OUT=$(CHECKS_WORK)/cases/enable_delay.odb \
+		$(CHECKS_OPENROAD) tests/cases/checks/enable_delay.tcl < /dev/null > $(CHECKS_WORK)/cases/enable_case.log 2>&1
+	$(call checks_enable_run,$(or $(CHECKS_TREE),$(CHECKS_PLACED)),func,SS,) > $(CHECKS_WORK)/cases/enable_good.log 2>&1 || \
+		{ cat $(CHECKS_WORK)/cases/enable_good.log; echo "selftest: the check failed on the database that the case starts from"; exit 1; }
+	$(call expect_fail,$(call checks_enable_run,$(CHECKS_WORK)/cases/enable_delay.odb,func,SS,),$(CHECKS_WORK)/cases/enable_delay.log,^enable slack: FAIL .*bridge setup -[0-9.]* ps)
+	grep -q '^enable slack: FAIL .*fab setup not found, fab hold not found' $(CHECKS_WORK)/cases/enable_delay.log || \
+		{ echo "selftest: the unconstrained fab enable does not show"; exit 1; }
+
+# a placed database has no tree, so the classes must not be reported there
+selftest-hold-classes: $(CHECKS_SEQ)
+	mkdir -p $(CHECKS_WORK)/cases
+	$(call expect_fail,$(call checks_hold_run,$(CHECKS_RESULTS)/3_place.odb,constraints/ccp_flow.sdc,SS,),$(CHECKS_WORK)/cases/hold_placed.log,^hold classes: FAIL .clock tree not built)
