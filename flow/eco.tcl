@@ -85,9 +85,9 @@ puts "eco: [llength $held] clock nets and drivers held"
 est::set_parasitics_src placement
 global_route -start_incremental
 repair_design -verbose
-# no buffer is removed: the incremental global router here starts from the routes stored in the database, and a net
-# that two removed-buffer nets merge into has no stored segment at its new pins (GRT-0703 on R2's database, on the
-# first move, which took out a hold buffer)
+# no buffer is removed: the incremental global router here starts from the routes stored in the database, where a net
+# merged by a removed buffer has no segment at its new pins. On R2's database setup repair stopped with GRT-0703 on its
+# first move, and buffer removal comes first in its sequence; this is the likely cause, not yet confirmed by a run.
 repair_timing -setup -setup_margin 0 -skip_buffer_removal -verbose
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin 15 -setup_margin 0 -verbose
