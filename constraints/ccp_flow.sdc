@@ -69,13 +69,3 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clo
 # the clocks are asynchronous, so hold has no meaning across them
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
-
-# scan_clk at the data pins of the scan flops
-# scan_clk captures at D only with scan_en low, the capture mode, which is not a signed-off mode. In shift, scan_en high
-# selects SI at every scan flop, and each chain stays inside one domain, so the functional paths, including those
-# between core_clk and fab_clk registers, are not timed under scan_clk. The 4 reset synchronizer flops are not scan
-# flops and keep their checks.
-set scan_data_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDFH*"] -filter "direction == input && name == D"]
-if {[llength $scan_data_pins]} {
-  set_false_path -from [get_clocks scan_clk] -to $scan_data_pins
-}
