@@ -3,7 +3,7 @@ Runs
 
 Each run that decided something has a record beside this table.
 Flow runs use OpenROAD-flow-scripts with the configuration in ``flow/`` (6 threads up to run C1, 8 from placement and 12
-for detailed routing in runs R1 and R2), and timing at placement is the slow corner with ideal clocks, 5% derate and the locked
+for detailed routing in runs R1 to R3), and timing at placement is the slow corner with ideal clocks, 5% derate and the locked
 uncertainty.
 Function runs are ``signoff run signoff/ccp.toml --only lock,design,bench,mutants``.
 
@@ -130,3 +130,23 @@ Function runs are ``signoff run signoff/ccp.toml --only lock,design,bench,mutant
      - none judged in 111 of 551 windows, 0 routing violations
      - 245,266 instances with 141,805 fill cells, 13,094 um2 of cells (sign-off), 11,624 hold buffers at the tree step
      - ``r2_clean_checkout.rst``
+   * - T3
+     - R2's placed database; trial g committed as d586836
+     - tree step before repair, global routing of the tree for each trial
+     - -130 at global route before repair (trial g)
+     -
+     - -110 fast at global route before repair (trial g)
+     - 0, or GRT-0116 with the arm heads at the pin (trial i)
+     - not run
+     - 683 tree buffers below the gates (trial g)
+     - ``t3_tree_trials.rst``
+   * - R3
+     - d586836 with ``flow/pre_grt.tcl`` of 869aa94, working checkout, ``make final``
+     - final database; sign-off ``slack``, ``electrical`` and ``clocks``, trunk report, enable check
+     - -4.4 (sign-off, ``func``, SS)
+     - -4.4
+     - -1.2 FF (``func``), TT and SS pass; output hold -6.5 in ``shift``
+     - 0 after 11 extra iterations of global routing
+     - 0 routing violations; DRC not run
+     - 12,980 hold buffers (11,712 at the tree step, 1,268 after global routing)
+     - ``r3_tree_to_route.rst``

@@ -151,6 +151,27 @@ no signed-off mode, because ``scan_en`` high selects SI at every scan flop in sh
 The flow SDC now leaves the scan flops' D pins untimed under ``scan_clk`` (only the reset synchronizer's D pin remains),
 and the chains are stitched one gate's flops at a time.
 
+Later trials
+------------
+
+Two more trials were read after run R3 had started from g, and neither is in the flow.
+
+h
+   g with each spoke placed 8 um from the gate towards its top.
+   In g, the spokes stood together at the gate, and global routing took some long spokes round that crowd on M2 to M5:
+   the engine's fifth spoke (126 um from its top) had 260 um of route, 190 of it on M2 to M5, and 103 ps of wire
+   delay, against 8 to 16 ps for spokes of 60 to 90 um.
+   With the spokes spread, ``core_clk`` read 306 to 380 ps on global-routing parasitics (branch means 321 to 343,
+   engine 306 to 354) and ``fab_clk`` 201 to 226 ps, so the skew of ``core_clk`` came to 74 ps.
+   Setup before repair read -234 ps (TNS -98.9 ns) against -130 ps for g, on a tracker line path whose nets took
+   80 to 160 ps of wire, after 10 extra iterations of global routing; whether the spread spokes caused that was not
+   read.
+i
+   h with the five arm heads beside the mux at the pin instead of at the keep-out corner, since in h the AO22 mux
+   drove the 35 um to the corner with 100 ps of slew and took 55 ps.
+   On placement estimates the engine branch came 15 ps earlier, but global routing ended with congestion
+   (GRT-0116), with the five double-spaced arms leaving the pin side by side.
+
 Result
 ------
 
