@@ -64,13 +64,17 @@ foreach net [$block getNets] {
 }
 
 # clock network stays as built
+# the clock gates and root muxes are not held: their enable and select pins are loads of data nets, and repair_design
+# stops with RSZ-3006 where it would buffer ahead of a held cell's pin (the lc gate's SE on R3's database). The gates'
+# masters are barred from resizing, and the repair leaves clock nets alone.
 set held {}
 foreach db_net [sta::find_all_clk_nets] {
   if {![$db_net isDoNotTouch]} {
     lappend held $db_net
     foreach iterm [$db_net getITerms] {
-      if {[$iterm isOutputSignal] && ![[$iterm getInst] isDoNotTouch]} {
-        lappend held [$iterm getInst]
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && ![$inst isDoNotTouch] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        lappend held $inst
       }
     }
   }

@@ -177,5 +177,8 @@ port's registers.
 The fabric ports in shift need a reference of their own domain.
 The one setup miss starts at a copy of the snoop queue read pointer that synthesis made, as in R2.
 
+``make enable-slack`` with sign-off's parasitics passed: every enable of the six gates meets setup and hold at SS, TT
+and FF in both modes, the worst setup being 605.5 ps (engine, ``func``, SS) and the worst hold 145.2 ps (fab, FF).
+
 Not judged on this database: the rest of sign-off (design rules, DRC, LVS, IR, power, record), the hand-off views, the
 gate and SLVT shares, scan shift and the four-state check, and the floorplan check.

@@ -16,7 +16,7 @@ Run R3 took a new clock tree and repair to a routed database from commit d586836
 On R3 setup misses by 4.4 ps at one endpoint (R2: 59 ps at 384), hold by 1.2 ps at one port path (R2: 64 ps at up to 291), and output hold in shift by up to 6.5 ps at eight fabric outputs, which R2 did not show.
 `signoff/pending` lists R3's misses, each with its figure and cause.
 
-Closed: the specification (`doc/interface.rst`) and plan, both protocol models (`make model`, no error, `doc/models.rst`), the RTL, frozen at 93c2ecf with the outline 280.26 x 186.84 um (`doc/plan.rst`, section RTL freeze, and a locked goal on the die area), the twelve-run bench with directed tests of a snoop right after CompAck on a busy and an idle port and of a home that answers a store's CleanUnique with CompDBIDResp, coverage and mutants in CI, scan (eight chains, swapped after the floorplan and stitched by location one gate's flops at a time, all shifting on R2's final netlist), global routing with no overflow and detailed routing with no violation (R2 and R3), GDS with no DRC marker outside the classes that stock blocks break too (R2, in the deck's 111 windows), LVS, IR drop within its limit (R2), port skew (R2), `fab_clk` insertion and skew (R3), the regional gates' enables at every corner in both modes, and every hand-off view, with the LEF and the Liberty views committed under `views/` (from R2's database) and compared by sign-off's rebuilt check.
+Closed: the specification (`doc/interface.rst`) and plan, both protocol models (`make model`, no error, `doc/models.rst`), the RTL, frozen at 93c2ecf with the outline 280.26 x 186.84 um (`doc/plan.rst`, section RTL freeze, and a locked goal on the die area), the twelve-run bench with directed tests of a snoop right after CompAck on a busy and an idle port and of a home that answers a store's CleanUnique with CompDBIDResp, coverage and mutants in CI, scan (eight chains, swapped after the floorplan and stitched by location one gate's flops at a time, all shifting on R2's final netlist), global routing with no overflow and detailed routing with no violation (R2 and R3), GDS with no DRC marker outside the classes that stock blocks break too (R2, in the deck's 111 windows), LVS, IR drop within its limit (R2), port skew (R2), `fab_clk` insertion and skew (R3), the regional gates' enables at every corner in both modes (R2 and R3), and every hand-off view, with the LEF and the Liberty views committed under `views/` (from R2's database) and compared by sign-off's rebuilt check.
 
 Open:
 - `core_clk` insertion and skew: 407 and 119 ps at the slow corner in R3 (R2: 491 and 157) against 350 and 80. The region means lie within 25 ps, and the latest registers sit below engine and bridge tops whose spokes were routed round the spoke buffers stacked at their gates. Spreading the spokes took the skew to 74 ps on global-routing parasitics in T3 trial h, which is not yet in the flow (`runs/t3_tree_trials.rst`).
@@ -45,7 +45,7 @@ The block is one flat level, so flat timing across a hierarchy does not apply.
 | output hold, `shift` | no output below 0 | worst -6.5 ps, 8 fabric outputs at SS (estimate) | R3, sign-off `slack` |
 | `core_clk` insertion and skew, SRAM clock pins included | at most 350 ps, 80 ps | 407 ps, 119 ps (slow, extracted) | R3, `make trunk-report` |
 | `fab_clk` insertion and skew | at most 350 ps, 80 ps | 213 ps, 26 ps (slow, extracted) | R3, `make trunk-report` |
-| regional gate enables, setup and hold | above 0 at every corner, both modes | worst setup 491 ps (bridge, `func` SS), worst hold 153 ps (fab, FF) | R2, `make enable-slack` with sign-off's parasitics |
+| regional gate enables, setup and hold | above 0 at every corner, both modes | worst setup 606 ps (engine, `func` SS), worst hold 145 ps (fab, FF); R2: 491 and 153 ps | R3, `make enable-slack` with sign-off's parasitics |
 | flops behind the six regional gates | at least 90% | 96.1% | R2, `scripts/gate_share.tcl` |
 | SLVT share of cells | at most 32% | 13.4% | R2, `scripts/vt_share.tcl` |
 | scan chains, shift simulation | 6 and 2 chains, balanced, every chain shifts | 2,112 or 2,113 and 830 or 831 flops, all shift | R2, `scripts/scan_shift.py` |
