@@ -342,6 +342,8 @@ Stage delays at the slow corner with the 5% late derate, read on global-routing 
 The far tops set the latest arrival, because their spokes and subtrees run 50 to 60 ps behind the mean, so the spokes
 are now balanced within each gate before the gates are balanced.
 The figures of record are the trunk report's on the routed and extracted database (``make trunk-report``).
+In run R3, the first with this tree, they were 407 ps of insertion and 119 ps of skew for ``core_clk`` and 213 and
+26 ps for ``fab_clk`` at the slow corner (``runs/r3_tree_to_route.rst``).
 
 A gate sees the clock a third to a half of the insertion delay before its flops.
 Each gate's enable is a register on the region's free-running branch and drives only a short wire into the gate, so the early
