@@ -150,3 +150,13 @@ Function runs are ``signoff run signoff/ccp.toml --only lock,design,bench,mutant
      - 0 routing violations; DRC not run
      - 12,980 hold buffers (11,712 at the tree step, 1,268 after global routing)
      - ``r3_tree_to_route.rst``
+   * - E2
+     - R3's routed database, ``flow/eco.tcl`` of 6b4a9f2 with ``CCP_ECO_REPAIR_ONLY=1``
+     - repair and legalization, no detailed route
+     - +1.6 on extraction and estimates after repair (from -4.4)
+     -
+     - +15.0 fast after repair (flow SDC)
+     -
+     - not reached
+     - 82 cells added, 164 nets to reroute
+     - ``e2_eco_r3.rst``

@@ -1,0 +1,46 @@
+E2: the ECO's repair on R3's routed database
+=============================================
+
+E2 ran ``flow/eco.tcl`` with ``CCP_ECO_REPAIR_ONLY=1`` on run R3's routed database (5_3_fillcell.odb), through the
+flow's ``run`` target at 4 threads, so that the repair could be judged without a detailed route.
+Its slack is read on OpenRCX extraction for the nets that it left alone and on placement estimates for the nets that
+it changed, with the flow's SDC (``scan_mode`` and ``scan_en`` free).
+
+Two stops
+---------
+
+The first attempt stopped in ``repair_design``:
+
+.. code-block:: text
+
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'u_clock_ctrl.u_gate_lc/u_icg/SE' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net net16877
+
+The script held every driver of a clock net, the clock gates among them, and the repair would have buffered the
+``scan_en`` net ahead of a gate's SE pin.
+It now holds the clock buffers only (6b4a9f2, ``flow/eco.tcl``, section "clock network stays as built").
+
+Run E1 on R2's database had stopped with GRT-0703 on the first move of setup repair, whose sequence starts with buffer
+removal.
+With ``-skip_buffer_removal`` the incremental global router took every change of this run without an error, which
+supports that cause; R2's database was not run again.
+
+Result
+------
+
+.. code-block:: text
+
+   eco before slow: setup worst -4.4 tns -4.4, hold worst 36.6 tns 0.0, max_slew 151, max_capacitance 0
+   eco before fast: setup worst 244.4 tns 0.0, hold worst 7.0 tns 0.0, max_slew 105, max_capacitance 0
+   eco: 82 cells added, 2 resized, 0 moved, 0 removed, 164 nets to reroute
+   eco repaired slow: setup worst 1.6 tns 0.0, hold worst 44.2 tns 0.0, max_slew 5, max_capacitance 0
+   eco repaired fast: setup worst 244.4 tns 0.0, hold worst 15.0 tns 0.0, max_slew 1, max_capacitance 0
+
+``repair_design`` added 28 buffers on 29 nets over the slew limit and resized one cell, setup repair swapped one cell's
+threshold voltage, and hold repair added 54 buffers at a 15 ps margin.
+The flow SDC does not hold the shift mode's port references, so the output-hold misses of sign-off's ``shift`` mode in
+R3 are not seen here; they need the shift constraints changed (``signoff/pending``).
+
+Not done: the detailed route of the 164 changed nets and a sign-off run on the patched database.
+A full run of the script with its detailed route was started on the same database at 8 threads; its outcome is not
+part of this record.
