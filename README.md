@@ -87,7 +87,7 @@ These must be installed: the `signoff` command (the project's sign-off; only its
 
 | Command | Does |
 | --- | --- |
-| `make ci` | the test command (about 25 to 40 minutes on 15 cores): bench, design rules, coverage and mutants through `signoff`, the flow through placement, `signoff run --early` on the placed database, the floorplan and scan check, and the own checks' self-tests |
+| `make ci` | the test command (about 28 minutes on 15 cores shared with a flow run, with the checks after placement side by side): bench, design rules, coverage and mutants through `signoff`, the flow through placement, `signoff run --early` on the placed database, the floorplan and scan check, and the own checks' and the bench's self-tests |
 | `make function` | bench, design rules, coverage and mutants only |
 | `make bench-selftest` | the directed tests and the gate and tag-macro checks (`tb/ccp_gate_checks.sv`) on the sources and on the faulty copies in `tests/cases/bench/`, each of which must fail |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | flow stages into `build/flow/`, each redone only when its inputs' content changes (about 3, 1, 10, 53, 11, 75 and 8 minutes in R2, at 8 threads and 12 for detailed routing) |
