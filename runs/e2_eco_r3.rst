@@ -41,6 +41,22 @@ threshold voltage, and hold repair added 54 buffers at a 15 ps margin.
 The flow SDC does not hold the shift mode's port references, so the output-hold misses of sign-off's ``shift`` mode in
 R3 are not seen here; they need the shift constraints changed (``signoff/pending``).
 
-Not done: the detailed route of the 164 changed nets and a sign-off run on the patched database.
-A full run of the script with its detailed route was started on the same database at 8 threads; its outcome is not
-part of this record.
+Detailed route
+--------------
+
+A full run of the script on the same database at 8 threads repaired the same 82 cells and then ran out of memory in
+the first pass of its detailed route, which works over the whole die even with only 164 nets unrouted:
+
+.. code-block:: text
+
+       Completing 10% with 0 violations.
+       elapsed time = 00:01:20, memory = 22152.46 (MB).
+       Completing 20% with 0 violations.
+       elapsed time = 00:03:19, memory = 35767.23 (MB).
+   Out of memory: Killed process 9076 (openroad.bin) total-vm:44411800kB, anon-rss:43292240kB
+
+The flow's own detailed route of the whole design peaked at 36.7 GB at 12 threads in R3; the ECO's session holds
+the extraction of two corners and the timer's data as well.
+Next: write the repaired database and route it in a session of its own with no parasitics loaded, or route only the
+changed nets with every other net held as special wiring, and read sign-off on the result.
+Not done: the detailed route of the changed nets and a sign-off run on a patched database.

@@ -152,7 +152,7 @@ Function runs are ``signoff run signoff/ccp.toml --only lock,design,bench,mutant
      - ``r3_tree_to_route.rst``
    * - E2
      - R3's routed database, ``flow/eco.tcl`` of 6b4a9f2 with ``CCP_ECO_REPAIR_ONLY=1``
-     - repair and legalization, no detailed route
+     - repair and legalization; with the detailed route, out of memory at 43 GB (8 threads)
      - +1.6 on extraction and estimates after repair (from -4.4)
      -
      - +15.0 fast after repair (flow SDC)
