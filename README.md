@@ -34,7 +34,7 @@ The block is one flat level, so flat timing across a hierarchy does not apply.
 | lookups per 100 `core_clk` cycles (snoops to absent lines) | at least 100 (locked goal) | 100 | R2, bench `test=workload` in the sign-off run |
 | state-changing lookups per 100 cycles | stated as 50 | 50 | R2, bench `test=workload` |
 | snoop response, port register to port register | at most 7 cycles | 7 | R2, bench `test=latency` |
-| mutants caught, all and control | 85% and 70% | 90% (27 of 30) and 100% (20 of 20) | `signoff run --only mutants` at b2dbdb9 (survivors 8, 10, 21) |
+| mutants caught, all and control | 85% and 70% | 90% (27 of 30) and 100% (20 of 20) | `signoff run --only lock,design,bench,coverage,mutants` on a clean clone of 3a62e6c (survivors 8, 10, 21) |
 | RTL coverage, lines and branches | 90% each | 99.6% and 99.7% | R2 |
 | gate-level simulation, synthesized and final netlists | every run passes | 24 of 24 | R2 |
 | synthesized cells, with 22 macros | about 50,000 planned, 100,000 locked | 81,821 by Yosys, 82,033 by the sign-off size check, at `TRACKER_DEPTH` 8 | R2, synthesis of 93c2ecf |
