@@ -167,6 +167,9 @@ Sign-off
    * - ``fab_clk`` insertion and skew, slow
      - 379 and 49 ps
      - 213 and 26 ps
+   * - clock pins over 60 ps of slew at TT
+     - 34 of 14,340, worst 201 ps
+     - none, worst 51 ps
    * - hold buffers, tree step and global routing
      - 11,624 and none
      - 11,712 and 1,268
@@ -176,6 +179,11 @@ the register nearest the mean ``scan_clk`` arrival, which is a ``core_clk`` regi
 port's registers.
 The fabric ports in shift need a reference of their own domain.
 The one setup miss starts at a copy of the snoop queue read pointer that synthesis made, as in R2.
+
+``signoff run signoff/ccp.toml --only clocks`` (59 minutes) passed every item but R2's pending row on clock slew,
+under which nothing failed any more: clock pin slew at TT 51.0 ps at worst with no pin over 60 ps (R2: 201 ps, 34 pins
+over), and port skew 54.0 ps for ``core_clk`` at SS (limit 58.8), 10.0 ps for ``fab_clk`` and 112.6 ps in ``shift``
+(limit 500).
 
 ``make enable-slack`` with sign-off's parasitics passed: every enable of the six gates meets setup and hold at SS, TT
 and FF in both modes, the worst setup being 605.5 ps (engine, ``func``, SS) and the worst hold 145.2 ps (fab, FF).

@@ -12,11 +12,11 @@ It is one flat ASAP7 block with 22 SRAM macros, a clock trunk with six regional 
 
 The design is **not signed off**.
 Run R2 (clean checkout of 4384f1d, `make -k signoff`) is the last complete sign-off run: SIGNOFF FAIL, 23 checks passed, with slack, clocks, electrical and record failing on real misses.
-Run R3 took a new clock tree and repair to a routed database from commit d586836 in the working checkout, not from a clean checkout, and only the slack, electrical and clocks checks of sign-off, the trunk report and the enable check ran on it (`runs/r3_tree_to_route.rst`).
+Run R3 took a new clock tree and repair to a routed database from commit d586836 in the working checkout, not from a clean checkout, and only the slack, electrical and clocks checks of sign-off, the trunk report and the enable check ran on it; its clocks check passed but for R2's pending row (`runs/r3_tree_to_route.rst`).
 On R3 setup misses by 4.4 ps at one endpoint (R2: 59 ps at 384), hold by 1.2 ps at one port path (R2: 64 ps at up to 291), and output hold in shift by up to 6.5 ps at eight fabric outputs, which R2 did not show.
 `signoff/pending` lists R3's misses, each with its figure and cause.
 
-Closed: the specification (`doc/interface.rst`) and plan, both protocol models (`make model`, no error, `doc/models.rst`), the RTL, frozen at 93c2ecf with the outline 280.26 x 186.84 um (`doc/plan.rst`, section RTL freeze, and a locked goal on the die area), the twelve-run bench with directed tests of a snoop right after CompAck on a busy and an idle port and of a home that answers a store's CleanUnique with CompDBIDResp, coverage and mutants in CI, scan (eight chains, swapped after the floorplan and stitched by location one gate's flops at a time, all shifting on R2's final netlist), global routing with no overflow and detailed routing with no violation (R2 and R3), GDS with no DRC marker outside the classes that stock blocks break too (R2, in the deck's 111 windows), LVS, IR drop within its limit (R2), port skew (R2), `fab_clk` insertion and skew (R3), the regional gates' enables at every corner in both modes (R2 and R3), and every hand-off view, with the LEF and the Liberty views committed under `views/` (from R2's database) and compared by sign-off's rebuilt check.
+Closed: the specification (`doc/interface.rst`) and plan, both protocol models (`make model`, no error, `doc/models.rst`), the RTL, frozen at 93c2ecf with the outline 280.26 x 186.84 um (`doc/plan.rst`, section RTL freeze, and a locked goal on the die area), the twelve-run bench with directed tests of a snoop right after CompAck on a busy and an idle port and of a home that answers a store's CleanUnique with CompDBIDResp, coverage and mutants in CI, scan (eight chains, swapped after the floorplan and stitched by location one gate's flops at a time, all shifting on R2's final netlist), global routing with no overflow and detailed routing with no violation (R2 and R3), GDS with no DRC marker outside the classes that stock blocks break too (R2, in the deck's 111 windows), LVS, IR drop within its limit (R2), clock pin slew and port skew in both modes (R3), `fab_clk` insertion and skew (R3), the regional gates' enables at every corner in both modes (R2 and R3), and every hand-off view, with the LEF and the Liberty views committed under `views/` (from R2's database) and compared by sign-off's rebuilt check.
 
 Open:
 - `core_clk` insertion and skew: 407 and 119 ps at the slow corner in R3 (R2: 491 and 157) against 350 and 80. The region means lie within 25 ps, and the latest registers sit below engine and bridge tops whose spokes were routed round the spoke buffers stacked at their gates. Spreading the spokes took the skew to 74 ps on global-routing parasitics in T3 trial h, which is not yet in the flow (`runs/t3_tree_trials.rst`).
@@ -24,7 +24,6 @@ Open:
 - Data pin slew: 87 to 151 pins over 0.32 ns (R2: 139 to 258).
 - Hold buffers: 12,980 in R3 (11,712 at the tree step and 1,268 after global routing), 80% of them on scan inputs that held by 0 to 20 ps before repair, added only for the 20 ps margin.
 - The record check: `runs/signoff.csv` still holds R1's figures until a full run carries `--record`.
-- Clock pin slew at TT: 34 pins over 60 ps in R2; R3's clocks check is in the run record where it finished.
 - Mutants 8, 10 and 21 survive sign-off's mutants check. 8 and 21 fail the project's gate and tag-macro checks (`tb/ccp_gate_checks.sv`), which run in the bench selftest because the sign-off bench may not read inside the design; 10 is argued equivalent in `runs/f1_f2_mutants.rst`.
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
@@ -52,7 +51,7 @@ The block is one flat level, so flat timing across a hierarchy does not apply.
 | control outputs after reset, four-state | none unknown | none in 768 cycles | R2, `scripts/xcheck.sh` |
 | static IR drop, feed points where the top's M8 crosses M7 | at most 3% | 2.42% VDD, 2.31% VSS (estimate, fixed macro power) | R2, sign-off `ir` |
 | power on the workload | | 156 mW at TT (estimate) | R2, sign-off `power` |
-| clock slew at TT, and port skew at the port registers | 60 ps, 58.8 ps | 201 ps (34 of 14,340 pins over), port skew passes (50 ps) | R2, sign-off `clocks` |
+| clock slew at TT, and port skew at the port registers | 60 ps, 58.8 ps (`core_clk`) | 51 ps, no pin over (R2: 201 ps, 34 of 14,340 over); port skew 54 ps (`core_clk`, SS), 10 ps (`fab_clk`), 113 ps against 500 in `shift` | R3, sign-off `clocks` |
 | data pin slew | 0.32 ns | 0.37 ns, 87 to 151 pins over | R3, sign-off `electrical` |
 | global routing overflow | none | none | R2, R3 |
 | routing rules | clean | clean (0 violations) | R2, sign-off `routing` |
