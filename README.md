@@ -22,7 +22,7 @@ Open:
 - `core_clk` insertion and skew: 407 and 119 ps at the slow corner in R3 (R2: 491 and 157) against 350 and 80. The region means lie within 25 ps, and the latest registers sit below engine and bridge tops whose spokes were routed round the spoke buffers stacked at their gates. Spreading the spokes took the skew to 74 ps on global-routing parasitics in T3 trial h, which is not yet in the flow (`runs/t3_tree_trials.rst`).
 - Timing: one setup endpoint (-4.4 ps), one hold port path (-1.2 ps), and output hold in shift at the fabric port, whose registers now clock about 150 ps before the `core_clk` register that every port counts from in shift; the fabric ports in shift need a reference of their own domain. The ECO's repair on R3's routed database (run E2) took setup to +1.6 ps and the slew misses from 151 to 5 with 82 cells, on estimates for the changed nets; its detailed route ran out of memory (43 GB at 8 threads) in a session that also held the extraction, so it must run in a session of its own.
 - Data pin slew: 87 to 151 pins over 0.32 ns (R2: 139 to 258).
-- Hold buffers: 12,980 in R3 (11,712 at the tree step and 1,268 after global routing), 80% of them on scan inputs that held by 0 to 20 ps before repair, added only for the 20 ps margin.
+- Hold buffers: 12,980 in R3 (11,712 at the tree step and 1,268 after global routing). 8,995 of the tree step's buffers drive only scan inputs, which held by 0 to 20 ps before repair and were buffered only for the 20 ps margin.
 - The record check: `runs/signoff.csv` still holds R1's figures until a full run carries `--record`.
 - Mutants 8, 10 and 21 survive sign-off's mutants check. 8 and 21 fail the project's gate and tag-macro checks (`tb/ccp_gate_checks.sv`), which run in the bench selftest because the sign-off bench may not read inside the design; 10 is argued equivalent in `runs/f1_f2_mutants.rst`.
 
