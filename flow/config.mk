@@ -78,6 +78,7 @@ export CCP_LEAF_BUFFER = BUFx24_ASAP7_75t_SL
 export CCP_DELAY_BUFFER = BUFx2_ASAP7_75t_L
 export CCP_DELAY_STEP = 20
 export CCP_SETUP_MARGIN = 30
+export CCP_SCAN_HOLD_MARGIN = 10
 
 # global route
 # repair runs again on global-routing parasitics, with hold buffers kept off paths with less than 20 ps of setup slack.
@@ -90,6 +91,9 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # cells added by the repairs after the tree get their supplies before routing
 export PRE_DETAIL_ROUTE_TCL = flow/pre_drt.tcl
 export SKIP_REPORT_METRICS = 1
+
+# eco
+# the ECO repairs hold to 15 ps, and shift paths between registers to CCP_SCAN_HOLD_MARGIN, with setup kept at 0
 
 # final
 

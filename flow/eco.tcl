@@ -1,5 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_thread_count $::env(NUM_CORES)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -94,7 +94,8 @@ repair_design -verbose
 # first move, and buffer removal comes first in its sequence; this is the likely cause, not yet confirmed by a run.
 repair_timing -setup -setup_margin 0 -skip_buffer_removal -verbose
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
-repair_timing -hold -hold_margin 15 -setup_margin 0 -verbose
+source flow/scan_hold.tcl
+repair_hold 0 15
 foreach object $held {
   $object setDoNotTouch 0
 }
@@ -161,91 +162,12 @@ proc destroy_wires {block names} {
 }
 destroy_wires $block [dict keys $changed]
 
-# a repair-only run ends here, with figures on the extraction and on placement estimates for the changed nets, so that
-# an ECO can be judged without its detailed route
-if {[env_var_equals CCP_ECO_REPAIR_ONLY 1]} {
-  report_figures repaired
-  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
-  exit
-}
-
-# routing
+# global routing of the changed nets, whose guides the route session reads from the database
+# the detailed route runs in a session of its own: in this one, which holds the extraction of two corners, it ran out
+# of memory at 43 GB on run R3's database (run E2).
+report_figures repaired
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-set additional_args ""
-append_env_var additional_args dbProcessNode -db_process_node 1
-append_env_var additional_args OR_SEED -or_seed 1
-append_env_var additional_args OR_K -or_k 1
-append_env_var additional_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var additional_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var additional_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var additional_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var additional_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-append additional_args " -verbose 1"
-set arguments [expr {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS] ? $::env(DETAILED_ROUTE_ARGS) :
-  [concat $additional_args {-drc_report_iter_step 5}]}]
-set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-
-proc drc_count {report} {
-  if {![file exists $report]} {
-    return 0
-  }
-  set stream [open $report]
-  set count [regexp -all -line {^violation type:} [read $stream]]
-  close $stream
-  return $count
-}
-
-# a pin without an access point (DRT-1231) can stop the router on a net that the repair never touched, and a few
-# violations can stay where they were before the ECO. Such nets lose their wires too and the route is run again.
-for {set attempt 1} {1} {incr attempt} {
-  file delete $drc_report
-  set failed [catch {tee -variable route_log [list detailed_route -output_drc $drc_report {*}$arguments]} message]
-  set reroute {}
-  if {$failed} {
-    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
-      set iterm [$block findITerm $pin]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-        lappend reroute [[$iterm getNet] getName]
-      }
-    }
-  } elseif {[drc_count $drc_report] > 0} {
-    set stream [open $drc_report]
-    foreach {match name} [regexp -all -inline {net:(\S+)} [read $stream]] {
-      if {[$block findNet $name] ne "NULL"} {
-        lappend reroute $name
-      }
-    }
-    close $stream
-  } else {
-    break
-  }
-  set reroute [lsort -unique $reroute]
-  if {$attempt == 3 || ![llength $reroute]} {
-    if {$failed} {
-      utl::error FLW 950 "eco: detailed routing failed: $message"
-    }
-    break
-  }
-  puts "eco: route $attempt [expr {$failed ? "stopped" : "left violations"}], rerouting [llength $reroute] nets: $reroute"
-  destroy_wires $block $reroute
-}
-unset route_log
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-# routing must be complete and clean
-set violations [drc_count $drc_report]
-set routed [design_is_routed -verbose]
-puts "eco: $violations routing violations, design routed: $routed"
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
-if {$violations > 0 || !$routed} {
-  orfs_write_db $::env(RESULTS_DIR)/5_4_eco-failed.odb
-  utl::error FLW 951 "eco: $violations routing violations remain or nets are unrouted, see $drc_report"
-}
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-
-load_extraction $::env(RESULTS_DIR)/5_4_eco.spef
-report_figures after
+set stream [open $::env(RESULTS_DIR)/5_4_eco_nets.txt w]
+puts $stream [join [lsort [dict keys $changed]] \n]
+close $stream
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb

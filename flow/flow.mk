@@ -1,8 +1,8 @@
 FLOW_WORK ?= build/flow
 DESIGN_JSON ?= design.json
 FLOW_THREADS ?= 8
-# detailed routing takes about 3 GB a thread on this block
-ROUTE_THREADS ?= $(FLOW_THREADS)
+# detailed routing takes about 3 GB a thread on this block (36.7 GB at 12 threads in run R3)
+ROUTE_THREADS ?= 12
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/ccp/base
 FLOW_STAMPS = $(FLOW_WORK)/stamps
 
@@ -23,16 +23,18 @@ SYNTH_INPUTS = $(wordlist 2,$(words $(SYNTH_SOURCES)),$(SYNTH_SOURCES)) \
 	constraints/ccp_flow.sdc flow/synth_keep.tcl
 FLOORPLAN_INPUTS = flow/die_size.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl flow/pdn_keepout.tcl
 PLACE_INPUTS = flow/pins.tcl flow/scan_stitch.tcl
-CTS_INPUTS = flow/trunk.tcl flow/post_cts.tcl constraints/ccp_flow.sdc
-ROUTE_INPUTS = flow/pre_grt.tcl flow/grt.tcl
+CTS_INPUTS = flow/trunk.tcl flow/post_cts.tcl flow/scan_hold.tcl constraints/ccp_flow.sdc
+ROUTE_INPUTS = flow/pre_grt.tcl flow/grt.tcl flow/scan_hold.tcl
+ECO_INPUTS = flow/eco.tcl flow/eco_route.tcl flow/scan_hold.tcl
 
 SYNTH_KEY := $(call flow_key,$(FLOW_DONT_USE) $(SYNTH_SOURCES),sources,floorplan,$(SYNTH_INPUTS))
 FLOORPLAN_KEY := $(call flow_key,$(SYNTH_KEY),floorplan,placement,$(FLOORPLAN_INPUTS))
 PLACE_KEY := $(call flow_key,$(FLOORPLAN_KEY),placement,clock tree,$(PLACE_INPUTS))
 CTS_KEY := $(call flow_key,$(PLACE_KEY),clock tree,global route,$(CTS_INPUTS))
 GRT_KEY := $(call flow_key,$(CTS_KEY),global route,detailed route,$(ROUTE_INPUTS))
-ROUTE_KEY := $(call flow_key,$(GRT_KEY),detailed route,final,flow/pre_drt.tcl)
-FINAL_KEY := $(call flow_key,$(ROUTE_KEY),final,end,/dev/null)
+ROUTE_KEY := $(call flow_key,$(GRT_KEY),detailed route,eco,flow/pre_drt.tcl)
+ECO_KEY := $(call flow_key,$(ROUTE_KEY),eco,final,$(ECO_INPUTS))
+FINAL_KEY := $(call flow_key,$(ECO_KEY),final,end,/dev/null)
 
 # a stamp stands only while its database does
 flow_stamp = $(if $(wildcard $(FLOW_RESULTS)/$(2)),$(FLOW_STAMPS)/$(1).$($(3)),$(FLOW_STAMPS)/$(1).missing)
@@ -42,10 +44,11 @@ FLOORPLAN_STAMP := $(call flow_stamp,floorplan,2_floorplan.odb,FLOORPLAN_KEY)
 PLACE_STAMP := $(call flow_stamp,place,3_place.odb,PLACE_KEY)
 CTS_STAMP := $(call flow_stamp,cts,4_cts.odb,CTS_KEY)
 GRT_STAMP := $(call flow_stamp,grt,5_1_grt.odb,GRT_KEY)
-ROUTE_STAMP := $(call flow_stamp,route,5_route.odb,ROUTE_KEY)
+ROUTE_STAMP := $(call flow_stamp,route,5_3_fillcell.odb,ROUTE_KEY)
+ECO_STAMP := $(call flow_stamp,eco,5_route.odb,ECO_KEY)
 FINAL_STAMP := $(call flow_stamp,final,6_final.gds,FINAL_KEY)
 
-.PHONY: synth floorplan place cts grt route final floorplan-check floorplan-check-bad tree-levels
+.PHONY: synth floorplan place cts grt route eco final floorplan-check floorplan-check-bad tree-levels
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
@@ -53,6 +56,7 @@ place: $(PLACE_STAMP)
 cts: $(CTS_STAMP)
 grt: $(GRT_STAMP)
 route: $(ROUTE_STAMP)
+eco: $(ECO_STAMP)
 final: $(FINAL_STAMP)
 
 $(SYNTH_STAMP):
@@ -76,19 +80,22 @@ $(GRT_STAMP): $(CTS_STAMP)
 	rm -f $(FLOW_STAMPS)/grt.* && touch $(FLOW_STAMPS)/grt.$(GRT_KEY)
 
 $(ROUTE_STAMP): $(GRT_STAMP)
-	$(ORFS) NUM_CORES=$(ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) NUM_CORES=$(ROUTE_THREADS) do-5_2_route do-5_3_fillcell
 	rm -f $(FLOW_STAMPS)/route.* && touch $(FLOW_STAMPS)/route.$(ROUTE_KEY)
 
-$(FINAL_STAMP): $(ROUTE_STAMP)
+# ECO on the routed database
+# repair on extracted parasitics, then a detailed route of the nets that it changed in a session of its own. Its
+# result stands in for the routed database from here on.
+$(ECO_STAMP): $(ROUTE_STAMP)
+	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
+	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
+	$(ORFS) do-5_route.sdc
+	rm -f $(FLOW_STAMPS)/eco.* && touch $(FLOW_STAMPS)/eco.$(ECO_KEY)
+
+$(FINAL_STAMP): $(ECO_STAMP)
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	rm -f $(FLOW_STAMPS)/final.* && touch $(FLOW_STAMPS)/final.$(FINAL_KEY)
-
-# ECO on the routed database
-# repair with extracted parasitics and a new detailed route of the nets it changed. Not yet a stage of make final: on
-# R1's database its detailed route grew past 33 GB in its first pass and was stopped.
-.PHONY: eco
-eco: $(ROUTE_STAMP)
-	$(ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 # floorplan and scan targets on the placed design
 # stdin is closed, so that a script error ends the session instead of waiting at a prompt

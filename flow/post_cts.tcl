@@ -253,7 +253,8 @@ unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 # in run R2 a hold buffer that this repair put on a filter tag's address took that path from +131 ps to -59.5 ps of
 # setup after routing, so hold buffers now stay off paths with less than the margin of setup slack.
 repair_timing -setup -setup_margin $::env(CCP_SETUP_MARGIN) -verbose
-repair_timing -hold -setup_margin $::env(CCP_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+source flow/scan_hold.tcl
+repair_hold $::env(CCP_SETUP_MARGIN) $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

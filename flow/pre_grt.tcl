@@ -23,3 +23,9 @@ puts "trunk rule on [llength $trunk_nets] nets"
 # every clock net is routed on M6 and M7, whose resistance is 12 ohm/um against 19 to 20 on M4 and M5. In the tree
 # trials this took the latest register of core_clk from 480 to 418 ps on global-routing parasitics.
 set_routing_layers -clock $::env(CCP_CLOCK_LAYERS)
+
+# shift paths between registers
+# the stock repair after global routing leaves them out, and flow/grt.tcl repairs them to their own margin
+source flow/scan_hold.tcl
+set ::scan_hold_pins [register_scan_inputs]
+set_false_path -hold -to $::scan_hold_pins

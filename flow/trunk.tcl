@@ -264,7 +264,14 @@ foreach region $::gate_names {
   set spokes {}
   set index 0
   foreach top $tops {
-    lappend spokes [tree_buffer clkbuf_tree_${region}_spoke[incr index] $::tree_master [list $top] $beside]
+    # each spoke stands 8 um from the gate towards its top, so that the spokes do not all leave one spot: stacked at
+    # the gate, the long ones were routed on M2 to M5 round the crowd at up to twice their length
+    lassign $top top_x top_y
+    set length [expr {max(1, abs($top_x - [lindex $point 0]) + abs($top_y - [lindex $point 1]))}]
+    set share [expr {min(1.0, [um 8] / double($length))}]
+    set spoke_point [list [expr {round([lindex $point 0] + ($top_x - [lindex $point 0]) * $share)}] \
+      [expr {round([lindex $point 1] + ($top_y - [lindex $point 1]) * $share)}]]
+    lappend spokes [tree_buffer clkbuf_tree_${region}_spoke[incr index] $::tree_master [list $top] $spoke_point]
   }
   set root [tree_buffer clkbuf_tree_${region}_root $::tree_master $spokes $beside]
   [lindex $root 3] connect [[$gate findITerm GCLK] getNet]
