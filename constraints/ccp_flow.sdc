@@ -53,6 +53,11 @@ set_input_delay {*}$scan_ref -min 0 [get_ports {scan_in scan_en scan_mode}]
 set_output_delay {*}$scan_ref -max 4000 [get_ports scan_out]
 set_output_delay {*}$scan_ref -min 0 [get_ports scan_out]
 
+# functional outputs in shift
+# the shift mode times every port against scan_clk from a core_clk register, while the fabric port's registers clock
+# about 150 ps earlier, since fab_clk is built for its own least insertion. Their output hold is repaired as in shift.
+set_output_delay {*}$scan_ref -min 0 -add_delay [concat $mesh_outputs $fab_outputs]
+
 # resets
 # the input delays only give the resets a clock. Their bound is the set_max_delay below.
 set_input_delay {*}$core_ref 0 [get_ports core_rst_n]
