@@ -50,8 +50,9 @@ picture-final: final
 # Use make -k, so that one failure leaves the rest to run.
 signoff: signoff-run final-checks handoff
 
+# the full run records its main figures in runs/signoff.csv, which is committed from it
 signoff-run: final
-	signoff run signoff/ccp.toml --out $(SIGNOFF_OUT)/ccp
+	signoff run signoff/ccp.toml --record --out $(SIGNOFF_OUT)/ccp
 
 # both run, so that a missed trunk limit does not hide the floorplan check
 final-checks: final

@@ -24,6 +24,12 @@ puts "trunk rule on [llength $trunk_nets] nets"
 # trials this took the latest register of core_clk from 480 to 418 ps on global-routing parasitics.
 set_routing_layers -clock $::env(CCP_CLOCK_LAYERS)
 
+# slew margin of the repair after global routing
+# in R3 the repair here buffered 94 nets over the 0.32 ns limit on global-routing parasitics, and 87 to 151 pins were
+# over it again on extracted ones (worst 0.37 ns), so the repair now works to 20% under the limit. Set here, the margin
+# binds no other stage.
+set ::env(SLEW_MARGIN) 20
+
 # shift paths between registers
 # the stock repair after global routing leaves them out, and flow/grt.tcl repairs them to their own margin
 source flow/scan_hold.tcl
