@@ -15,8 +15,9 @@ CHECKS_SPEF ?=
 checks_spef = $(if $(CHECKS_SPEF),$(CHECKS_SPEF)/$(1).spef)
 
 .PHONY: checks gate-share vt-share xcheck scan-shift trunk-report enable-slack hold-classes checks-selftest \
-	selftest-gate-share selftest-vt-share selftest-xcheck selftest-scan-shift selftest-trunk-report \
-	selftest-enable-slack selftest-hold-classes
+	checks-selftest-rtl checks-selftest-placed selftest-gate-share selftest-vt-share selftest-xcheck selftest-scan-shift \
+	selftest-scan-bad selftest-trunk-report selftest-trunk-placed selftest-trunk-case selftest-trunk-tree selftest-trunk-delay \
+	selftest-enable-slack selftest-enable-start selftest-enable-delay selftest-hold-classes
 
 checks: gate-share vt-share xcheck scan-shift trunk-report enable-slack
 
@@ -106,9 +107,18 @@ hold-classes: $(CHECKS_SEQ)
 expect_fail = if $(1) > $(2) 2>&1; then cat $(2); echo "selftest: the check passed on its bad input"; exit 1; fi; \
 	cat $(2); grep -q -e '$(3)' $(2) || { echo "selftest: the failure does not show '$(3)'"; exit 1; }
 
-checks-selftest: selftest-gate-share selftest-vt-share selftest-xcheck selftest-scan-shift selftest-trunk-report \
-	selftest-enable-slack selftest-hold-classes
+# The RTL half needs no database, so CI runs it beside the flow. The placed half lists the scan shift selftest first
+# because its two simulations take longest, and the selftests that make more than one openroad run are split so that
+# make runs those in parallel.
+checks-selftest: checks-selftest-rtl checks-selftest-placed
 	@echo "checks selftest: PASS"
+
+checks-selftest-rtl: selftest-xcheck $(CHECKS_SEQ)
+	@echo "checks selftest on the RTL: PASS"
+
+checks-selftest-placed: selftest-scan-shift selftest-trunk-report selftest-enable-slack selftest-hold-classes \
+	selftest-gate-share selftest-vt-share
+	@echo "checks selftest on the placed design: PASS"
 
 selftest-gate-share: gate-share
 	mkdir -p $(CHECKS_WORK)/cases
@@ -128,35 +138,61 @@ selftest-xcheck: xcheck
 	! cmp -s rtl/ccp_fabric_port.sv $(CHECKS_WORK)/xcheck-bad/rtl/ccp_fabric_port.sv
 	$(call expect_fail,XCHECK_WORK=$(CHECKS_WORK)/xcheck-bad/work bash scripts/xcheck.sh $(CHECKS_WORK)/xcheck-bad,$(CHECKS_WORK)/xcheck-bad/xcheck.log,^fab_rsp_valid .* unknown$(checks_comma) first)
 
-# The bad netlist is an edit of the one that the good run wrote. Both of its faults must show.
-selftest-scan-shift: scan-shift
-	mkdir -p $(CHECKS_WORK)/scan-bad
-	python3 tests/cases/checks/scan_links.py $(CHECKS_WORK)/scan/netlist.v $(CHECKS_WORK)/scan/chains.txt $(CHECKS_WORK)/scan-bad/bad.v
-	$(call expect_fail,python3 scripts/scan_shift.py --odb "$(CHECKS_PLACED)" --netlist $(CHECKS_WORK)/scan-bad/bad.v --work $(CHECKS_WORK)/scan-bad/run,$(CHECKS_WORK)/scan-bad/scan.log,^chain 0: .*right: [a-z])
-	grep -q '^chain 6: .*right: [a-z]' $(CHECKS_WORK)/scan-bad/scan.log || { echo "selftest: the cut in chain 6 does not show"; exit 1; }
+# The bad netlist is an edit of the chains and netlist that scan_chains.tcl writes from the same database as the
+# check's own run, so the two simulations need not wait for each other. Both of its faults must show.
+CHECKS_SCAN_BAD = $(CHECKS_WORK)/scan-bad
+
+selftest-scan-shift: scan-shift selftest-scan-bad
+
+selftest-scan-bad:
+	mkdir -p $(CHECKS_SCAN_BAD)/source
+	rm -f $(CHECKS_SCAN_BAD)/source/chains.txt $(CHECKS_SCAN_BAD)/source/netlist.v $(CHECKS_SCAN_BAD)/bad.v
+	SCAN_ODB="$(CHECKS_PLACED)" SCAN_OUT=$(CHECKS_SCAN_BAD)/source openroad -no_init -exit -threads 1 scripts/scan_chains.tcl \
+		< /dev/null > $(CHECKS_SCAN_BAD)/source/chains.log 2>&1 || { cat $(CHECKS_SCAN_BAD)/source/chains.log; exit 1; }
+	python3 tests/cases/checks/scan_links.py $(CHECKS_SCAN_BAD)/source/netlist.v $(CHECKS_SCAN_BAD)/source/chains.txt $(CHECKS_SCAN_BAD)/bad.v
+	$(call expect_fail,python3 scripts/scan_shift.py --odb "$(CHECKS_PLACED)" --netlist $(CHECKS_SCAN_BAD)/bad.v --work $(CHECKS_SCAN_BAD)/run,$(CHECKS_SCAN_BAD)/scan.log,^chain 0: .*right: [a-z])
+	grep -q '^chain 6: .*right: [a-z]' $(CHECKS_SCAN_BAD)/scan.log || { echo "selftest: the cut in chain 6 does not show"; exit 1; }
 
 # A placed database has no tree, so the report must fail there. On a database with a tree (the flow's, or a stock
 # one built by the case), twelve buffers behind the snoop filter gate must fail the report and move that region's
-# mean arrival by 100 ps or more.
-selftest-trunk-report:
-	mkdir -p $(CHECKS_WORK)/cases
-	$(call expect_fail,CHECK_ODB=$(CHECKS_RESULTS)/3_place.odb $(CHECKS_OPENROAD) scripts/trunk_report.tcl < /dev/null,$(CHECKS_WORK)/cases/trunk_placed.log,^clock tree not built)
-	CASE_IN=$(or $(CHECKS_TREE),$(CHECKS_RESULTS)/3_place.odb) CASE_TREE=$(CHECKS_WORK)/cases/trunk_tree.odb CASE_OUT=$(CHECKS_WORK)/cases/trunk_delay.odb \
-		$(CHECKS_OPENROAD) tests/cases/checks/trunk_delay.tcl < /dev/null > $(CHECKS_WORK)/cases/trunk_case.log 2>&1
-	CHECK_ODB=$(CHECKS_WORK)/cases/trunk_tree.odb $(CHECKS_OPENROAD) scripts/trunk_report.tcl < /dev/null > $(CHECKS_WORK)/cases/trunk_tree.log 2>&1 || true
-	$(call expect_fail,CHECK_ODB=$(CHECKS_WORK)/cases/trunk_delay.odb $(CHECKS_OPENROAD) scripts/trunk_report.tcl < /dev/null,$(CHECKS_WORK)/cases/trunk_delay.log,^trunk report: FAIL)
+# mean arrival by 100 ps or more. The two reports on the case's databases run side by side.
+selftest-trunk-report: selftest-trunk-placed selftest-trunk-tree selftest-trunk-delay
 	awk '$$1 == "core_clk" && $$2 == "sf" { mean[FILENAME] = $$8 } END { good = mean[ARGV[1]]; bad = mean[ARGV[2]]; \
 		printf "sf mean arrival %s ps, %s ps with the delay\n", good, bad; exit !(good != "" && bad != "" && bad - good >= 100) }' \
 		$(CHECKS_WORK)/cases/trunk_tree.log $(CHECKS_WORK)/cases/trunk_delay.log
 
-# One mode and corner only. The database that the case starts from must pass, and the case, with the bridge enable
-# behind a chain of delay cells and the fab enable cut from its register, must fail on both.
-selftest-enable-slack: $(CHECKS_SEQ)
+selftest-trunk-placed:
 	mkdir -p $(CHECKS_WORK)/cases
-	CASE_IN=$(or $(CHECKS_TREE),$(CHECKS_PLACED)) CASE_OUT=$(CHECKS_WORK)/cases/enable_delay.odb \
-		$(CHECKS_OPENROAD) tests/cases/checks/enable_delay.tcl < /dev/null > $(CHECKS_WORK)/cases/enable_case.log 2>&1
-	$(call checks_enable_run,$(or $(CHECKS_TREE),$(CHECKS_PLACED)),func,SS,) > $(CHECKS_WORK)/cases/enable_good.log 2>&1 || \
+	$(call expect_fail,CHECK_ODB=$(CHECKS_RESULTS)/3_place.odb $(CHECKS_OPENROAD) scripts/trunk_report.tcl < /dev/null,$(CHECKS_WORK)/cases/trunk_placed.log,^clock tree not built)
+
+selftest-trunk-case:
+	mkdir -p $(CHECKS_WORK)/cases
+	rm -f $(CHECKS_WORK)/cases/trunk_tree.odb $(CHECKS_WORK)/cases/trunk_delay.odb $(CHECKS_WORK)/cases/trunk_tree.log $(CHECKS_WORK)/cases/trunk_delay.log
+	CASE_IN=$(or $(CHECKS_TREE),$(CHECKS_RESULTS)/3_place.odb) CASE_TREE=$(CHECKS_WORK)/cases/trunk_tree.odb CASE_OUT=$(CHECKS_WORK)/cases/trunk_delay.odb \
+		$(CHECKS_OPENROAD) tests/cases/checks/trunk_delay.tcl < /dev/null > $(CHECKS_WORK)/cases/trunk_case.log 2>&1
+
+selftest-trunk-tree: selftest-trunk-case
+	CHECK_ODB=$(CHECKS_WORK)/cases/trunk_tree.odb $(CHECKS_OPENROAD) scripts/trunk_report.tcl < /dev/null > $(CHECKS_WORK)/cases/trunk_tree.log 2>&1 || true
+
+selftest-trunk-delay: selftest-trunk-case
+	$(call expect_fail,CHECK_ODB=$(CHECKS_WORK)/cases/trunk_delay.odb $(CHECKS_OPENROAD) scripts/trunk_report.tcl < /dev/null,$(CHECKS_WORK)/cases/trunk_delay.log,^trunk report: FAIL)
+
+# One mode and corner only. The database that the case starts from must pass, and the case, with the bridge enable
+# behind a chain of delay cells and the fab enable cut from its register, must fail on both. The two runs are
+# independent.
+checks_enable_start = $(or $(CHECKS_TREE),$(CHECKS_PLACED))
+
+selftest-enable-slack: selftest-enable-start selftest-enable-delay
+
+selftest-enable-start: $(CHECKS_SEQ)
+	mkdir -p $(CHECKS_WORK)/cases
+	$(call checks_enable_run,$(checks_enable_start),func,SS,) > $(CHECKS_WORK)/cases/enable_good.log 2>&1 || \
 		{ cat $(CHECKS_WORK)/cases/enable_good.log; echo "selftest: the check failed on the database that the case starts from"; exit 1; }
+
+selftest-enable-delay: $(CHECKS_SEQ)
+	mkdir -p $(CHECKS_WORK)/cases
+	CASE_IN=$(checks_enable_start) CASE_OUT=$(CHECKS_WORK)/cases/enable_delay.odb \
+		$(CHECKS_OPENROAD) tests/cases/checks/enable_delay.tcl < /dev/null > $(CHECKS_WORK)/cases/enable_case.log 2>&1
 	$(call expect_fail,$(call checks_enable_run,$(CHECKS_WORK)/cases/enable_delay.odb,func,SS,),$(CHECKS_WORK)/cases/enable_delay.log,^enable slack: FAIL .*bridge setup -[0-9.]* ps)
 	grep -q '^enable slack: FAIL .*fab setup not found, fab hold not found' $(CHECKS_WORK)/cases/enable_delay.log || \
 		{ echo "selftest: the unconstrained fab enable does not show"; exit 1; }

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# function checks and the bench selftest beside the flow through placement, then the checks on the placed design
+# function checks, the bench selftest and the selftest of the RTL checks beside the flow through placement, then the
+# checks on the placed design
 set -u
 cd "$(dirname "$0")/.."
 out=build/ci
@@ -10,7 +11,7 @@ failed=0
 declare -A pids
 
 # Placement gets 8 threads, the function checks 4 and the bench selftest 3, so that the three fit 15 cores. Placement
-# sets the length of a run, and the other two end well inside it.
+# sets the length of a run, and the others end well inside it. The RTL selftest needs one thread for a few seconds.
 FLOW_THREADS=${FLOW_THREADS:-8}
 FUNCTION_CORES=${FUNCTION_CORES:-4}
 BENCH_SELFTEST_JOBS=${BENCH_SELFTEST_JOBS:-3}
@@ -62,17 +63,20 @@ not_run() {
 start function signoff run signoff/ccp.toml -j "$FUNCTION_CORES" --only lock,design,bench,coverage,mutants \
   --out build/signoff/function
 start bench-selftest make bench-selftest
+start checks-selftest-rtl make checks-selftest-rtl
 start place make place FLOW_THREADS="$FLOW_THREADS"
+finish checks-selftest-rtl
 finish place
 place_status=$?
 
 # The placed design is only read from here on, and each step writes to a folder of its own. The selftests of the own
-# checks are independent of one another, and the scan shift pair takes longest.
+# checks are independent of one another. The two scan shift simulations take longest, on one thread each, and three
+# more jobs of two threads end the other selftests well inside them.
 if [ $place_status -eq 0 ]; then
   start early make early
   start floorplan make floorplan-check FLOW_THREADS=2
   start floorplan-bad make floorplan-check-bad FLOW_THREADS=2
-  start checks-selftest make -j 7 -O checks-selftest
+  start checks-selftest make -j 5 -O checks-selftest-placed
   finish early
   finish floorplan
   finish floorplan-bad
