@@ -13,9 +13,10 @@ set_case_analysis 1 [get_ports scan_en]
 
 # paths between the domains
 # scan_en high selects SI at every scan flop, so in shift a flop captures only its chain predecessor, and no chain
-# crosses between the core_clk and fab_clk registers (6 chains on core_clk, 2 on fab_clk). The functional paths from
-# one domain's registers to the other's D pins are therefore never captured in shift, and they keep only the bound of
-# the crossings in func. The domains are traced from the root muxes through the clock network.
+# crosses between the core_clk and fab_clk registers (6 chains on core_clk, 2 on fab_clk, shown on every database by
+# the scan chain domains item of scripts/check_floorplan.tcl). The functional paths from one domain's registers to the
+# other's D pins are therefore never captured in shift, and they keep only the bound of the crossings in func. The
+# domains are traced from the root muxes through the clock network.
 proc domain_registers {root} {
   set registers {}
   set pending [get_nets -of_objects [get_pins $root]]
@@ -29,7 +30,12 @@ proc domain_registers {root} {
         set output [get_pins -quiet -of_objects $cell -filter "direction == output"]
       }
       if {[llength $output]} {
-        lappend pending [get_nets -quiet -of_objects $output]
+        # an output left open has no net
+        foreach next [get_nets -quiet -of_objects $output] {
+          if {$next ne "NULL"} {
+            lappend pending $next
+          }
+        }
       } elseif {[get_property $pin name] eq "CLK"} {
         lappend registers $cell
       }

@@ -263,7 +263,7 @@ drives.
      - BUFx24, beside the gate
      - one spoke for each top
    * - spoke
-     - BUFx24, beside the gate
+     - BUFx24, 8 um from the gate towards its top
      - one wire to one top
    * - top
      - BUFx24
@@ -277,6 +277,8 @@ drives.
 
 A root that drove its tops directly spread their arrivals over 100 ps in the trials, because each long wire then
 carried the load of every other, so each top has a spoke of its own and each long wire runs from one driver to one load.
+With every spoke beside the gate, global routing took the long spokes round that crowd on M2 to M5 at up to twice their
+length, so each spoke stands a little way out along its own direction.
 An SRAM clock pin is a leaf of its region, so the memory is clocked at the depth of the registers around it and never
 waits on a wire from a distant net.
 
@@ -393,6 +395,44 @@ For the static drop, macro power is counted as 6 mW for each 256x128, 2 mW for e
 in all.
 The block is fed only where the top's M8 straps cross its M7 pins, at the pitch given in ``doc/integration.rst``.
 The limit is 3% on each rail, 21 mV at the typical 0.7 V supply.
+
+Timing repair
+-------------
+
+Timing is repaired three times, each with its own margins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Parasitics
+     - Setup margin (ps)
+     - Hold margin (ps)
+     - Slew margin
+   * - after the tree (``flow/post_cts.tcl``)
+     - placement estimates
+     - 30
+     - 20, and 10 on shift paths between registers
+     - none
+   * - after global routing (``flow/grt.tcl``)
+     - global routing
+     - 20
+     - 20, and 10 on shift paths between registers
+     - 20%
+   * - ECO on the routed database (``flow/eco.tcl``)
+     - extracted
+     - 0
+     - 15, and 10 on shift paths between registers
+     - none
+
+Hold buffers stay off paths with less setup slack than the step's setup margin, since in run R2 a hold buffer on a filter
+tag's address took that path from +131 ps to -59.5 ps after routing.
+A shift path from a register's QN to the next SI has no logic, and most such paths hold by a few ps once the tree is
+balanced, so they are repaired to a smaller margin than functional paths and scan inputs fed from ports.
+The slew margin after global routing is there because in run R3, after that repair had met the 0.32 ns limit on
+global-routing parasitics, 87 to 151 pins were up to 16% over it on extracted ones.
+The ECO repairs with extracted parasitics and routes only the nets that it changed, in a session of its own, since its
+detailed route needs about as much memory as the flow's.
 
 Scan and threshold mix
 ----------------------
