@@ -7,7 +7,22 @@ set block [ord::get_db_block]
 set stream [open $::env(RESULTS_DIR)/5_4_eco_nets.txt]
 set changed [split [string trim [read $stream]] \n]
 close $stream
-puts "eco route: [llength $changed] nets to route"
+puts "eco route: [llength $changed] nets changed"
+
+# every signal net is routed again from its guides
+# routing only the changed nets over the kept wires of the others ended R4's first ECO with 3.5 million violations
+# after the first pass and a crash on wires of untouched nets (checkConnectivity break), so with any change the old
+# wires all go and the route starts from the guides, as the flow's own detailed route does.
+set rerouted 0
+if {[llength $changed]} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+}
+puts "eco route: wires removed from $rerouted nets"
 
 proc destroy_wires {block names} {
   foreach name $names {

@@ -25,7 +25,7 @@ FLOORPLAN_INPUTS = flow/die_size.tcl flow/scan_swap.tcl flow/macro_place.tcl flo
 PLACE_INPUTS = flow/pins.tcl flow/scan_stitch.tcl
 CTS_INPUTS = flow/trunk.tcl flow/post_cts.tcl flow/scan_hold.tcl constraints/ccp_flow.sdc
 ROUTE_INPUTS = flow/pre_grt.tcl flow/grt.tcl flow/scan_hold.tcl
-ECO_INPUTS = flow/eco.tcl flow/eco_route.tcl flow/scan_hold.tcl
+ECO_REPAIR_INPUTS = flow/eco.tcl flow/scan_hold.tcl
 
 SYNTH_KEY := $(call flow_key,$(FLOW_DONT_USE) $(SYNTH_SOURCES),sources,floorplan,$(SYNTH_INPUTS))
 FLOORPLAN_KEY := $(call flow_key,$(SYNTH_KEY),floorplan,placement,$(FLOORPLAN_INPUTS))
@@ -33,7 +33,8 @@ PLACE_KEY := $(call flow_key,$(FLOORPLAN_KEY),placement,clock tree,$(PLACE_INPUT
 CTS_KEY := $(call flow_key,$(PLACE_KEY),clock tree,global route,$(CTS_INPUTS))
 GRT_KEY := $(call flow_key,$(CTS_KEY),global route,detailed route,$(ROUTE_INPUTS))
 ROUTE_KEY := $(call flow_key,$(GRT_KEY),detailed route,eco,flow/pre_drt.tcl)
-ECO_KEY := $(call flow_key,$(ROUTE_KEY),eco,final,$(ECO_INPUTS))
+ECO_REPAIR_KEY := $(call flow_key,$(ROUTE_KEY),eco,final,$(ECO_REPAIR_INPUTS))
+ECO_KEY := $(call flow_key,$(ECO_REPAIR_KEY),eco,final,flow/eco_route.tcl)
 FINAL_KEY := $(call flow_key,$(ECO_KEY),final,end,/dev/null)
 
 # a stamp stands only while its database does
@@ -45,6 +46,7 @@ PLACE_STAMP := $(call flow_stamp,place,3_place.odb,PLACE_KEY)
 CTS_STAMP := $(call flow_stamp,cts,4_cts.odb,CTS_KEY)
 GRT_STAMP := $(call flow_stamp,grt,5_1_grt.odb,GRT_KEY)
 ROUTE_STAMP := $(call flow_stamp,route,5_3_fillcell.odb,ROUTE_KEY)
+ECO_REPAIR_STAMP := $(call flow_stamp,eco_repair,5_4_eco_repaired.odb,ECO_REPAIR_KEY)
 ECO_STAMP := $(call flow_stamp,eco,5_route.odb,ECO_KEY)
 FINAL_STAMP := $(call flow_stamp,final,6_final.gds,FINAL_KEY)
 
@@ -84,10 +86,13 @@ $(ROUTE_STAMP): $(GRT_STAMP)
 	rm -f $(FLOW_STAMPS)/route.* && touch $(FLOW_STAMPS)/route.$(ROUTE_KEY)
 
 # ECO on the routed database
-# repair on extracted parasitics, then a detailed route of the nets that it changed in a session of its own. Its
-# result stands in for the routed database from here on.
-$(ECO_STAMP): $(ROUTE_STAMP)
+# repair on extracted parasitics and a global route of the changed nets, then the detailed route in a session of its
+# own. Its result stands in for the routed database from here on.
+$(ECO_REPAIR_STAMP): $(ROUTE_STAMP)
 	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	rm -f $(FLOW_STAMPS)/eco_repair.* && touch $(FLOW_STAMPS)/eco_repair.$(ECO_REPAIR_KEY)
+
+$(ECO_STAMP): $(ECO_REPAIR_STAMP)
 	$(ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
 	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
 	$(ORFS) do-5_route.sdc

@@ -60,3 +60,25 @@ the extraction of two corners and the timer's data as well.
 Next: write the repaired database and route it in a session of its own with no parasitics loaded, or route only the
 changed nets with every other net held as special wiring, and read sign-off on the result.
 Not done: the detailed route of the changed nets and a sign-off run on a patched database.
+
+E3: repair and route in sessions of their own
+---------------------------------------------
+
+E3 ran the ECO as it now stands in ``make``: ``flow/eco.tcl`` repairs, routes the changed nets globally and writes
+``5_4_eco_repaired.odb``, and ``flow/eco_route.tcl`` routes them in detail from that database in a new session.
+It started from R3's routed database (5_3_fillcell.odb) in a folder of its own, beside a full sign-off run on R3 and
+run R4's early stages.
+
+.. code-block:: text
+
+   eco before slow: setup worst -4.4 tns -4.4, hold worst 36.6 tns 0.0, max_slew 151, max_capacitance 0
+   eco: 77 cells added, 2 resized, 0 moved, 0 removed, 155 nets to reroute
+   eco repaired slow: setup worst 1.6 tns 0.0, hold worst 42.0 tns 0.0, max_slew 5, max_capacitance 0
+   eco repaired fast: setup worst 244.4 tns 0.0, hold worst 12.3 tns 0.0, max_slew 1, max_capacitance 0
+
+The repair session took 10 minutes.
+The route session was stopped twice while it shared the machine: at 8 threads the kernel ended it at 29.5 GB, 10% into
+its first pass, and at 4 threads a memory guard ended it at 29 GB, also at 10%.
+Its memory follows the design, not the thread count, so the ECO route is about as large as the flow's own detailed route
+(36.7 GB in R3) and runs only with the machine to itself, as it does in ``make``.
+The route of E3 did not finish, so its result was not read by sign-off.

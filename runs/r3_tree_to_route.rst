@@ -188,5 +188,36 @@ over), and port skew 54.0 ps for ``core_clk`` at SS (limit 58.8), 10.0 ps for ``
 ``make enable-slack`` with sign-off's parasitics passed: every enable of the six gates meets setup and hold at SS, TT
 and FF in both modes, the worst setup being 605.5 ps (engine, ``func``, SS) and the worst hold 145.2 ps (fab, FF).
 
-Not judged on this database: the rest of sign-off (design rules, DRC, LVS, IR, power, record), the hand-off views, the
-gate and SLVT shares, scan shift and the four-state check, and the floorplan check.
+The rest of sign-off ran later as R3S (below). Not judged on this database: the hand-off views, the gate and SLVT
+shares, scan shift and the four-state check, and the floorplan check.
+
+Full sign-off on R3 (R3S)
+-------------------------
+
+``signoff run signoff/ccp.toml -j 6`` ran on R3's final database from the checkout at d8fdf02 and took 76 minutes.
+
+.. code-block:: text
+
+   FAIL  rebuilt      0 of 2 items passed
+   FAIL  exceptions   2 of 3 items passed
+           fail reasons: 1 of 14 exceptions have no reason (...): set_max_delay at constraints/ccp_shift.sdc:79
+   FAIL  sdc          21 of 22 items passed
+           fail read/shift: constraints/ccp_shift.sdc:25 from constraints/ccp_shift.sdc:40, ...: object 'NULL' not found
+   SIGNOFF FAIL ccp (not signed off): 24 passed; failed: sdc, exceptions, rebuilt, record; open: slack, electrical;
+   not applicable: frozen, antenna, levels, faults
+
+DRC, LVS, the routing rules, static drop, power, gate-level simulation, equivalence, crossings, clocks and constrained
+passed on R3, so the new tree and repair broke none of them.
+The slack and electrical misses are the pending rows above.
+
+- sdc: the shift constraints' trace of the clock domains reached nine clock cells whose outputs are left open, and the
+  timer warned once for each. The trace now skips an output without a net (ff2523c); a session on R3's database then
+  traced 12,677 ``core_clk`` and 1,663 ``fab_clk`` registers with no warning.
+- exceptions: the line that the check names held a comment when it was read, because the shift constraints were edited
+  in the checkout while the run was going, which moved the reset exceptions by three lines. The reset's
+  ``set_max_delay`` has its reason on the line above, as in the ``func`` constraints, which passed.
+- rebuilt: the committed views were R2's, and the hand-off views built in the checkout were a mix of R2's and R3's.
+- record: ``runs/signoff.csv`` held R1's figures.
+
+The check also noted that the hold-only false paths between the domains in shift lie inside one clock (``scan_clk``)
+and need the project's proof: the constraints give it, with the floorplan check's scan chain domains item as its test.

@@ -160,3 +160,24 @@ Function runs are ``signoff run signoff/ccp.toml --only lock,design,bench,mutant
      - not reached
      - 82 cells added, 164 nets to reroute
      - ``e2_eco_r3.rst``
+   * - R3S
+     - R3's final database, d8fdf02, ``signoff run signoff/ccp.toml -j 6``
+     - full sign-off: SIGNOFF FAIL, 24 checks passed; sdc, exceptions, rebuilt and record failed, slack and electrical
+       open
+     - -4.4 (``func``, SS)
+     - -4.4
+     - -1.2 FF (``func``); output hold -6.5 in ``shift``
+     -
+     - DRC, LVS, routing rules, IR, power, gate-level simulation pass
+     - 151 slew pins over at SS
+     - ``r3_tree_to_route.rst``
+   * - E3
+     - R3's routed database, ``flow/eco.tcl`` and ``flow/eco_route.tcl`` of 46ce4c7
+     - repair and global route in one session; the route session stopped twice at 29 GB while it shared the machine
+     - +1.6 on extraction and estimates after repair (from -4.4)
+     -
+     - +12.3 fast after repair (flow SDC)
+     -
+     - not reached
+     - 77 cells added, 155 nets to reroute
+     - ``e2_eco_r3.rst``
