@@ -50,9 +50,10 @@ picture-final: final
 # Use make -k, so that one failure leaves the rest to run.
 signoff: signoff-run final-checks handoff
 
-# the full run records its main figures in runs/signoff.csv, which is committed from it
+# the full run records its main figures in runs/signoff.csv, which is committed from it. A release run adds --release.
+SIGNOFF_FLAGS ?= --record
 signoff-run: final
-	signoff run signoff/ccp.toml --record --out $(SIGNOFF_OUT)/ccp
+	signoff run signoff/ccp.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ccp
 
 # both run, so that a missed trunk limit does not hide the floorplan check
 final-checks: final

@@ -86,11 +86,10 @@ These must be installed: the `signoff` command (the project's sign-off; only its
 
 | Command | Does |
 | --- | --- |
-| `make ci` | the test command (about 28 minutes on 15 cores shared with a flow run, with the checks after placement side by side): bench, design rules, coverage and mutants through `signoff`, the flow through placement, `signoff run --early` on the placed database, the floorplan and scan check, and the own checks' and the bench's self-tests |
+| `make ci` | the test command: bench, design rules, coverage and mutants through `signoff`, the flow through placement, `signoff run --early` on the placed database, the floorplan and scan check, and the own checks' and the bench's self-tests; the function checks, the bench self-test and the RTL half of the checks' self-tests run beside placement, and the placed half after it, where the scan shift simulation sets the length (about 26 minutes estimated from the parts, against 31 measured before) |
 | `make function` | bench, design rules, coverage and mutants only |
 | `make bench-selftest` | the directed tests and the gate and tag-macro checks (`tb/ccp_gate_checks.sv`) on the sources and on the faulty copies in `tests/cases/bench/`, each of which must fail |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | flow stages into `build/flow/`, each redone only when its inputs' content changes (about 3, 1, 10, 53, 11, 75 and 8 minutes in R2, at 8 threads and 12 for detailed routing) |
-| `make eco` | the ECO on the routed database (`flow/eco.tcl`), apart from `make final` until it has run to the end; its detailed route needs about 35 GB |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | flow stages into `build/flow/`, each redone only when its inputs' content changes (about 3, 1, 11, 16, 30, 59, 10 plus the ECO's route, and 5 minutes in R4, at 8 threads and 12 for detailed routing); `eco` repairs on the extracted routed database (`flow/eco.tcl`) and routes again from the guides (`flow/eco_route.tcl`), and both detailed routes need about 36 GB |
 | `make -k signoff` | every stage to GDS, the full `signoff run` with both modes and corners, the own checks on the final database and the hand-off views (4 hours 24 minutes in R2) |
 | `make handoff`, `make handoff-commit` | the hand-off views of `doc/integration.rst` from the final database into `build/handoff/` (one OpenROAD session a view, mode and corner, so use `make -j`), and the LEF and Liberty views copied to `views/` |
 | `make checks`, `make floorplan-check` | the own checks on the latest database: gate share, SLVT share, four-state X check, scan shift, trunk report, the regional gates' enable slack at every corner in both modes, and the floorplan and scan check |
