@@ -55,7 +55,9 @@ $(HANDOFF_DIR) $(HANDOFF_WORK):
 # included after it.
 HANDOFF_FINAL ?= $(if $(filter $(FLOW_RESULTS)/6_final.odb,$(HANDOFF_ODB)),$(FINAL_STAMP))
 
-$(HANDOFF_ODB) $(HANDOFF_GDS): $(HANDOFF_FINAL)
+# order-only, since the stamp is written after the database, and as a normal prerequisite it would make every
+# view out of date at each make
+$(HANDOFF_ODB) $(HANDOFF_GDS): | $(HANDOFF_FINAL)
 	@test -f $@ || { echo "handoff: $@ is missing, and only the flow's final stage writes it"; exit 1; }
 
 # clock gates in the kit's Liberty
