@@ -53,6 +53,16 @@ set_input_delay {*}$scan_ref -min 0 [get_ports {scan_in scan_en scan_mode}]
 set_output_delay {*}$scan_ref -max 4000 [get_ports scan_out]
 set_output_delay {*}$scan_ref -min 0 [get_ports scan_out]
 
+# scan ports in func
+# the func mode times the scan inputs and outputs against the functional clock of their chains, and a hold miss there
+# (scan_in[7] to a bridge register's SI, 3.7 ps at FF in R4) was seen by no repair while they had only scan_clk here
+set_input_delay {*}$core_ref -max 470 -add_delay [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set_input_delay {*}$core_ref -min 0 -add_delay [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set_input_delay {*}$fab_ref -max 470 -add_delay [get_ports {scan_in[6] scan_in[7]}]
+set_input_delay {*}$fab_ref -min 0 -add_delay [get_ports {scan_in[6] scan_in[7]}]
+set_output_delay {*}$core_ref -max 470 -add_delay [get_ports scan_out]
+set_output_delay {*}$core_ref -min 0 -add_delay [get_ports scan_out]
+
 # functional outputs in shift
 # the shift mode times every port against scan_clk from a core_clk register, while the fabric port's registers clock
 # about 150 ps earlier, since fab_clk is built for its own least insertion. Their output hold is repaired as in shift.

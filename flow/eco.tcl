@@ -88,14 +88,16 @@ puts "eco: [llength $held] clock nets and drivers held"
 # the changed nets get placement estimates while the untouched ones keep their extracted parasitics
 est::set_parasitics_src placement
 global_route -start_incremental
-repair_design -verbose
+# margins against the ECO's own route, which redoes every wire: in R4 setup went from +2.9 ps on estimates to -7.5 ps
+# at sign-off, and 3 to 14 pins went just over the 0.32 ns slew limit
+repair_design -slew_margin 10 -verbose
 # no buffer is removed: the incremental global router here starts from the routes stored in the database, where a net
 # merged by a removed buffer has no segment at its new pins. On R2's database setup repair stopped with GRT-0703 on its
 # first move, and buffer removal comes first in its sequence; this is the likely cause, not yet confirmed by a run.
-repair_timing -setup -setup_margin 0 -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin 10 -skip_buffer_removal -verbose
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 source flow/scan_hold.tcl
-repair_hold 0 15
+repair_hold 10 15
 foreach object $held {
   $object setDoNotTouch 0
 }
