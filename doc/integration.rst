@@ -53,7 +53,7 @@ Each of these files begins with a comment line that names its generator.
 Sign-off's ``rebuilt`` check compares the committed files with the ones in ``build/handoff/``, which ``make signoff-run``
 builds first.
 The abstract must be equal, and the Liberty figures must agree within 1% or 0.5 ps.
-The committed views were written from the final database of run R2 and will be written again from the release database.
+The committed views were written from the final database of run R4 (a clean checkout, see ``runs/r4_clean_checkout.rst``).
 GDS, netlist, parasitics and constraints are built and never committed.
 
 Timing models
@@ -123,7 +123,7 @@ hand-off delays are:
      - budget - late arrival
      - budget - early arrival
 
-The arrivals at the reference registers of run R2 are listed below in ps.
+The arrivals at the reference registers of run R4 are listed below in ps.
 Each file also states them in a comment above the delays that use them.
 
 .. list-table::
@@ -137,26 +137,26 @@ Each file also states them in a comment above the delays that use them.
      - FF early
      - FF late
    * - ``core_clk``
-     - 329.272
-     - 383.762
-     - 264.757
-     - 306.522
-     - 230.103
-     - 265.500
+     - 270.989
+     - 321.456
+     - 212.613
+     - 251.444
+     - 182.501
+     - 213.876
    * - ``fab_clk``
-     - 299.217
-     - 353.879
-     - 229.166
-     - 270.064
-     - 190.793
-     - 223.486
+     - 169.289
+     - 199.751
+     - 133.892
+     - 157.105
+     - 115.584
+     - 135.124
    * - ``scan_clk``
-     - 416.869
-     - 485.070
-     - 328.362
-     - 380.239
-     - 279.728
-     - 321.514
+     - 333.425
+     - 393.187
+     - 259.161
+     - 302.918
+     - 218.327
+     - 254.130
 
 The sign-off helper also sets every clock propagated once the tree is built, and the hand-off files say so in a
 ``set_propagated_clock`` of their own.
@@ -236,6 +236,41 @@ Clocks and resets
 Port budgets count from the mean clock arrival at the block's port registers, so the top balances its leaf arrival at the
 ``core_clk`` pin to the mesh's registers less the block's insertion delay from the trunk report.
 ``scan_clk`` drives both domains only in shift mode.
+
+Insertion delays from each clock pin to the registers and memory clock pins of the final database of run R4, with extracted
+parasitics (``make trunk-report``, in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Earliest
+     - Mean
+     - Latest
+   * - ``core_clk``
+     - slow
+     - 269.2
+     - 321.3
+     - 403.8
+   * - ``core_clk``
+     - fast
+     - 171.3
+     - 213.9
+     - 288.0
+   * - ``fab_clk``
+     - slow
+     - 186.0
+     - 199.8
+     - 209.7
+   * - ``fab_clk``
+     - fast
+     - 121.6
+     - 135.2
+     - 144.2
+
+The latest ``core_clk`` registers lie in the engine region, up to 83 ps after its mean at the slow corner, which the
+specification's limits of 350 ps insertion and 80 ps skew do not allow (``signoff/pending``).
 
 The mesh must follow the link rules of the specification: after a core reset it completes or cancels every transaction and
 snoop that was open with the port, and drops the port from its directory, before it acknowledges the transmit link or

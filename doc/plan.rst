@@ -345,7 +345,11 @@ The far tops set the latest arrival, because their spokes and subtrees run 50 to
 are now balanced within each gate before the gates are balanced.
 The figures of record are the trunk report's on the routed and extracted database (``make trunk-report``).
 In run R3, the first with this tree, they were 407 ps of insertion and 119 ps of skew for ``core_clk`` and 213 and
-26 ps for ``fab_clk`` at the slow corner (``runs/r3_tree_to_route.rst``).
+26 ps for ``fab_clk`` at the slow corner (``runs/r3_tree_to_route.rst``), and in run R4, with the spokes spread, 404 and
+135 ps and 210 and 24 ps (``runs/r4_clean_checkout.rst``).
+In R4 every region's mean arrival lies between 307 and 336 ps, but the engine's latest registers arrive 83 ps after its
+mean, below tops whose middle and leaf wires are the longest (top outputs 245 to 316 ps, leaf outputs 308 to 389 ps on
+global-routing parasitics), since balancing works on branch means and leaves the spread inside a subtree.
 
 A gate sees the clock a third to a half of the insertion delay before its flops.
 Each gate's enable is a register on the region's free-running branch and drives only a short wire into the gate, so the early
@@ -421,9 +425,9 @@ Timing is repaired three times, each with its own margins.
      - 20%
    * - ECO on the routed database (``flow/eco.tcl``)
      - extracted
-     - 0
+     - 10
      - 15, and 10 on shift paths between registers
-     - none
+     - 10%
 
 Hold buffers stay off paths with less setup slack than the step's setup margin, since in run R2 a hold buffer on a filter
 tag's address took that path from +131 ps to -59.5 ps after routing.
@@ -431,8 +435,11 @@ A shift path from a register's QN to the next SI has no logic, and most such pat
 balanced, so they are repaired to a smaller margin than functional paths and scan inputs fed from ports.
 The slew margin after global routing is there because in run R3, after that repair had met the 0.32 ns limit on
 global-routing parasitics, 87 to 151 pins were up to 16% over it on extracted ones.
-The ECO repairs with extracted parasitics and routes only the nets that it changed, in a session of its own, since its
-detailed route needs about as much memory as the flow's.
+The ECO repairs with extracted parasitics and routes in a session of its own, since its detailed route needs about as
+much memory as the flow's.
+Routing only the nets that it changed over the kept wires failed in run R4, so the route starts again from the guides
+for every net, and its margins cover what that route moves: in R4, which repaired to 0 ps and no slew margin, setup
+went from +2.9 ps to -7.5 ps and 3 to 14 pins went just over the slew limit.
 
 Scan and threshold mix
 ----------------------
