@@ -155,3 +155,31 @@ it changed before its route redid every wire, and the flow SDC never times the s
 clocks, as sign-off's ``func`` mode does.
 The next step for both is in the flow: the ECO's route should keep the untouched wires once the incremental route
 works, and the flow SDC should give ``scan_in`` its ``func`` budgets as well.
+
+Sign-off
+--------
+
+``make -k signoff-run`` in the clone at 3eaa616 ran ``signoff run signoff/ccp.toml --record`` in 81 minutes, most of it
+the exceptions audit of ``func`` at SS:
+
+.. code-block:: text
+
+   PASS  rebuilt      7 of 7 items passed, 4 s
+   OPEN  electrical   9 of 13 items passed, 710 s
+   OPEN  slack        40 of 42 items passed, 716 s
+           fail setup/func/SS: -0.007476 ns (at least 0), _146413_/QN to u_engine.c2_evict_match_q$_DFF_P_/D; 2 of 30670 endpoints miss
+           fail hold/func/FF: -0.003716 ns (at least 0), scan_in[7] to u_bridge.u_req.entry_q[2][30]$_DFFE_PP_/SI; 1 of 30624 endpoints miss
+   PASS  drc          3 of 3 items passed, 1259 s
+   PASS  exceptions   3 of 3 items passed, 4856 s
+   PASS  clocks       13 of 13 items passed, 4857 s
+   PASS  sdc          22 of 22 items passed, 4858 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN ccp (not signed off): 26 passed; open: slack, electrical; not applicable: lock, frozen, antenna,
+   levels, faults, record
+
+``runs/signoff.csv`` is committed from this run.
+The own checks on the final database (``make -k final-checks``) passed gate share (96.1%), SLVT share (14.5%), the
+four-state check, scan shift, the enable slack of all six gates at every corner in both modes (worst setup 602.4 ps,
+worst hold 142.0 ps) and the floorplan check, and failed the trunk report as above.
+A release run was not made: sign-off refuses ``--release`` with ``--record`` and asks for the record in a run of its
+own, so the release needs a second full run.

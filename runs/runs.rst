@@ -3,7 +3,7 @@ Runs
 
 Each run that decided something has a record beside this table.
 Flow runs use OpenROAD-flow-scripts with the configuration in ``flow/`` (6 threads up to run C1, 8 from placement and 12
-for detailed routing in runs R1 to R3), and timing at placement is the slow corner with ideal clocks, 5% derate and the locked
+for detailed routing in runs R1 to R4), and timing at placement is the slow corner with ideal clocks, 5% derate and the locked
 uncertainty.
 Function runs are ``signoff run signoff/ccp.toml --only lock,design,bench,mutants``.
 
@@ -181,3 +181,14 @@ Function runs are ``signoff run signoff/ccp.toml --only lock,design,bench,mutant
      - not reached
      - 77 cells added, 155 nets to reroute
      - ``e2_eco_r3.rst``
+   * - R4
+     - clean checkout: flow 2f9504a and 2ad128c, ECO b1a4b8a, sign-off 3eaa616 (``make route``, ``make final``,
+       ``make -k signoff-run``, ``make -k final-checks handoff``)
+     - sign-off with ``--record``: SIGNOFF OPEN, 26 checks passed, slack and electrical open on the pending rows
+     - -7.5 (``func``, SS), 2 endpoints
+     - -7.8
+     - -3.7 FF (``func``, ``scan_in[7]``); output hold in ``shift`` passes
+     - 0 after 7 extra iterations of global routing
+     - 0 routing violations; DRC, LVS, IR, power and gate-level simulation pass
+     - 5,509 hold buffers (3,798 tree step, 1,201 global routing, 510 ECO); 3 to 14 slew pins over at SS and FF
+     - ``r4_clean_checkout.rst``
