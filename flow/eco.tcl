@@ -92,8 +92,9 @@ global_route -start_incremental
 # at sign-off, and 3 to 14 pins went just over the 0.32 ns slew limit
 repair_design -slew_margin 10 -verbose
 # no buffer is removed: the incremental global router here starts from the routes stored in the database, where a net
-# merged by a removed buffer has no segment at its new pins. On R2's database setup repair stopped with GRT-0703 on its
-# first move, and buffer removal comes first in its sequence; this is the likely cause, not yet confirmed by a run.
+# merged by a removed buffer has no segment at its new pins. Without this flag setup repair stopped with GRT-0703 on
+# R2's database (run E1) and with RSZ-0074 ("found route to 1 pins, expected 58", on a placement buffer's output net)
+# on R4's (run E4); with it, R4's ECO changed 1,032 nets without a stop.
 repair_timing -setup -setup_margin 10 -skip_buffer_removal -verbose
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 source flow/scan_hold.tcl

@@ -12,7 +12,10 @@ puts "eco route: [llength $changed] nets changed"
 # every signal net is routed again from its guides
 # routing only the changed nets over the kept wires of the others ended R4's first ECO with 3.5 million violations
 # after the first pass and a crash on wires of untouched nets (checkConnectivity break), so with any change the old
-# wires all go and the route starts from the guides, as the flow's own detailed route does.
+# wires all go and the route starts from the guides, as the flow's own detailed route does. With the untouched nets'
+# guides removed as well (run E4), the route kept the wires with no violation in its first tenth, but that pass walked
+# the whole die (pin access alone 11.5 minutes) and grew to 30 GB at 4 threads before it was killed, so that form
+# promises no saving in time or memory here.
 set rerouted 0
 if {[llength $changed]} {
   foreach net [$block getNets] {

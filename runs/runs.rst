@@ -192,3 +192,14 @@ Function runs are ``signoff run signoff/ccp.toml --only lock,design,bench,mutant
      - 0 routing violations; DRC, LVS, IR, power and gate-level simulation pass
      - 5,509 hold buffers (3,798 tree step, 1,201 global routing, 510 ECO); 3 to 14 slew pins over at SS and FF
      - ``r4_clean_checkout.rst``
+   * - E4
+     - R4's routed databases, ``flow/eco.tcl`` and ``flow/eco_route.tcl`` of 1731041, each with one change
+     - route of the changed nets only: killed at 30 GB in its first pass; setup repair with buffer removal: stopped
+       (RSZ-0074)
+     - -38.6 before repair (R4, extracted)
+     -
+     -
+     -
+     - 0 at 10% of the first pass (changed nets only)
+     - 1,032 changed nets
+     - ``e4_eco_route_trials.rst``
