@@ -53,7 +53,8 @@ Each of these files begins with a comment line that names its generator.
 Sign-off's ``rebuilt`` check compares the committed files with the ones in ``build/handoff/``, which ``make signoff-run``
 builds first.
 The abstract must be equal, and the Liberty figures must agree within 1% or 0.5 ps.
-The committed views were written from the final database of run R4 (a clean checkout, see ``runs/r4_clean_checkout.rst``).
+The committed views were written from the final database of run R5 (a clean checkout of 3dfa362, see
+``runs/r5_clean_checkout.rst``).
 GDS, netlist, parasitics and constraints are built and never committed.
 
 Timing models
@@ -123,7 +124,7 @@ hand-off delays are:
      - budget - late arrival
      - budget - early arrival
 
-The arrivals at the reference registers of run R4 are listed below in ps.
+The arrivals at the reference registers of run R5 are listed below in ps.
 Each file also states them in a comment above the delays that use them.
 
 .. list-table::
@@ -137,19 +138,19 @@ Each file also states them in a comment above the delays that use them.
      - FF early
      - FF late
    * - ``core_clk``
-     - 270.989
-     - 321.456
-     - 212.613
-     - 251.444
-     - 182.501
-     - 213.876
+     - 292.100
+     - 344.412
+     - 228.213
+     - 269.047
+     - 194.741
+     - 228.351
    * - ``fab_clk``
-     - 169.289
-     - 199.751
-     - 133.892
-     - 157.105
-     - 115.584
-     - 135.124
+     - 169.087
+     - 200.191
+     - 133.796
+     - 157.538
+     - 115.513
+     - 135.512
    * - ``scan_clk``
      - 333.425
      - 393.187
@@ -237,8 +238,8 @@ Port budgets count from the mean clock arrival at the block's port registers, so
 ``core_clk`` pin to the mesh's registers less the block's insertion delay from the trunk report.
 ``scan_clk`` drives both domains only in shift mode.
 
-Insertion delays from each clock pin to the registers and memory clock pins of the final database of run R4, with extracted
-parasitics (``make trunk-report``, in ps):
+Insertion delays from each clock pin to the registers and memory clock pins of the final database of run R5, with extracted
+parasitics (the trunk report of ``make handoff``, in ps):
 
 .. list-table::
    :header-rows: 1
@@ -250,26 +251,26 @@ parasitics (``make trunk-report``, in ps):
      - Latest
    * - ``core_clk``
      - slow
-     - 269.2
-     - 321.3
-     - 403.8
+     - 310.7
+     - 345.5
+     - 410.4
    * - ``core_clk``
      - fast
-     - 171.3
-     - 213.9
-     - 288.0
+     - 196.3
+     - 228.3
+     - 286.5
    * - ``fab_clk``
      - slow
-     - 186.0
-     - 199.8
-     - 209.7
+     - 187.2
+     - 200.0
+     - 210.4
    * - ``fab_clk``
      - fast
-     - 121.6
-     - 135.2
-     - 144.2
+     - 122.9
+     - 135.4
+     - 143.9
 
-The latest ``core_clk`` registers lie in the engine region, up to 83 ps after its mean at the slow corner, which the
+The latest ``core_clk`` registers lie in the engine region, up to 61 ps after its mean at the slow corner, which the
 specification's limits of 350 ps insertion and 80 ps skew do not allow (``signoff/pending``).
 
 The mesh must follow the link rules of the specification: after a core reset it completes or cancels every transaction and

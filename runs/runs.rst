@@ -203,3 +203,16 @@ Function runs are ``signoff run signoff/ccp.toml --only lock,design,bench,mutant
      - 0 at 10% of the first pass (changed nets only)
      - 1,032 changed nets
      - ``e4_eco_route_trials.rst``
+   * - R5
+     - clean checkout of 3dfa362 (``make final``, ``make -j 5 handoff picture-final``, ``signoff run --only
+       slack,electrical``)
+     - final database, views and a sign-off preview of slack and electrical: no miss under any pending row; full
+       sign-off run not made
+     - +16.1 (worst over modes and corners)
+     - 0
+     - +6.6 (worst over modes and corners)
+     - 0 after the extra iterations of global routing
+     - 0 routing violations after the flow's route and the ECO's
+     - 4,185 hold buffers (3,772 tree step, 351 global routing, 62 ECO); no slew pin over; ``core_clk`` 410.4 and
+       99.7 ps
+     - ``r5_clean_checkout.rst``

@@ -6,33 +6,32 @@ It is one flat ASAP7 block with 22 SRAM macros, a clock trunk with six regional 
 
 ![final ccp](runs/ccp_final.png)
 
-*Final database of run R4 (a clean checkout, flow at 2ad128c and ECO at b1a4b8a), drawn with `scripts/layout_shapes.tcl` and `scripts/layout_picture.py` as `make picture-final` does: data macros along the north edge, filter tags west and cache tags east of the keep-out (hatched), bridge macros in two columns in the north-east, flops dark blue, clock trunk buffers and regional gates red.*
+*Final database of run R5 (a clean checkout of 3dfa362), drawn with `scripts/layout_shapes.tcl` and `scripts/layout_picture.py` as `make picture-final` does: data macros along the north edge, filter tags west and cache tags east of the keep-out (hatched), bridge macros in two columns in the north-east, flops dark blue, clock trunk buffers and regional gates red.*
 
 ## Status
 
 The design is **not signed off**.
-Run R4 is a full pass from a clean checkout (`make route`, `make final`, then `make -k signoff-run` and `make -k final-checks handoff` in the same clone, brought forward only by commits that left every finished stage's key unchanged; `runs/r4_clean_checkout.rst`).
-Its sign-off run, with `--record`, gave SIGNOFF OPEN: 26 checks passed, slack and electrical are open only on the rows of `signoff/pending`, and lock, frozen, antenna, levels, faults and record were not applicable (no lock folder beside the clone, nothing frozen, no antenna rules in the kit, no hardened block, no fault listed, and a recording run compares nothing).
-What is still open is in `signoff/pending`, each row with its figure and cause:
+Run R5 is a full pass from a clean checkout of 3dfa362 (`make final`, then `make -j 5 handoff picture-final` beside a sign-off preview, `runs/r5_clean_checkout.rst`).
+Its preview, `signoff run signoff/ccp.toml --only slack,electrical` on R5's final database, found no miss: setup +16.1 ps and hold +6.6 ps at worst over both modes and every corner, and no data pin over the slew limit, so every slack and electrical row has left `signoff/pending`.
+The full sign-off run of R5 has not been made: on this machine the flow from a clean checkout took 5 hours 14 minutes to the final database, 3 hours 37 minutes of it in the two detailed routes, and a full run takes about 81 minutes more.
+The last full sign-off run is R4's, with `--record` (SIGNOFF OPEN: 26 checks passed, slack and electrical open only on their pending rows, `runs/r4_clean_checkout.rst`); `runs/signoff.csv` is still from it.
 
-- Setup: 2 of 30,670 endpoints miss by up to 7.5 ps at SS (R3: 1 by 4.4 ps, R2: 384 by 59 ps), both from a synthesis copy of the snoop queue read pointer to the engine's evict-match register. The ECO's repair had them at +2.9 ps on estimates for the nets it changed, and its route then redid every wire.
-- Hold: one port path, `scan_in[7]` to a bridge register's scan input, misses by 3.7 ps at FF in `func`, where sign-off times `scan_in[7]` against `fab_clk`; the flow SDC times the scan inputs only against `scan_clk`, so no repair saw it.
-- Data pin slew: 3 pins at SS and 14 at FF just over 0.32 ns (worst 0.327 ns), against 87 to 151 in R3.
-- `core_clk` insertion and skew: 403.8 and 134.6 ps at the slow corner against 350 and 80, after three trees (R2 491/157, R3 407/119, R4 404/135). Every region's mean lies between 307 and 336 ps, but the engine's latest registers arrive 83 ps after its mean, below the tops with the longest middle and leaf wires; balancing works on branch means and leaves that spread. `fab_clk` meets both (209.7 and 23.7 ps).
+What is still open:
 
-Closed: the specification (`doc/interface.rst`) and plan, both protocol models (`make model`, no error, `doc/models.rst`), the RTL, frozen at 93c2ecf with the outline 280.26 x 186.84 um (`doc/plan.rst`, section RTL freeze, and a locked goal on the die area), the twelve-run bench with directed tests of a snoop right after CompAck on a busy and an idle port and of a home that answers a store's CleanUnique with CompDBIDResp, coverage and mutants in CI, scan (eight chains, swapped after the floorplan and stitched by location one gate's flops at a time), global routing with no overflow and detailed routing with no violation (R2, R3, R4), output hold in shift (R3's misses gone in R4), clock pin slew and port skew in both modes, `fab_clk` insertion and skew, the regional gates' enables at every corner in both modes, and every hand-off view, with the LEF and the Liberty views committed under `views/` from R4's final database and passing sign-off's rebuilt check.
-In R4 sign-off also passed DRC, LVS, the routing rules, static drop (2.40% VDD, estimate), power, gate-level simulation (24 of 24), equivalence, crossings, structure, grid, constraints, exceptions and sdc, clocks (clock pin slew and port skew), and the rebuilt views.
-
-Hold buffers fell from 12,980 in R3 to 5,509 in R4 (3,798 at the tree step, 1,201 after global routing and 510 in the ECO), because shift paths between registers are now repaired to a 10 ps margin of their own.
-
-Also open:
-- Release 1.0 has not been made: sign-off refuses `--release` together with `--record`, so the release run must follow a recorded run, and the design is not signed off.
+- `core_clk` insertion and skew (`signoff/pending`, a project row of the trunk report): 410.4 and 99.7 ps at the slow corner on R5's routed, extracted database against 350 and 80, after three trees (R2 491/157, R3 407/119, R4 404/135; R5 has R4's tree). Every region's mean lies between 321 and 350 ps, but the engine's latest registers arrive 61 ps after its mean, below the tops with the longest middle and leaf wires; balancing works on branch means and leaves that spread. `fab_clk` meets both (210.4 and 23.3 ps).
+- A full sign-off run of R5 with `--record`, then the release run with `--release` and release 1.0: sign-off refuses `--release` together with `--record`, so the release run must follow a recorded run, and the trunk report's pending row keeps the release open.
+- The ECO's route redoes every wire (109 minutes in R5 for 296 changed nets), because routing only the changed nets over the kept wires ended in 3.5 million violations and a crash in R4, and with the untouched nets' guides removed it walked the whole die and was killed at 30 GB in E4 (`runs/e4_eco_route_trials.rst`).
 - Mutants 8, 10 and 21 survive sign-off's mutants check, which passes at 90%. 8 and 21 fail the project's gate and tag-macro checks (`tb/ccp_gate_checks.sv`), which run in the bench selftest because the sign-off bench may not read inside the design; 10 is argued equivalent in `runs/f1_f2_mutants.rst`.
 - The trunk report's selftest builds a stock tree on the placed database, which already fails the report for insertion and skew, so its delay case rests on the 100 ps shift of the snoop filter's mean arrival, not on the FAIL line alone.
-- The ECO's route redoes every wire, because routing only the changed nets over the kept wires ended in 3.5 million violations and a crash in R4; it costs a second detailed route (64 minutes).
-- The flow after R4 (8f6d61a) gives the scan inputs their `func` budgets in the flow SDC and gives the ECO a 10 ps setup margin and a 10% slew margin, aimed at R4's last misses; no run has used it, and a rebuild redoes every stage.
+- The trunk report of `make handoff` covers the slow and the fast corner, not the typical one.
+- The own checks on R5's final database (gate share, SLVT share, four-state, scan shift, enable slack, floorplan) have not been run; the figures below for them are R4's.
 
-CI: a clean clone of 8f6d61a with an empty HOME passed 8 of 8 steps in 19 minutes 54 seconds, run at 4 flow threads, 2 sign-off cores and 2 bench jobs beside a sign-off run (placement 928 s, the checks' selftests after it 262 s); at the default threads it was last measured at 31 minutes before the selftests were split (d8fdf02).
+Closed: the specification (`doc/interface.rst`) and plan, both protocol models (`make model`, no error, `doc/models.rst`), the RTL, frozen at 93c2ecf with the outline 280.26 x 186.84 um (`doc/plan.rst`, section RTL freeze, and a locked goal on the die area), the twelve-run bench with directed tests of a snoop right after CompAck on a busy and an idle port and of a home that answers a store's CleanUnique with CompDBIDResp, coverage and mutants in CI, scan (eight chains, swapped after the floorplan and stitched by location one gate's flops at a time), global routing with no overflow and detailed routing with no violation (R2 to R5), setup, hold and data pin slew at every corner in both modes (R5 preview), output hold in shift, clock pin slew and port skew in both modes (R4), `fab_clk` insertion and skew, the regional gates' enables at every corner in both modes (R4), and every hand-off view, with the LEF and the Liberty views committed under `views/` from R5's final database.
+In R4 sign-off also passed DRC, LVS, the routing rules, static drop (2.40% VDD, estimate), power, gate-level simulation (24 of 24), equivalence, crossings, structure, grid, constraints, exceptions and sdc, clocks (clock pin slew and port skew), and the rebuilt views; R5 has not been judged by these yet.
+
+Hold buffers: 12,980 in R3, 5,509 in R4 and 4,185 in R5 (3,772 at the tree step, 351 after global routing and 62 in the ECO), since shift paths between registers are repaired to a 10 ps margin of their own and the scan inputs now have their `func` budgets in the flow SDC.
+
+CI: a clean clone of 3dfa362 with an empty HOME passed 8 of 8 steps in about 28 minutes beside R5's flow at 8 threads (placement 1,231 s); a clean clone of 8f6d61a took 19 minutes 54 seconds at 4 flow threads, 2 sign-off cores and 2 bench jobs beside a sign-off run.
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
 
@@ -47,11 +46,11 @@ The block is one flat level, so flat timing across a hierarchy does not apply.
 | synthesized cells, with 22 macros | about 50,000 planned, 100,000 locked | 82,033 by the sign-off size check, 74,736 logic cells | R4 |
 | utilization | 52% at the floorplan | 54.1% final, 87,861 placed cells | R4, sign-off `placement` |
 | die, width 1.5 times height | from 52% | 280.26 x 186.84 um | R4 |
-| setup, every corner, both modes | no endpoint below 0 | worst -7.5 ps, 2 endpoints (`func` SS); every other mode and corner passes (estimate) | R4, sign-off `slack` |
-| hold, every corner, both modes | no endpoint below 0 | worst -3.7 ps, 1 port path (`func` FF, `scan_in[7]`); every other mode and corner passes (estimate) | R4, sign-off `slack` |
-| output hold, `shift` | no output below 0 | passes at SS, TT and FF (R3: -6.5 ps at 8 outputs) | R4, sign-off `slack` |
-| `core_clk` insertion and skew, SRAM clock pins included | at most 350 ps, 80 ps | 403.8 ps, 134.6 ps (slow, extracted); 288.0 ps, 116.7 ps (fast) | R4, `make trunk-report` on the final database |
-| `fab_clk` insertion and skew | at most 350 ps, 80 ps | 209.7 ps, 23.7 ps (slow, extracted) | R4, `make trunk-report` |
+| setup, every corner, both modes | no endpoint below 0 | worst +16.1 ps over both modes and every corner (estimate; R4: -7.5 ps) | R5, `signoff run --only slack,electrical` at 3dfa362 |
+| hold, every corner, both modes | no endpoint below 0 | worst +6.6 ps over both modes and every corner (estimate; R4: -3.7 ps at `scan_in[7]`) | R5, `signoff run --only slack,electrical` |
+| output hold, `shift` | no output below 0 | passes at SS, TT and FF | R5, sign-off `slack` (preview) |
+| `core_clk` insertion and skew, SRAM clock pins included | at most 350 ps, 80 ps | 410.4 ps, 99.7 ps (slow, extracted); 286.5 ps, 90.2 ps (fast) | R5, trunk report of `make handoff` on the final database |
+| `fab_clk` insertion and skew | at most 350 ps, 80 ps | 210.4 ps, 23.3 ps (slow, extracted) | R5, trunk report of `make handoff` |
 | regional gate enables, setup and hold | above 0 at every corner, both modes | worst setup 602.4 ps (engine, `func` SS), worst hold 142.0 ps (fab, FF) | R4, `make enable-slack` |
 | flops behind the six regional gates | at least 90% | 96.1% | R4, `scripts/gate_share.tcl` |
 | SLVT share of cells | at most 32% | 14.5% | R4, `scripts/vt_share.tcl` |
@@ -60,16 +59,16 @@ The block is one flat level, so flat timing across a hierarchy does not apply.
 | static IR drop, feed points where the top's M8 crosses M7 | at most 3% | 2.40% VDD, 2.13% VSS (estimate, fixed macro power) | R4, sign-off `ir` |
 | power on the workload | | 156 mW at TT (estimate) | R4, sign-off `power` |
 | clock slew at TT, and port skew at the port registers | 60 ps, 58.8 ps (`core_clk`) | 47.4 ps at worst, no pin over; port skew 47.5 ps (`core_clk`, SS) and 11.7 ps (`fab_clk`, SS), within limits at every corner in both modes | R4, sign-off `clocks` |
-| data pin slew | 0.32 ns | none over at TT; 3 pins at SS and 14 at FF, worst 0.327 ns | R4, sign-off `electrical` |
-| hold buffers | | 5,509 (3,798 at the tree step, 1,201 after global routing, 510 in the ECO; R3 12,980) | R4 |
-| global routing overflow | none | none | R4 |
+| data pin slew | 0.32 ns | no pin over at any corner in either mode | R5, sign-off `electrical` (preview) |
+| hold buffers | | 4,185 (3,772 at the tree step, 351 after global routing, 62 in the ECO; R4 5,509, R3 12,980) | R5 |
+| global routing overflow | none | none | R5 |
 | routing rules | clean | 0 violations, 0 shorts, 0 of 90334 signal nets open | R4, sign-off `routing` |
 | DRC | no class beyond a stock block's | pass, 258 rules of the deck | R4, sign-off `drc` |
 | LVS | pass | pass (metal and vias traced to pins; asap7 has no device deck) | R4, sign-off `lvs` |
 | equivalence, crossings, structure, grid, constraints, exceptions, rebuilt views | pass | all pass; `record` wrote `runs/signoff.csv` and compared nothing | R4 |
 
 Figures that rest on the fakeram macros' typical-only timing views are estimates, which covers every timing figure with an SRAM on its path, power and static drop.
-Figures come from the runs in `runs/runs.rst`, each row naming its run and commit: R4 is a clean checkout whose flow stages ran from 2ad128c (b1a4b8a for the ECO's route), with sign-off at 3eaa616.
+Figures come from the runs in `runs/runs.rst`, each row naming its run and commit: R5 is a clean checkout of 3dfa362 with a sign-off preview of slack and electrical only; R4 is a clean checkout whose flow stages ran from 2ad128c (b1a4b8a for the ECO's route), with its full sign-off run at 3eaa616.
 
 ## Layout of the repository
 
@@ -98,7 +97,7 @@ These must be installed: the `signoff` command (the project's sign-off; only its
 | `make function` | bench, design rules, coverage and mutants only |
 | `make bench-selftest` | the directed tests and the gate and tag-macro checks (`tb/ccp_gate_checks.sv`) on the sources and on the faulty copies in `tests/cases/bench/`, each of which must fail |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | flow stages into `build/flow/`, each redone only when its inputs' content changes (about 3, 1, 11, 16, 30, 59, 10 plus the ECO's route, and 5 minutes in R4, at 8 threads and 12 for detailed routing); `eco` repairs on the extracted routed database (`flow/eco.tcl`) and routes again from the guides (`flow/eco_route.tcl`), and both detailed routes need about 36 GB |
-| `make -k signoff` | every stage to GDS, the full `signoff run` with both modes and corners and `--record` (`SIGNOFF_FLAGS`), the own checks on the final database and the hand-off views (in R4 about 2.5 hours of flow to the routed database, 1.3 hours of ECO and final stage, and 81 minutes of sign-off) |
+| `make -k signoff` | every stage to GDS, the full `signoff run` with both modes and corners and `--record` (`SIGNOFF_FLAGS`), the own checks on the final database and the hand-off views (in R5 3 hours 5 minutes of flow to the routed database and 2 hours 10 minutes of ECO and final stage, at 8 threads and 12 for detailed routing; in R4 81 minutes of sign-off) |
 | `make handoff`, `make handoff-commit` | the hand-off views of `doc/integration.rst` from the final database into `build/handoff/` (one OpenROAD session a view, mode and corner, so use `make -j`), and the LEF and Liberty views copied to `views/` |
 | `make checks`, `make floorplan-check` | the own checks on the latest database: gate share, SLVT share, four-state X check, scan shift, trunk report, the regional gates' enable slack at every corner in both modes, and the floorplan and scan check |
 | `make hold-classes`, `make tree-levels` | hold misses sorted by class (same domain, scan shift, between the domains, ports) on a database with a tree, and the clock arrival at each level of the trees below the gates |
