@@ -153,6 +153,17 @@ Not run on R5
 -------------
 
 The full sign-off run with ``--record`` (DRC, LVS, routing rules, static drop, power, gate-level simulation,
-equivalence, constraints, exceptions, clocks and the rebuilt views), the release run, and the own checks on the final
-database (``make -k final-checks``: gate share, SLVT share, four-state, scan shift, enable slack, floorplan).
+equivalence, constraints, exceptions, clocks and the rebuilt views) and the release run.
+Of the own checks (``make -k final-checks FLOW_THREADS=4``, started after the views), these had ended when this record
+was written:
+
+.. code-block:: text
+
+   gate share: PASS (13776 of 14340 flops behind the regional gates, 96.1%, target at least 90%)
+   vt share: PASS (SLVT 14.7% of 86646 cells, limit 32%)
+   xcheck: PASS (no control output unknown in 768 core_clk cycles after reset)
+   scan shift: PASS
+   trunk report: FAIL (core_clk insertion, core_clk skew)
+
+The enable slack of the six gates and the floorplan check had not ended.
 The views of ``make handoff`` were committed from R5, so sign-off's rebuilt check will compare with them.

@@ -24,7 +24,7 @@ What is still open:
 - Mutants 8, 10 and 21 survive sign-off's mutants check, which passes at 90%. 8 and 21 fail the project's gate and tag-macro checks (`tb/ccp_gate_checks.sv`), which run in the bench selftest because the sign-off bench may not read inside the design; 10 is argued equivalent in `runs/f1_f2_mutants.rst`.
 - The trunk report's selftest builds a stock tree on the placed database, which already fails the report for insertion and skew, so its delay case rests on the 100 ps shift of the snoop filter's mean arrival, not on the FAIL line alone.
 - The trunk report of `make handoff` covers the slow and the fast corner, not the typical one.
-- The own checks on R5's final database (gate share, SLVT share, four-state, scan shift, enable slack, floorplan) have not been run; the figures below for them are R4's.
+- Of the own checks on R5's final database (`make -k final-checks`), gate share (96.1%), SLVT share (14.7%), the four-state check and scan shift passed and the trunk report failed as above; the enable slack and the floorplan check had not ended when these figures were written, so their rows below are R4's.
 
 Closed: the specification (`doc/interface.rst`) and plan, both protocol models (`make model`, no error, `doc/models.rst`), the RTL, frozen at 93c2ecf with the outline 280.26 x 186.84 um (`doc/plan.rst`, section RTL freeze, and a locked goal on the die area), the twelve-run bench with directed tests of a snoop right after CompAck on a busy and an idle port and of a home that answers a store's CleanUnique with CompDBIDResp, coverage and mutants in CI, scan (eight chains, swapped after the floorplan and stitched by location one gate's flops at a time), global routing with no overflow and detailed routing with no violation (R2 to R5), setup, hold and data pin slew at every corner in both modes (R5 preview), output hold in shift, clock pin slew and port skew in both modes (R4), `fab_clk` insertion and skew, the regional gates' enables at every corner in both modes (R4), and every hand-off view, with the LEF and the Liberty views committed under `views/` from R5's final database.
 In R4 sign-off also passed DRC, LVS, the routing rules, static drop (2.40% VDD, estimate), power, gate-level simulation (24 of 24), equivalence, crossings, structure, grid, constraints, exceptions and sdc, clocks (clock pin slew and port skew), and the rebuilt views; R5 has not been judged by these yet.
@@ -52,10 +52,10 @@ The block is one flat level, so flat timing across a hierarchy does not apply.
 | `core_clk` insertion and skew, SRAM clock pins included | at most 350 ps, 80 ps | 410.4 ps, 99.7 ps (slow, extracted); 286.5 ps, 90.2 ps (fast) | R5, trunk report of `make handoff` on the final database |
 | `fab_clk` insertion and skew | at most 350 ps, 80 ps | 210.4 ps, 23.3 ps (slow, extracted) | R5, trunk report of `make handoff` |
 | regional gate enables, setup and hold | above 0 at every corner, both modes | worst setup 602.4 ps (engine, `func` SS), worst hold 142.0 ps (fab, FF) | R4, `make enable-slack` |
-| flops behind the six regional gates | at least 90% | 96.1% | R4, `scripts/gate_share.tcl` |
-| SLVT share of cells | at most 32% | 14.5% | R4, `scripts/vt_share.tcl` |
-| scan chains, shift simulation | 6 and 2 chains, balanced, every chain shifts | 2,112 or 2,113 and 830 or 831 flops, all shift | R4, `scripts/scan_shift.py` |
-| control outputs after reset, four-state | none unknown | none in 768 cycles | R4, `scripts/xcheck.sh` |
+| flops behind the six regional gates | at least 90% | 96.1% (13,776 of 14,340) | R5, `scripts/gate_share.tcl` in `make -k final-checks` |
+| SLVT share of cells | at most 32% | 14.7% of 86,646 cells | R5, `scripts/vt_share.tcl` |
+| scan chains, shift simulation | 6 and 2 chains, balanced, every chain shifts | 2,112 or 2,113 and 830 or 831 flops, all shift | R5, `scripts/scan_shift.py` |
+| control outputs after reset, four-state | none unknown | none in 768 cycles | R5, `scripts/xcheck.sh` |
 | static IR drop, feed points where the top's M8 crosses M7 | at most 3% | 2.40% VDD, 2.13% VSS (estimate, fixed macro power) | R4, sign-off `ir` |
 | power on the workload | | 156 mW at TT (estimate) | R4, sign-off `power` |
 | clock slew at TT, and port skew at the port registers | 60 ps, 58.8 ps (`core_clk`) | 47.4 ps at worst, no pin over; port skew 47.5 ps (`core_clk`, SS) and 11.7 ps (`fab_clk`, SS), within limits at every corner in both modes | R4, sign-off `clocks` |
