@@ -165,5 +165,10 @@ was written:
    scan shift: PASS
    trunk report: FAIL (core_clk insertion, core_clk skew)
 
-The enable slack of the six gates and the floorplan check had not ended.
+The two that ended after it also passed:
+
+.. code-block:: text
+
+   enable slack: PASS (6 gates, 2 modes, 3 corners)
+   floorplan check: all passed
 The views of ``make handoff`` were committed from R5, so sign-off's rebuilt check will compare with them.

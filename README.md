@@ -24,7 +24,7 @@ What is still open:
 - Mutants 8, 10 and 21 survive sign-off's mutants check, which passes at 90%. 8 and 21 fail the project's gate and tag-macro checks (`tb/ccp_gate_checks.sv`), which run in the bench selftest because the sign-off bench may not read inside the design; 10 is argued equivalent in `runs/f1_f2_mutants.rst`.
 - The trunk report's selftest builds a stock tree on the placed database, which already fails the report for insertion and skew, so its delay case rests on the 100 ps shift of the snoop filter's mean arrival, not on the FAIL line alone.
 - The trunk report of `make handoff` covers the slow and the fast corner, not the typical one.
-- Of the own checks on R5's final database (`make -k final-checks`), gate share (96.1%), SLVT share (14.7%), the four-state check and scan shift passed and the trunk report failed as above; the enable slack and the floorplan check had not ended when these figures were written, so their rows below are R4's.
+- Of the own checks on R5's final database (`make -k final-checks`), gate share (96.1%), SLVT share (14.7%), the four-state check, scan shift, the enable slack (6 gates, 2 modes, 3 corners) and the floorplan check passed, and the trunk report failed as above; the enable slack row below keeps R4's worst figures, which R5's were not read for.
 
 Closed: the specification (`doc/interface.rst`) and plan, both protocol models (`make model`, no error, `doc/models.rst`), the RTL, frozen at 93c2ecf with the outline 280.26 x 186.84 um (`doc/plan.rst`, section RTL freeze, and a locked goal on the die area), the twelve-run bench with directed tests of a snoop right after CompAck on a busy and an idle port and of a home that answers a store's CleanUnique with CompDBIDResp, coverage and mutants in CI, scan (eight chains, swapped after the floorplan and stitched by location one gate's flops at a time), global routing with no overflow and detailed routing with no violation (R2 to R5), setup, hold and data pin slew at every corner in both modes (R5 preview), output hold in shift, clock pin slew and port skew in both modes (R4), `fab_clk` insertion and skew, the regional gates' enables at every corner in both modes (R4), and every hand-off view, with the LEF and the Liberty views committed under `views/` from R5's final database.
 In R4 sign-off also passed DRC, LVS, the routing rules, static drop (2.40% VDD, estimate), power, gate-level simulation (24 of 24), equivalence, crossings, structure, grid, constraints, exceptions and sdc, clocks (clock pin slew and port skew), and the rebuilt views; R5 has not been judged by these yet.
