@@ -45,8 +45,9 @@ For example::
      - OpenRCX on the final database, or a copy of sign-off's extraction
    * - trunk report
      - ``ccp_trunk.rpt``
-     - ``scripts/trunk_report.tcl``: insertion delay and skew for each region and each clock at the slow and fast corners,
-       with a last line per corner that gives the verdict against the plan's limits and names any limit missed
+     - ``scripts/trunk_report.tcl``: insertion delay and skew for each region and each clock at the slow, typical and
+       fast corners, one OpenROAD session a corner, with a last line per corner that gives the verdict against the
+       plan's limits and names any limit missed
 
 The abstract and the six timing models are also committed in ``views/``, where ``make handoff-commit`` copies them.
 Each of these files begins with a comment line that names its generator.
@@ -239,7 +240,8 @@ Port budgets count from the mean clock arrival at the block's port registers, so
 ``scan_clk`` drives both domains only in shift mode.
 
 Insertion delays from each clock pin to the registers and memory clock pins of the final database of run R5, with extracted
-parasitics (the trunk report of ``make handoff``, in ps):
+parasitics (the trunk report of ``make handoff``, in ps; the typical rows from ``scripts/trunk_report.tcl`` with
+``CORNER=typical`` on the same database, run after the slow and fast ones):
 
 .. list-table::
    :header-rows: 1
@@ -255,6 +257,11 @@ parasitics (the trunk report of ``make handoff``, in ps):
      - 345.5
      - 410.4
    * - ``core_clk``
+     - typical
+     - 236.5
+     - 269.0
+     - 329.4
+   * - ``core_clk``
      - fast
      - 196.3
      - 228.3
@@ -264,6 +271,11 @@ parasitics (the trunk report of ``make handoff``, in ps):
      - 187.2
      - 200.0
      - 210.4
+   * - ``fab_clk``
+     - typical
+     - 145.1
+     - 157.4
+     - 166.2
    * - ``fab_clk``
      - fast
      - 122.9

@@ -152,7 +152,8 @@ $(HANDOFF_WORK)/trunk_%.txt: $(HANDOFF_ODB) scripts/trunk_report.tcl constraints
 	grep -q -e '^trunk report: PASS$$' -e '^trunk report: FAIL (' $@.part
 	mv $@.part $@
 
-$(HANDOFF_DIR)/ccp_trunk.rpt: $(HANDOFF_WORK)/trunk_slow.txt $(HANDOFF_WORK)/trunk_fast.txt | $(HANDOFF_DIR)
+$(HANDOFF_DIR)/ccp_trunk.rpt: $(HANDOFF_WORK)/trunk_slow.txt $(HANDOFF_WORK)/trunk_typical.txt $(HANDOFF_WORK)/trunk_fast.txt \
+		| $(HANDOFF_DIR)
 	cat $^ > $@.part && mv $@.part $@
 
 # selftest

@@ -109,7 +109,10 @@ The tree is R4's: the same trunk, spokes and distribution below the gates, with 
 nets around it.
 Against R4 the skew fell from 134.6 to 99.7 ps and the insertion rose from 403.8 to 410.4 ps; the engine's latest
 registers still set both, 61 ps after the engine's mean.
-The report's hand-off form covers the slow and the fast corner, not the typical one.
+At the typical corner, from ``scripts/trunk_report.tcl`` with ``CORNER=typical`` on the same database (a session run
+after this record's first form, when the report gained that corner), ``core_clk`` reaches 329.4 ps and 92.9 ps and
+``fab_clk`` 166.2 and 21.1 ps; the verdict there is ``trunk report: FAIL (core_clk skew)``.
+The hand-off's report now has the slow, typical and fast corners.
 
 Before and after
 ----------------
@@ -171,4 +174,14 @@ The two that ended after it also passed:
 
    enable slack: PASS (6 gates, 2 modes, 3 corners)
    floorplan check: all passed
+
+The enable slack table's worst rows, read afterwards from ``build/checks/enable_slack.txt``:
+
+.. code-block:: text
+
+   gate    mode   corner  setup_ps   hold_ps  launched_by
+   engine  func   SS         634.4     385.1  u_clock_ctrl.en_engine_q$_DFF_P_/QN
+   fab     func   FF        2240.2     143.1  u_clock_ctrl.en_fab_q$_DFF_P_/QN
+   fab     shift  FF        9740.2     143.1  u_clock_ctrl.en_fab_q$_DFF_P_/QN
+
 The views of ``make handoff`` were committed from R5, so sign-off's rebuilt check will compare with them.

@@ -37,7 +37,7 @@ scan-shift:
 trunk-report:
 	@mkdir -p $(CHECKS_WORK)
 	@rm -f $(CHECKS_WORK)/trunk_report.txt
-	@status=0; for corner in slow fast; do \
+	@status=0; for corner in slow typical fast; do \
 	  CHECK_ODB=$(CHECKS_TREE) CORNER=$$corner $(CHECKS_OPENROAD) scripts/trunk_report.tcl < /dev/null > $(CHECKS_WORK)/trunk_$$corner.log 2>&1 || status=1; \
 	  sed -n '/^trunk report/,/^trunk report: /p' $(CHECKS_WORK)/trunk_$$corner.log | tee -a $(CHECKS_WORK)/trunk_report.txt; \
 	done; exit $$status

@@ -13,7 +13,7 @@ proc stop {reason} {
   exit 1
 }
 
-if {$corner ni {slow fast}} {
+if {$corner ni {slow typical fast}} {
   stop "unknown corner $corner"
 }
 set database [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : ""}]
@@ -24,7 +24,7 @@ set block [ord::get_db_block]
 
 # liberty of the corner, for the flavours and macros in use
 set libraries {}
-set process [dict get {slow SS fast FF} $corner]
+set process [dict get {slow SS typical TT fast FF} $corner]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {

@@ -23,10 +23,9 @@ What is still open:
 - The ECO's route redoes every wire (109 minutes in R5 for 296 changed nets), because routing only the changed nets over the kept wires ended in 3.5 million violations and a crash in R4, and with the untouched nets' guides removed it walked the whole die and was killed at 30 GB in E4 (`runs/e4_eco_route_trials.rst`).
 - Mutants 8, 10 and 21 survive sign-off's mutants check, which passes at 90%. 8 and 21 fail the project's gate and tag-macro checks (`tb/ccp_gate_checks.sv`), which run in the bench selftest because the sign-off bench may not read inside the design; 10 is argued equivalent in `runs/f1_f2_mutants.rst`.
 - The trunk report's selftest builds a stock tree on the placed database, which already fails the report for insertion and skew, so its delay case rests on the 100 ps shift of the snoop filter's mean arrival, not on the FAIL line alone.
-- The trunk report of `make handoff` covers the slow and the fast corner, not the typical one.
-- Of the own checks on R5's final database (`make -k final-checks`), gate share (96.1%), SLVT share (14.7%), the four-state check, scan shift, the enable slack (6 gates, 2 modes, 3 corners) and the floorplan check passed, and the trunk report failed as above; the enable slack row below keeps R4's worst figures, which R5's were not read for.
+- Of the own checks on R5's final database (`make -k final-checks`), gate share (96.1%), SLVT share (14.7%), the four-state check, scan shift, the enable slack (6 gates, 2 modes, 3 corners) and the floorplan check passed, and the trunk report failed as above.
 
-Closed: the specification (`doc/interface.rst`) and plan, both protocol models (`make model`, no error, `doc/models.rst`), the RTL, frozen at 93c2ecf with the outline 280.26 x 186.84 um (`doc/plan.rst`, section RTL freeze, and a locked goal on the die area), the twelve-run bench with directed tests of a snoop right after CompAck on a busy and an idle port and of a home that answers a store's CleanUnique with CompDBIDResp, coverage and mutants in CI, scan (eight chains, swapped after the floorplan and stitched by location one gate's flops at a time), global routing with no overflow and detailed routing with no violation (R2 to R5), setup, hold and data pin slew at every corner in both modes (R5 preview), output hold in shift, clock pin slew and port skew in both modes (R4), `fab_clk` insertion and skew, the regional gates' enables at every corner in both modes (R4), and every hand-off view, with the LEF and the Liberty views committed under `views/` from R5's final database.
+Closed: the specification (`doc/interface.rst`) and plan, both protocol models (`make model`, no error, `doc/models.rst`), the RTL, frozen at 93c2ecf with the outline 280.26 x 186.84 um (`doc/plan.rst`, section RTL freeze, and a locked goal on the die area), the twelve-run bench with directed tests of a snoop right after CompAck on a busy and an idle port and of a home that answers a store's CleanUnique with CompDBIDResp, coverage and mutants in CI, scan (eight chains, swapped after the floorplan and stitched by location one gate's flops at a time), global routing with no overflow and detailed routing with no violation (R2 to R5), setup, hold and data pin slew at every corner in both modes (R5 preview), output hold in shift, clock pin slew and port skew in both modes (R4), `fab_clk` insertion and skew, the regional gates' enables at every corner in both modes (R5), and every hand-off view, with the LEF and the Liberty views committed under `views/` from R5's final database.
 In R4 sign-off also passed DRC, LVS, the routing rules, static drop (2.40% VDD, estimate), power, gate-level simulation (24 of 24), equivalence, crossings, structure, grid, constraints, exceptions and sdc, clocks (clock pin slew and port skew), and the rebuilt views; R5 has not been judged by these yet.
 
 Hold buffers: 12,980 in R3, 5,509 in R4 and 4,185 in R5 (3,772 at the tree step, 351 after global routing and 62 in the ECO), since shift paths between registers are repaired to a 10 ps margin of their own and the scan inputs now have their `func` budgets in the flow SDC.
@@ -49,9 +48,9 @@ The block is one flat level, so flat timing across a hierarchy does not apply.
 | setup, every corner, both modes | no endpoint below 0 | worst +16.1 ps over both modes and every corner (estimate; R4: -7.5 ps) | R5, `signoff run --only slack,electrical` at 3dfa362 |
 | hold, every corner, both modes | no endpoint below 0 | worst +6.6 ps over both modes and every corner (estimate; R4: -3.7 ps at `scan_in[7]`) | R5, `signoff run --only slack,electrical` |
 | output hold, `shift` | no output below 0 | passes at SS, TT and FF | R5, sign-off `slack` (preview) |
-| `core_clk` insertion and skew, SRAM clock pins included | at most 350 ps, 80 ps | 410.4 ps, 99.7 ps (slow, extracted); 286.5 ps, 90.2 ps (fast) | R5, trunk report of `make handoff` on the final database |
-| `fab_clk` insertion and skew | at most 350 ps, 80 ps | 210.4 ps, 23.3 ps (slow, extracted) | R5, trunk report of `make handoff` |
-| regional gate enables, setup and hold | above 0 at every corner, both modes | worst setup 602.4 ps (engine, `func` SS), worst hold 142.0 ps (fab, FF) | R4, `make enable-slack` |
+| `core_clk` insertion and skew, SRAM clock pins included | at most 350 ps, 80 ps | 410.4 ps, 99.7 ps (slow, extracted); 329.4 ps, 92.9 ps (typical); 286.5 ps, 90.2 ps (fast) | R5, trunk report of `make handoff` on the final database (typical: `scripts/trunk_report.tcl`, `CORNER=typical`) |
+| `fab_clk` insertion and skew | at most 350 ps, 80 ps | 210.4 ps, 23.3 ps (slow, extracted); 166.2 ps, 21.1 ps (typical); 143.9 ps, 21.0 ps (fast) | R5, trunk report of `make handoff` |
+| regional gate enables, setup and hold | above 0 at every corner, both modes | worst setup 634.4 ps (engine, `func` SS), worst hold 143.1 ps (fab, FF, both modes) | R5, `scripts/enable_slack.tcl` in `make -k final-checks` |
 | flops behind the six regional gates | at least 90% | 96.1% (13,776 of 14,340) | R5, `scripts/gate_share.tcl` in `make -k final-checks` |
 | SLVT share of cells | at most 32% | 14.7% of 86,646 cells | R5, `scripts/vt_share.tcl` |
 | scan chains, shift simulation | 6 and 2 chains, balanced, every chain shifts | 2,112 or 2,113 and 830 or 831 flops, all shift | R5, `scripts/scan_shift.py` |
