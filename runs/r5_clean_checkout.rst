@@ -152,13 +152,68 @@ The scan inputs' ``func`` budgets in the flow SDC let the repair see the ``scan_
 setup margin and 10% slew margin covered what its route moved: where R4's repair to 0 ps ended at -7.5 ps after the
 route, R5's ended at +16.1 ps.
 
-Not run on R5
--------------
+Sign-off with ``--record``
+--------------------------
 
-The full sign-off run with ``--record`` (DRC, LVS, routing rules, static drop, power, gate-level simulation,
-equivalence, constraints, exceptions, clocks and the rebuilt views) and the release run.
+``make -k signoff-run`` in a clone of a2a3ed5 beside the main checkout, with its ``build`` a link to R5's build folder,
+ran ``signoff run signoff/ccp.toml --record`` on R5's final database in 111 minutes (the exceptions audit of ``func``
+at SS ended last, at 6,687 s). Nothing else ran on the machine except one trunk report session at the typical corner.
+The handoff views were taken as built by R5 (``make -t handoff``), since a2a3ed5 differs from 3dfa362 only in
+documents, the committed views, ``signoff/pending`` and run records. The tool's own lines:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      7 of 7 items passed, 7 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 84 s
+   PASS  placement    4 of 4 items passed, 85 s
+   PASS  structure    7 of 7 items passed, 102 s
+   PASS  design       14 of 14 items passed, 120 s
+   PASS  bench        17 of 17 items passed, 137 s
+   PASS  grid         7 of 7 items passed, 144 s
+   PASS  coverage     3 of 3 items passed, 184 s
+   PASS  crossings    9 of 9 items passed, 300 s
+   PASS  equiv        6 of 6 items passed, 300 s
+   PASS  mutants      2 of 2 items passed, 383 s
+   PASS  gatesim      24 of 24 items passed, 517 s
+   PASS  macros       15 of 15 items passed, 532 s
+   PASS  lvs          7 of 7 items passed, 712 s
+   PASS  power        4 of 4 items passed, 732 s
+   PASS  parasitics   3 of 3 items passed, 851 s
+   PASS  electrical   13 of 13 items passed, 852 s
+   PASS  corners      11 of 11 items passed, 859 s
+   PASS  slack        42 of 42 items passed, 859 s
+   PASS  ir           2 of 2 items passed, 1166 s
+   PASS  drc          3 of 3 items passed, 1466 s
+   PASS  rtl          7 of 7 items passed, 1837 s
+   PASS  routing      6 of 6 items passed, 1854 s
+   PASS  exceptions   3 of 3 items passed, 6687 s
+   PASS  constrained  19 of 19 items passed, 6688 s
+   PASS  clocks       13 of 13 items passed, 6688 s
+   PASS  sdc          22 of 22 items passed, 6690 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS ccp: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+``runs/signoff.csv`` is committed from this run. Figures from its ``report.json``: setup +16.1 ps and hold +6.6 ps
+(estimates, typical-only SRAM views), static drop 2.39% on VDD (16.7 mV at ``clkbuf_tree_fab_leaf50``) and 2.13% on VSS,
+power 155.7 mW on ``test=workload`` at TT (126.2 mW of it the macros' stated power, so an estimate), clock pin slew
+43.1 ps at TT, ``core_clk`` port skew 30.9 ps at SS (limit 58.8), utilisation 54.0% of 86,646 placed cells,
+mutants 90% (27 of 30; survivors 8, 10 and 21) and 100% in control logic, coverage 99.63% of lines and 99.66% of
+branches.
+
+Sign-off does not judge the trunk report: its row in ``signoff/pending`` is the project's own check against the
+specification's ``core_clk`` insertion and skew limits, which R5 misses (above). SIGNOFF PASS here therefore does not
+mean the block meets every limit of the specification.
+
+Own checks
+----------
+
 Of the own checks (``make -k final-checks FLOW_THREADS=4``, started after the views), these had ended when this record
-was written:
+was first written:
 
 .. code-block:: text
 
