@@ -30,9 +30,11 @@ First review
      - Free-running registers clocked at the trunk end feed gated flops 170 ps later, breaking skew and hold on about 770
        input bits.
      - Free-running registers hang on a branch from their region's trunk end, balanced with the gated leaves.
-     - per-region trunk report; signoff clocks and slack after the first tree; still open in run R4, where the
-       free-running registers of ``core_clk`` arrive from 269 ps against 314 to 336 ps for the gated regions' means
-       (slow, extracted; R3: 289 against 328 to 365), while sign-off's port skew passes in both modes
+     - per-region trunk report; signoff clocks and slack after the first tree; closed in run R5, where the
+       free-running registers of ``core_clk`` arrive from 310.7 ps (mean 321.1) against 334.5 to 349.5 ps for the gated
+       regions' means (slow, extracted; R4: from 269 against 314 to 336), and the sign-off run with ``--record``
+       passes hold at every corner in both modes (worst +6.6 ps, an estimate) and port skew (30.9 ps against 58.8);
+       the domain's skew limit, set by the engine's latest registers, stays open under DR-11
    * - DR-3
      - high
      - A line in M with a fabric copy is evicted with WriteBackFull, the home stops tracking the port, and the fabric keeps
@@ -87,9 +89,10 @@ First review
      - The trunk round the keep-out makes insertion about 388 ps against 350.
      - Each arm has a head buffer of its own at the keep-out's north-west corner, the tree below each gate has
        spokes, tops, middles and leaves, and the budget is that of the plan's section Clock budget.
-     - first clock tree run; per-region trunk report; still open after three trees, at 404 ps for ``core_clk`` in
-       run R4 (slow, extracted; R3 407, R2 491), set by the engine's latest registers while every region's mean lies
-       within 336 ps; ``fab_clk`` meets it at 210 ps
+     - first clock tree run; per-region trunk report; still open after three trees, at 410.4 ps for ``core_clk`` in
+       run R5 (slow, extracted; R4 404, R3 407, R2 491; R5 has R4's tree), set by the engine's latest registers while
+       every region's mean lies within 350 ps; ``fab_clk`` meets it at 210.4 ps; the row stays in
+       ``signoff/pending``
    * - DR-12
      - medium
      - The write-data strobe sideband makes the bridge and fabric port about 10,700 cells.

@@ -347,6 +347,8 @@ The figures of record are the trunk report's on the routed and extracted databas
 In run R3, the first with this tree, they were 407 ps of insertion and 119 ps of skew for ``core_clk`` and 213 and
 26 ps for ``fab_clk`` at the slow corner (``runs/r3_tree_to_route.rst``), and in run R4, with the spokes spread, 404 and
 135 ps and 210 and 24 ps (``runs/r4_clean_checkout.rst``).
+Run R5, the released database, has R4's tree with other repair buffers around it: 410.4 ps and 99.7 ps for ``core_clk``
+and 210.4 and 23.3 ps for ``fab_clk`` at the slow corner (``runs/r5_clean_checkout.rst``).
 In R4 every region's mean arrival lies between 307 and 336 ps, but the engine's latest registers arrive 83 ps after its
 mean, below tops whose middle and leaf wires are the longest (top outputs 245 to 316 ps, leaf outputs 308 to 389 ps on
 global-routing parasitics), since balancing works on branch means and leaves the spread inside a subtree.
@@ -437,8 +439,9 @@ The slew margin after global routing is there because in run R3, after that repa
 global-routing parasitics, 87 to 151 pins were up to 16% over it on extracted ones.
 The ECO repairs with extracted parasitics and routes in a session of its own, since its detailed route needs about as
 much memory as the flow's.
-Routing only the nets that it changed over the kept wires failed in run R4, so the route starts again from the guides
-for every net, and its margins cover what that route moves: in R4, which repaired to 0 ps and no slew margin, setup
+Routing only the nets that it changed over the kept wires failed in run R4 and in trials E4 and E5, where with the
+untouched nets' guides removed the router's memory grew by about 13 GB for each tenth of its first pass
+(``runs/e5_eco_route_changed_nets.rst``), so the route starts again from the guides for every net, and its margins cover what that route moves: in R4, which repaired to 0 ps and no slew margin, setup
 went from +2.9 ps to -7.5 ps and 3 to 14 pins went just over the slew limit.
 
 Scan and threshold mix

@@ -205,9 +205,9 @@ Function runs are ``signoff run signoff/ccp.toml --only lock,design,bench,mutant
      - ``e4_eco_route_trials.rst``
    * - R5
      - clean checkout of 3dfa362 (``make final``, ``make -j 5 handoff picture-final``, ``signoff run --only
-       slack,electrical``)
-     - final database, views and a sign-off preview of slack and electrical: no miss under any pending row; full
-       sign-off run not made
+       slack,electrical``); ``make -k signoff-run`` with ``--record`` in a clone of a2a3ed5 on R5's build
+     - sign-off with ``--record``: SIGNOFF PASS, 29 checks passed; the trunk report (a project check in
+       ``signoff/pending``) fails ``core_clk`` insertion and skew
      - +16.1 (worst over modes and corners)
      - 0
      - +6.6 (worst over modes and corners)
@@ -216,3 +216,24 @@ Function runs are ``signoff run signoff/ccp.toml --only lock,design,bench,mutant
      - 4,185 hold buffers (3,772 tree step, 351 global routing, 62 ECO); no slew pin over; ``core_clk`` 410.4 and
        99.7 ps
      - ``r5_clean_checkout.rst``
+   * - E5
+     - R5's ``5_4_eco_repaired.odb``, ``flow/eco_route.tcl`` of a572ffc with one change, 8 threads
+     - route of the changed nets only: stopped by its watchdog at 30 GB, a fifth into its first pass
+     -
+     -
+     -
+     -
+     - 0 at 20% of the first pass (changed nets only)
+     - 296 changed nets; memory 17.1 GB at 10%, 29.9 GB at 20%
+     - ``e5_eco_route_changed_nets.rst``
+   * - V1
+     - a572ffc on R5's build (``make -k -j 4 signoff SIGNOFF_FLAGS=--release``), tagged ``v1.0``
+     - release 1.0: SIGNOFF PASS with ``--release``, 30 checks passed; the own trunk report fails ``core_clk``
+       insertion and skew (pending row)
+     - +16.1 (worst over modes and corners)
+     - 0
+     - +6.6 (worst over modes and corners)
+     - 0 (R5)
+     - 0 routing violations; DRC, LVS, IR, power and gate-level simulation pass
+     - views built again and equal to the committed ones; ``core_clk`` 410.4 and 99.7 ps
+     - ``v1_release.rst``
