@@ -24,6 +24,7 @@ What is still open:
 - Mutants 8, 10 and 21 survive sign-off's mutants check, which passes at 90%. 8 and 21 fail the project's gate and tag-macro checks (`tb/ccp_gate_checks.sv`), which run in the bench selftest because the sign-off bench may not read inside the design; 10 is argued equivalent in `runs/f1_f2_mutants.rst`.
 - The trunk report's selftest builds a stock tree on the placed database, which already fails the report for insertion and skew, so its delay case rests on the 100 ps shift of the snoop filter's mean arrival, not on the FAIL line alone.
 - The DRC check of sign-off runs its deck on 111 of the die's 551 windows, as the tool draws them; other windows need `--seed`, which was not run.
+- No single `make signoff` has run from an empty build folder: R5's flow ran from a clean checkout (`make final`), and the recorded and release sign-off runs reused its build in clean clones of later commits whose stage keys are unchanged. One such run would take about 7 hours on this machine.
 
 Of the own checks on R5's final database (`make -k final-checks`, run again inside the release's `make signoff`), gate share (96.1%), SLVT share (14.7%), the four-state check, scan shift, the enable slack (6 gates, 2 modes, 3 corners) and the floorplan check passed, and the trunk report failed at all three corners (insertion and skew at slow, skew at typical and fast).
 
@@ -31,7 +32,7 @@ Closed: the specification (`doc/interface.rst`) and plan, both protocol models (
 
 Hold buffers: 12,980 in R3, 5,509 in R4 and 4,185 in R5 (3,772 at the tree step, 351 after global routing and 62 in the ECO), since shift paths between registers are repaired to a 10 ps margin of their own and the scan inputs now have their `func` budgets in the flow SDC.
 
-CI: a clean clone of a572ffc with an empty HOME passed 8 of 8 steps in about 36 minutes at 4 flow threads, 2 sign-off cores and 2 bench jobs beside the release's sign-off run (placement 1,505 s); a clean clone of 3dfa362 passed in about 28 minutes beside R5's flow at 8 threads (placement 1,231 s); a clean clone of 8f6d61a took 19 minutes 54 seconds at 4 flow threads, 2 sign-off cores and 2 bench jobs beside a sign-off run.
+CI: a clean clone of edacb94 with an empty HOME, alone on the machine at the default threads, passed 8 of 8 steps in about 25 minutes (placement 1,180 s, then the placed checks' selftests 311 s); a clean clone of a572ffc passed 8 of 8 steps in about 36 minutes at 4 flow threads, 2 sign-off cores and 2 bench jobs beside the release's sign-off run (placement 1,505 s); a clean clone of 3dfa362 passed in about 28 minutes beside R5's flow at 8 threads (placement 1,231 s); a clean clone of 8f6d61a took 19 minutes 54 seconds at 4 flow threads, 2 sign-off cores and 2 bench jobs beside a sign-off run.
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
 
