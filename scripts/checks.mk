@@ -16,8 +16,8 @@ checks_spef = $(if $(CHECKS_SPEF),$(CHECKS_SPEF)/$(1).spef)
 
 .PHONY: checks gate-share vt-share xcheck scan-shift trunk-report enable-slack hold-classes checks-selftest \
 	checks-selftest-rtl checks-selftest-placed selftest-gate-share selftest-vt-share selftest-xcheck selftest-scan-shift \
-	selftest-scan-bad selftest-trunk-report selftest-trunk-placed selftest-trunk-case selftest-trunk-tree selftest-trunk-delay \
-	selftest-enable-slack selftest-enable-start selftest-enable-delay selftest-hold-classes
+	selftest-scan-bad selftest-trunk-report selftest-trunk-placed selftest-trunk-case selftest-trunk-tree selftest-trunk-limits \
+	selftest-trunk-delay selftest-enable-slack selftest-enable-start selftest-enable-delay selftest-hold-classes
 
 checks: gate-share vt-share xcheck scan-shift trunk-report enable-slack
 
@@ -153,10 +153,12 @@ selftest-scan-bad:
 	$(call expect_fail,python3 scripts/scan_shift.py --odb "$(CHECKS_PLACED)" --netlist $(CHECKS_SCAN_BAD)/bad.v --work $(CHECKS_SCAN_BAD)/run,$(CHECKS_SCAN_BAD)/scan.log,^chain 0: .*right: [a-z])
 	grep -q '^chain 6: .*right: [a-z]' $(CHECKS_SCAN_BAD)/scan.log || { echo "selftest: the cut in chain 6 does not show"; exit 1; }
 
-# A placed database has no tree, so the report must fail there. On a database with a tree (the flow's, or a stock
-# one built by the case), twelve buffers behind the snoop filter gate must fail the report and move that region's
-# mean arrival by 100 ps or more. The two reports on the case's databases run side by side.
-selftest-trunk-report: selftest-trunk-placed selftest-trunk-tree selftest-trunk-delay
+# A placed database has no tree, so the report must fail there. The case's tree (the flow's, or a stock one built
+# by the case) is reported at the specification's limits first, and the larger insertion and skew of its two clocks,
+# raised by 1 ps, become the limits of the next two reports. At those limits the tree must pass, and the copy with
+# twelve buffers behind the snoop filter gate must fail on core_clk insertion and move that region's mean arrival by
+# 100 ps or more. A FAIL at the specification's limits alone would show nothing, because the stock tree misses them.
+selftest-trunk-report: selftest-trunk-placed selftest-trunk-limits selftest-trunk-delay
 	awk '$$1 == "core_clk" && $$2 == "sf" { mean[FILENAME] = $$8 } END { good = mean[ARGV[1]]; bad = mean[ARGV[2]]; \
 		printf "sf mean arrival %s ps, %s ps with the delay\n", good, bad; exit !(good != "" && bad != "" && bad - good >= 100) }' \
 		$(CHECKS_WORK)/cases/trunk_tree.log $(CHECKS_WORK)/cases/trunk_delay.log
@@ -167,15 +169,28 @@ selftest-trunk-placed:
 
 selftest-trunk-case:
 	mkdir -p $(CHECKS_WORK)/cases
-	rm -f $(CHECKS_WORK)/cases/trunk_tree.odb $(CHECKS_WORK)/cases/trunk_delay.odb $(CHECKS_WORK)/cases/trunk_tree.log $(CHECKS_WORK)/cases/trunk_delay.log
+	rm -f $(addprefix $(CHECKS_WORK)/cases/,trunk_tree.odb trunk_delay.odb trunk_tree.log trunk_limits.txt trunk_limits.log trunk_delay.log)
 	CASE_IN=$(or $(CHECKS_TREE),$(CHECKS_RESULTS)/3_place.odb) CASE_TREE=$(CHECKS_WORK)/cases/trunk_tree.odb CASE_OUT=$(CHECKS_WORK)/cases/trunk_delay.odb \
 		$(CHECKS_OPENROAD) tests/cases/checks/trunk_delay.tcl < /dev/null > $(CHECKS_WORK)/cases/trunk_case.log 2>&1
 
 selftest-trunk-tree: selftest-trunk-case
 	CHECK_ODB=$(CHECKS_WORK)/cases/trunk_tree.odb $(CHECKS_OPENROAD) scripts/trunk_report.tcl < /dev/null > $(CHECKS_WORK)/cases/trunk_tree.log 2>&1 || true
+	awk '$$1 ~ /^(core|fab)_clk:$$/ && $$2 == "insertion" && $$3 ~ /^[0-9.]+$$/ && $$7 == "skew" && $$8 ~ /^[0-9.]+$$/ \
+		{ clocks++; if ($$3 > insertion) insertion = $$3; if ($$8 > skew) skew = $$8 } \
+		END { if (clocks != 2) { print "selftest: " clocks + 0 " of 2 clocks reported on the tree" > "/dev/stderr"; exit 1 } \
+		printf "%.1f %.1f\n", insertion + 1, skew + 1 }' $(CHECKS_WORK)/cases/trunk_tree.log > $(CHECKS_WORK)/cases/trunk_limits.txt || \
+		{ cat $(CHECKS_WORK)/cases/trunk_tree.log; exit 1; }
 
-selftest-trunk-delay: selftest-trunk-case
-	$(call expect_fail,CHECK_ODB=$(CHECKS_WORK)/cases/trunk_delay.odb $(CHECKS_OPENROAD) scripts/trunk_report.tcl < /dev/null,$(CHECKS_WORK)/cases/trunk_delay.log,^trunk report: FAIL)
+selftest-trunk-limits: selftest-trunk-tree
+	read insertion skew < $(CHECKS_WORK)/cases/trunk_limits.txt; \
+	CHECK_INSERTION_LIMIT=$$insertion CHECK_SKEW_LIMIT=$$skew CHECK_ODB=$(CHECKS_WORK)/cases/trunk_tree.odb \
+		$(CHECKS_OPENROAD) scripts/trunk_report.tcl < /dev/null > $(CHECKS_WORK)/cases/trunk_limits.log 2>&1 || \
+		{ cat $(CHECKS_WORK)/cases/trunk_limits.log; echo "selftest: the tree fails at its own figures"; exit 1; }
+
+selftest-trunk-delay: selftest-trunk-tree
+	read insertion skew < $(CHECKS_WORK)/cases/trunk_limits.txt; \
+	$(call expect_fail,CHECK_INSERTION_LIMIT=$$insertion CHECK_SKEW_LIMIT=$$skew CHECK_ODB=$(CHECKS_WORK)/cases/trunk_delay.odb \
+		$(CHECKS_OPENROAD) scripts/trunk_report.tcl < /dev/null,$(CHECKS_WORK)/cases/trunk_delay.log,^trunk report: FAIL (core_clk insertion\($(checks_comma) core_clk skew\)\?)$$)
 
 # One mode and corner only. The database that the case starts from must pass, and the case, with the bridge enable
 # behind a chain of delay cells and the fab enable cut from its register, must fail on both. The two runs are

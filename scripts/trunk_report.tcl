@@ -1,8 +1,6 @@
 # Per-region trunk report at one corner: clock arrival at each regional gate and at the flops and SRAM clock pins
 # behind it, with insertion delay and skew by region and by domain. Arrivals are the late rise arrivals of the
 # functional mode, derates included.
-set insertion_limit 350.0
-set skew_limit 80.0
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 set sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "constraints/ccp_func.sdc"}]
 set platform /opt/orfs/flow/platforms/asap7
@@ -16,6 +14,16 @@ proc stop {reason} {
 if {$corner ni {slow typical fast}} {
   stop "unknown corner $corner"
 }
+
+# limits in ps, the specification's unless the selftest sets its own
+set insertion_limit [expr {[info exists ::env(CHECK_INSERTION_LIMIT)] ? $::env(CHECK_INSERTION_LIMIT) : 350.0}]
+set skew_limit [expr {[info exists ::env(CHECK_SKEW_LIMIT)] ? $::env(CHECK_SKEW_LIMIT) : 80.0}]
+foreach {name limit} [list insertion $insertion_limit skew $skew_limit] {
+  if {![string is double -strict $limit] || $limit <= 0} {
+    stop "$name limit '$limit' is not a positive number of ps"
+  }
+}
+
 set database [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : ""}]
 if {[catch {read_db $database} message]} {
   stop "cannot read the database '$database': $message"
@@ -227,7 +235,7 @@ foreach clock [dict keys $regions] {
   }
   lassign [figures $domain] low mean high skew
   puts [format "%-9s %-8s %8s %8s %13d %8.1f %8.1f %8.1f %8.1f" $clock domain - - [llength $domain] $low $mean $high $skew]
-  puts [format "%s: insertion %.1f ps (limit %.0f), skew %.1f ps (limit %.0f), SRAM clock pins included" $clock $high $insertion_limit $skew $skew_limit]
+  puts [format "%s: insertion %.1f ps (limit %g), skew %.1f ps (limit %g), SRAM clock pins included" $clock $high $insertion_limit $skew $skew_limit]
   if {$high > $insertion_limit} {
     lappend failures "$clock insertion"
   }

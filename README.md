@@ -22,7 +22,7 @@ What is still open:
 - `core_clk` insertion and skew (`signoff/pending`, a project row of the trunk report): 410.4 and 99.7 ps at the slow corner on R5's routed, extracted database against 350 and 80 (329.4 and 92.9 ps typical, 286.5 and 90.2 ps fast), after three trees (R2 491/157, R3 407/119, R4 404/135; R5 has R4's tree). Every region's mean lies between 321 and 350 ps, but the engine's latest registers arrive 61 ps after its mean, below the tops with the longest middle and leaf wires; balancing works on branch means and leaves that spread. `fab_clk` meets both (210.4 and 23.3 ps).
 - The ECO's route redoes every wire (109 minutes in R5 for 296 changed nets). Routing only the changed nets over the kept wires ended in 3.5 million violations and a crash in R4; with the untouched nets' guides removed, the router took the kept wires without a violation but its memory grew by about 13 GB for each tenth of its first pass, to 30 GB in E4 (killed) and to 29.9 GB at a fifth of the pass in E5 (stopped by its watchdog, `runs/e5_eco_route_changed_nets.rst`). Not tried: a scratch route with the kept nets as special nets, spliced back.
 - Mutants 8, 10 and 21 survive sign-off's mutants check, which passes at 90%. 8 and 21 fail the project's gate and tag-macro checks (`tb/ccp_gate_checks.sv`), which run in the bench selftest because the sign-off bench may not read inside the design; 10 is argued equivalent in `runs/f1_f2_mutants.rst`.
-- The trunk report's selftest builds a stock tree on the placed database, which already fails the report for insertion and skew, so its delay case rests on the 100 ps shift of the snoop filter's mean arrival, not on the FAIL line alone.
+- The trunk report's selftest judges its delay case at limits 1 ps above the case tree's own insertion and skew, at which the tree itself must pass. On R5's placed database with a stock tree, the tree passed at 878.6 and 374 ps, and the copy with twelve buffers behind the snoop filter gate failed on `core_clk` insertion (963.5 ps) and skew (458.9 ps).
 - The DRC check of sign-off runs its deck on 111 of the die's 551 windows, as the tool draws them; other windows need `--seed`, which was not run.
 - No single `make signoff` has run from an empty build folder: R5's flow ran from a clean checkout (`make final`), and the recorded and release sign-off runs reused its build in clean clones of later commits whose stage keys are unchanged. One such run would take about 7 hours on this machine.
 
