@@ -13,6 +13,18 @@ foreach name $changed {
   dict set routed_set $name 1
 }
 
+# kept wires as the router wrote them
+# an extraction rewrites wires into its own order, and in run R6 the GDS drawn from such kept wires lost 16 wire ends
+set reordered 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL" && [$net isWireOrdered]} {
+    incr reordered
+  }
+}
+if {$reordered} {
+  utl::error FLW 952 "eco route: $reordered kept wires were reordered by an extraction after the route"
+}
+
 # cells that the repair added, resized or moved
 # every signal pin of such a cell is on a changed net. Kept wires on M1 to V2 within a halo of one of them go as well,
 # so that no kept shape sits against a pin that the router cannot move.
