@@ -237,3 +237,41 @@ Function runs are ``signoff run signoff/ccp.toml --only lock,design,bench,mutant
      - 0 routing violations; DRC, LVS, IR, power and gate-level simulation pass
      - views built again and equal to the committed ones; ``core_clk`` 410.4 and 99.7 ps
      - ``v1_release.rst``
+   * - E6
+     - R5's ``5_4_eco_repaired.odb``, ``flow/eco_route.tcl`` with kept wires held as special wiring, 8 threads
+     - first: stopped at once on the held nets' guides (DRT-0218); second, trunk nets routed again: first pass ended,
+       then ``checkConnectivity break`` on ``clknet_trunk_fab_root`` and a crash writing access points
+     -
+     -
+     -
+     -
+     - 4,622 after the first pass
+     - 1,140 nets to route; 28.6 GB peak at 8 threads
+     - ``r6_eco_route_held_wires.rst``
+   * - R6
+     - R5's build to the ECO repair, ECO route of ea1e5a6 (``make final`` in a clone beside the main checkout); views
+       at 2e7c6a8; ``make -k signoff-run`` with ``--record -j 8``
+     - ECO route of 1,044 nets with 88,031 held: 0 violations, routed, in 44 minutes at 12 threads, 30.5 GB; sign-off
+       SIGNOFF FAIL: LVS (16 wire ends missing from the GDS) and DRC on another draw of windows (``--seed 7``), from
+       wires reordered by the repair session's extraction
+     - +22.2 (worst over modes and corners, from sign-off's reports)
+     - 0
+     - +7.5 (FF)
+     - 0 (R5)
+     - 0 routing violations; LVS fails; DRC with ``--seed 7``: 31,205 markers in 6 rules (28,068 of them V1 enclosure
+       by M2)
+     - ``core_clk`` 413.6 and 103.1 ps; 9 new wire shapes within the trunk rule's spacing of a trunk wire
+     - ``r6_eco_route_held_wires.rst``
+   * - R7
+     - R5's build to the detailed route, ECO of e216caa (extraction in a session of its own) (``make final`` in a
+       clone beside the main checkout)
+     - ECO route of 1,044 nets with 88,031 held: 0 violations, routed (37 min 39 s of detailed routing at 12 threads,
+       29.9 GB); ``signoff run --only routing,lvs,drc``: LVS passes, routing fails; taken back out of the flow (b0de2a1)
+     -
+     -
+     -
+     - 0 (R5)
+     - 0 routing violations in the router's own check; sign-off's routing check: 175 markers, all between a held and
+       a routed net (91 corner spacing, 63 end-of-line keep-out, 16 end-of-line spacing, 4 metal spacing)
+     - own checks as R6 (trunk 413.6 and 103.1 ps); views not kept
+     - ``r6_eco_route_held_wires.rst``

@@ -14,25 +14,28 @@ It is one flat ASAP7 block with 22 SRAM macros, a clock trunk with six regional 
 The block is still **not signed off against its whole specification**: the specification's `core_clk` insertion and skew limits, which the project's trunk report judges and sign-off does not, are missed, and that row stays in `signoff/pending`.
 Release 1.0 is the R5 database at a572ffc, tagged `v1.0` (section Release 1.0 below).
 
+The flow at the head of the branch is R5's: every flow file and view equals a572ffc's, so every stage key is R5's.
+Runs R6 and R7 tried an ECO route of the changed nets alone, with every other wire held as fixed shapes (ea1e5a6, and e216caa with the extraction in a session of its own), on R5's build, and were then taken back out of the flow (b0de2a1), see `runs/r6_eco_route_held_wires.rst`.
+The route took 44 minutes against 109 and left the router no violation, and R7's database passes LVS, but sign-off's routing check found 175 spacing and end-of-line markers in R7, every one between a held net and a routed one, because the router does not enforce those rules against fixed shapes (R6 also had wires reordered by the repair's extraction, which broke LVS and DRC).
+
 Run R5 is a full pass from a clean checkout of 3dfa362 (`make final`, then `make -j 5 handoff picture-final`); later commits up to the release change only documents, the committed views (rebuilt from R5), the trunk report's corners, `signoff/pending`, run records and `runs/signoff.csv`, so every flow stage's key is unchanged and `make -n` at the release commit redoes no stage.
 On this machine the flow from a clean checkout took 5 hours 14 minutes to the final database, 3 hours 37 minutes of it in the two detailed routes, and the sign-off run with `--record` took 111 minutes, the release run 102.
 
 What is still open:
 
 - `core_clk` insertion and skew (`signoff/pending`, a project row of the trunk report): 410.4 and 99.7 ps at the slow corner on R5's routed, extracted database against 350 and 80 (329.4 and 92.9 ps typical, 286.5 and 90.2 ps fast), after three trees (R2 491/157, R3 407/119, R4 404/135; R5 has R4's tree). Every region's mean lies between 321 and 350 ps, but the engine's latest registers arrive 61 ps after its mean, below the tops with the longest middle and leaf wires; balancing works on branch means and leaves that spread. `fab_clk` meets both (210.4 and 23.3 ps).
-- The ECO's route redoes every wire (109 minutes in R5 for 296 changed nets). Routing only the changed nets over the kept wires ended in 3.5 million violations and a crash in R4; with the untouched nets' guides removed, the router took the kept wires without a violation but its memory grew by about 13 GB for each tenth of its first pass, to 30 GB in E4 (killed) and to 29.9 GB at a fifth of the pass in E5 (stopped by its watchdog, `runs/e5_eco_route_changed_nets.rst`). Not tried: a scratch route with the kept nets as special nets, spliced back.
+- The ECO's route redoes every wire (109 minutes in R5 for 296 changed nets). Routing only the changed nets over the kept wires as routed wires failed in R4, E4 and E5; holding the kept wires as fixed shapes of special nets (R6, R7) routes in 44 minutes but leaves 175 spacing and end-of-line markers against the held wires in sign-off's routing check. Not tried: the kept wires held as fixed routed wires of their own nets (wire type FIXED), which the router reads with every rule and does not rewrite.
 - Mutants 8, 10 and 21 survive sign-off's mutants check, which passes at 90%. 8 and 21 fail the project's gate and tag-macro checks (`tb/ccp_gate_checks.sv`), which run in the bench selftest because the sign-off bench may not read inside the design; 10 is argued equivalent in `runs/f1_f2_mutants.rst`.
-- The trunk report's selftest judges its delay case at limits 1 ps above the case tree's own insertion and skew, at which the tree itself must pass. On R5's placed database with a stock tree, the tree passed at 878.6 and 374 ps, and the copy with twelve buffers behind the snoop filter gate failed on `core_clk` insertion (963.5 ps) and skew (458.9 ps).
-- The DRC check of sign-off runs its deck on 111 of the die's 551 windows, as the tool draws them; other windows need `--seed`, which was not run.
+- The DRC check of sign-off runs its deck on 111 of the die's 551 windows, as the tool draws them. `signoff run signoff/ccp.toml --only drc --seed 7` on R5's final database (the release's, at a572ffc) drew another 111 and passed 3 of 3 items; the windows that neither draw took are unchecked.
 - No single `make signoff` has run from an empty build folder: R5's flow ran from a clean checkout (`make final`), and the recorded and release sign-off runs reused its build in clean clones of later commits whose stage keys are unchanged. One such run would take about 7 hours on this machine.
 
 Of the own checks on R5's final database (`make -k final-checks`, run again inside the release's `make signoff`), gate share (96.1%), SLVT share (14.7%), the four-state check, scan shift, the enable slack (6 gates, 2 modes, 3 corners) and the floorplan check passed, and the trunk report failed at all three corners (insertion and skew at slow, skew at typical and fast).
 
-Closed: the specification (`doc/interface.rst`) and plan, both protocol models (`make model`, no error, `doc/models.rst`), the RTL, frozen at 93c2ecf with the outline 280.26 x 186.84 um (`doc/plan.rst`, section RTL freeze, and a locked goal on the die area), the twelve-run bench with directed tests of a snoop right after CompAck on a busy and an idle port and of a home that answers a store's CleanUnique with CompDBIDResp, coverage and mutants in CI, scan (eight chains, swapped after the floorplan and stitched by location one gate's flops at a time), global routing with no overflow and detailed routing with no violation (R2 to R5), and on R5 every check of sign-off: setup, hold and data pin slew at every corner in both modes, output hold in shift, clock pin slew and port skew, DRC, LVS, the routing rules, static drop (2.39% VDD, estimate), power, gate-level simulation (24 of 24), equivalence, crossings, structure, grid, constraints, exceptions and sdc, and the rebuilt views; `fab_clk` insertion and skew, the regional gates' enables at every corner in both modes, and every hand-off view, with the LEF and the Liberty views committed under `views/` from R5's final database.
+Closed: the specification (`doc/interface.rst`) and plan, both protocol models (`make model`, no error, `doc/models.rst`), the RTL, frozen at 93c2ecf with the outline 280.26 x 186.84 um (`doc/plan.rst`, section RTL freeze, and a locked goal on the die area), the twelve-run bench with directed tests of a snoop right after CompAck on a busy and an idle port and of a home that answers a store's CleanUnique with CompDBIDResp, coverage and mutants in CI, scan (eight chains, swapped after the floorplan and stitched by location one gate's flops at a time), global routing with no overflow and detailed routing with no violation (R2 to R5), the trunk report's selftest, whose delay case must fail at limits 1 ps above the case tree's own figures while the tree passes at them (on R5's placed database with a stock tree, the tree passed at 878.6 and 374 ps and the delayed copy failed on `core_clk` insertion, 963.5 ps), and on R5 every check of sign-off: setup, hold and data pin slew at every corner in both modes, output hold in shift, clock pin slew and port skew, DRC, LVS, the routing rules, static drop (2.39% VDD, estimate), power, gate-level simulation (24 of 24), equivalence, crossings, structure, grid, constraints, exceptions and sdc, and the rebuilt views; `fab_clk` insertion and skew, the regional gates' enables at every corner in both modes, and every hand-off view, with the LEF and the Liberty views committed under `views/` from R5's final database.
 
 Hold buffers: 12,980 in R3, 5,509 in R4 and 4,185 in R5 (3,772 at the tree step, 351 after global routing and 62 in the ECO), since shift paths between registers are repaired to a 10 ps margin of their own and the scan inputs now have their `func` budgets in the flow SDC.
 
-CI: a clean clone of edacb94 with an empty HOME, alone on the machine at the default threads, passed 8 of 8 steps in about 25 minutes (placement 1,180 s, then the placed checks' selftests 311 s); a clean clone of a572ffc passed 8 of 8 steps in about 36 minutes at 4 flow threads, 2 sign-off cores and 2 bench jobs beside the release's sign-off run (placement 1,505 s); a clean clone of 3dfa362 passed in about 28 minutes beside R5's flow at 8 threads (placement 1,231 s); a clean clone of 8f6d61a took 19 minutes 54 seconds at 4 flow threads, 2 sign-off cores and 2 bench jobs beside a sign-off run.
+CI: a clean clone of 2e7c6a8 (the flow through placement as at a572ffc) with an empty HOME passed 8 of 8 steps in about 41 minutes at 4 flow threads, 2 sign-off cores and 2 bench jobs beside R6's sign-off run; a clean clone of edacb94 with an empty HOME, alone on the machine at the default threads, passed 8 of 8 steps in about 25 minutes (placement 1,180 s, then the placed checks' selftests 311 s); a clean clone of a572ffc passed 8 of 8 steps in about 36 minutes at 4 flow threads, 2 sign-off cores and 2 bench jobs beside the release's sign-off run (placement 1,505 s); a clean clone of 3dfa362 passed in about 28 minutes beside R5's flow at 8 threads (placement 1,231 s); a clean clone of 8f6d61a took 19 minutes 54 seconds at 4 flow threads, 2 sign-off cores and 2 bench jobs beside a sign-off run.
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
 
