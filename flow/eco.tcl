@@ -5,18 +5,8 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # parasitics from the routing, one SPEF read into each corner
-# the extraction is written out and its RC network removed from the block again, so that the written database holds
-# no stale parasitics.
-define_process_corner -ext_model_index 0 X
-proc load_extraction {spef} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach net [[ord::get_db_block] getNets] {
-    $net destroyParasitics
-  }
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_3_fillcell.spef
 }
 
 # slack in ps and electrical misses at each corner
@@ -40,7 +30,6 @@ proc report_figures {title} {
   }
 }
 
-load_extraction $::env(RESULTS_DIR)/5_3_fillcell.spef
 report_figures before
 
 # state before the repair

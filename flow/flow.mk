@@ -25,7 +25,7 @@ FLOORPLAN_INPUTS = flow/die_size.tcl flow/scan_swap.tcl flow/macro_place.tcl flo
 PLACE_INPUTS = flow/pins.tcl flow/scan_stitch.tcl
 CTS_INPUTS = flow/trunk.tcl flow/post_cts.tcl flow/scan_hold.tcl constraints/ccp_flow.sdc
 ROUTE_INPUTS = flow/pre_grt.tcl flow/grt.tcl flow/scan_hold.tcl
-ECO_REPAIR_INPUTS = flow/eco.tcl flow/scan_hold.tcl
+ECO_REPAIR_INPUTS = flow/eco_extract.tcl flow/eco.tcl flow/scan_hold.tcl
 
 SYNTH_KEY := $(call flow_key,$(FLOW_DONT_USE) $(SYNTH_SOURCES),sources,floorplan,$(SYNTH_INPUTS))
 FLOORPLAN_KEY := $(call flow_key,$(SYNTH_KEY),floorplan,placement,$(FLOORPLAN_INPUTS))
@@ -86,9 +86,10 @@ $(ROUTE_STAMP): $(GRT_STAMP)
 	rm -f $(FLOW_STAMPS)/route.* && touch $(FLOW_STAMPS)/route.$(ROUTE_KEY)
 
 # ECO on the routed database
-# repair on extracted parasitics and a global route of the changed nets, then the detailed route in a session of its
-# own. Its result stands in for the routed database from here on.
+# extraction, repair on its parasitics and a global route of the changed nets, then the detailed route, each in a
+# session of its own. Its result stands in for the routed database from here on.
 $(ECO_REPAIR_STAMP): $(ROUTE_STAMP)
+	$(ORFS) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	rm -f $(FLOW_STAMPS)/eco_repair.* && touch $(FLOW_STAMPS)/eco_repair.$(ECO_REPAIR_KEY)
 
