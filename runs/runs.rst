@@ -275,3 +275,15 @@ Function runs are ``signoff run signoff/ccp.toml --only lock,design,bench,mutant
        a routed net (91 corner spacing, 63 end-of-line keep-out, 16 end-of-line spacing, 4 metal spacing)
      - own checks as R6 (trunk 413.6 and 103.1 ps); views not kept
      - ``r6_eco_route_held_wires.rst``
+   * - E7
+     - R7's ``5_4_eco_repaired.odb`` (router's wire order), ``flow/eco_route.tcl`` of 0ea3534 with every kept wire and
+       guide left in place, 12 threads
+     - two attempts: the first stopped in its third pass on a kept net's pin without access point (DRT-1231), the
+       second ended its 57 passes with 62 violations; stopped by hand after 105 minutes
+     -
+     -
+     -
+     -
+     - 552 after the first pass; 62 left (30 on the kept trunk wires, 32 between changed and kept nets)
+     - 296 nets to route over 88,779 kept wires; 35.4 GB peak at 12 threads
+     - ``e7_eco_route_kept_wires.rst``
