@@ -154,6 +154,7 @@ append additional_args " -verbose 1"
 set arguments [expr {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS] ? $::env(DETAILED_ROUTE_ARGS) :
   [concat $additional_args {-drc_report_iter_step 5}]}]
 set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+set check_report $::env(REPORTS_DIR)/5_4_eco_check.rpt
 
 proc drc_count {report} {
   if {![file exists $report]} {
@@ -169,12 +170,25 @@ proc drc_count {report} {
 # violations can stay where they were before the ECO. Such nets lose their wires too and the route is run again.
 # with nothing changed the route is skipped, since a detailed route on the routed database still works over the
 # whole die
-file delete $drc_report
+# the router's own report covers what its last passes worked on. Run R8 ended it with none, yet its final database
+# had two markers on M4 between VDD and a signal net (end-of-line keep-out and spacing), so a route that the router
+# calls clean is checked again over the whole die with the router's rules, and the signal nets of each marker are
+# routed again too.
+file delete $drc_report $check_report
 for {set attempt 1} {[llength $changed]} {incr attempt} {
-  file delete $drc_report
+  file delete $drc_report $check_report
   set route_log ""
   set failed [catch {tee -variable route_log [list detailed_route -output_drc $drc_report {*}$arguments]} message]
   set reroute {}
+  set markers $drc_report
+  if {!$failed && [drc_count $drc_report] == 0} {
+    drt::check_drc -output_file $check_report
+    if {![file exists $check_report]} {
+      utl::error FLW 953 "eco: the check of the whole die wrote no report"
+    }
+    set markers $check_report
+    puts "eco: route $attempt clean in the router's report, [drc_count $check_report] markers over the whole die"
+  }
   if {$failed} {
     foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
       set iterm [$block findITerm $pin]
@@ -182,8 +196,8 @@ for {set attempt 1} {[llength $changed]} {incr attempt} {
         lappend reroute [[$iterm getNet] getName]
       }
     }
-  } elseif {[drc_count $drc_report] > 0} {
-    set stream [open $drc_report]
+  } elseif {[drc_count $markers] > 0} {
+    set stream [open $markers]
     foreach {match name} [regexp -all -inline {net:(\S+)} [read $stream]] {
       set net [$block findNet $name]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -210,12 +224,12 @@ global_connect
 check_placement
 
 # routing must be complete and clean
-set violations [drc_count $drc_report]
+set violations [expr {[drc_count $drc_report] + [drc_count $check_report]}]
 set routed [design_is_routed -verbose]
 puts "eco: $violations routing violations, design routed: $routed"
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 if {$violations > 0 || !$routed} {
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco-failed.odb
-  utl::error FLW 951 "eco: $violations routing violations remain or nets are unrouted, see $drc_report"
+  utl::error FLW 951 "eco: $violations routing violations remain or nets are unrouted, see $drc_report and $check_report"
 }
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb

@@ -11,7 +11,8 @@ failed=0
 declare -A pids
 
 # Placement gets 8 threads, the function checks 4 and the bench selftest 3, so that the three fit 15 cores. Placement
-# sets the length of a run, and the others end well inside it. The RTL selftest needs one thread for a few seconds.
+# sets the length of a run, and the others end well inside it. The RTL selftest needs one thread for a few seconds, and
+# the ECO route case two threads for about three minutes.
 FLOW_THREADS=${FLOW_THREADS:-8}
 FUNCTION_CORES=${FUNCTION_CORES:-4}
 BENCH_SELFTEST_JOBS=${BENCH_SELFTEST_JOBS:-3}
@@ -65,7 +66,9 @@ start function signoff run signoff/ccp.toml -j "$FUNCTION_CORES" --only lock,des
 start bench-selftest make bench-selftest
 start checks-selftest-rtl make checks-selftest-rtl
 start place make place FLOW_THREADS="$FLOW_THREADS"
+start eco-route-case make eco-route-case
 finish checks-selftest-rtl
+finish eco-route-case
 finish place
 place_status=$?
 
