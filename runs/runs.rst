@@ -287,3 +287,26 @@ Function runs are ``signoff run signoff/ccp.toml --only lock,design,bench,mutant
      - 552 after the first pass; 62 left (30 on the kept trunk wires, 32 between changed and kept nets)
      - 296 nets to route over 88,779 kept wires; 35.4 GB peak at 12 threads
      - ``e7_eco_route_kept_wires.rst``
+   * - R8
+     - 0135164 on R5's build up to the detailed route (``make final``, then ``make -k -j 5 signoff picture-final``)
+     - ECO route of 4,491 nets over the kept wires in 72 minutes at 12 threads, 35.0 GB, first attempt; full sign-off
+       SIGNOFF FAIL on ``routing`` (2 markers) and ``rebuilt`` (views of R5); build lost with the machine
+     - +23.1 after the repair (slow, extraction and estimates)
+     - 0
+     - +10.0 (fast, after the repair)
+     - 0 (R5)
+     - router: 0; sign-off's routing check: 2 markers on M4 between VDD and net12914 (end-of-line keep-out, metal
+       spacing); 234 of 84,584 kept nets' wires changed by the router
+     - 147 cells added by the ECO
+     - ``r8_r9_eco_route.rst``
+   * - R9
+     - clean clone of d39264f on a new machine (``make route``), then fb3a997 (``make final``, ECO with the whole-die
+       check)
+     - detailed route in 42 minutes with R5's violation sequence; ECO repair as R5; ECO route not finished
+     -
+     -
+     -
+     - 0 (R5's run repeated)
+     - 0 after the detailed route (router's report)
+     - 75 minutes from the clean checkout to the routed database
+     - ``r8_r9_eco_route.rst``

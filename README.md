@@ -14,9 +14,10 @@ It is one flat ASAP7 block with 22 SRAM macros, a clock trunk with six regional 
 The block is still **not signed off against its whole specification**: the specification's `core_clk` insertion and skew limits, which the project's trunk report judges and sign-off does not, are missed, and that row stays in `signoff/pending`.
 Release 1.0 is the R5 database at a572ffc, tagged `v1.0` (section Release 1.0 below).
 
-The flow at the head of the branch is R5's: every flow file and view equals a572ffc's, so every stage key is R5's.
-Runs R6 and R7 tried an ECO route of the changed nets alone, with every other wire held as fixed shapes (ea1e5a6, and e216caa with the extraction in a session of its own), on R5's build, and were then taken back out of the flow (b0de2a1), see `runs/r6_eco_route_held_wires.rst`.
-The route took 44 minutes against 109 and left the router no violation, and R7's database passes LVS, but sign-off's routing check found 175 spacing and end-of-line markers in R7, every one between a held net and a routed one, because the router does not enforce those rules against fixed shapes (R6 also had wires reordered by the repair's extraction, which broke LVS and DRC).
+The flow at the head of the branch is no longer R5's from the ECO on: every stage up to the ECO repair keeps R5's key, but the ECO extraction runs in a session of its own (0135164), the ECO route routes again only the changed nets, the trunk nets and the kept nets beside cells on changed nets over the other wires as routed, and it checks the whole die with the router's rules after a route that the router calls clean, routing the nets of each marker again (fb3a997).
+The committed views and `runs/signoff.csv` are still R5's, so sign-off's `rebuilt` check fails on any database of this flow until views from its final database are committed.
+Run R8 (0135164 on R5's build, `runs/r8_r9_eco_route.rst`) routed the ECO in 72 minutes against 109, but its full sign-off run was SIGNOFF FAIL: two markers of the routing rules on M4 between VDD and one signal net, which the router's own report did not hold, and `rebuilt`; the whole-die check of fb3a997 is the fix, shown on a case from the flow's gcd (`make eco-route-case`, in CI) and not yet on `ccp`.
+Run R9, a clean checkout on a new machine, repeated R5's stages exactly up to the ECO repair, in 75 minutes to the routed database (R5: 3 hours 3 minutes); its ECO route with the whole-die check had not finished when this README was written, so no database of the flow at the head has been signed off.
 
 Run R5 is a full pass from a clean checkout of 3dfa362 (`make final`, then `make -j 5 handoff picture-final`); later commits up to the release change only documents, the committed views (rebuilt from R5), the trunk report's corners, `signoff/pending`, run records and `runs/signoff.csv`, so every flow stage's key is unchanged and `make -n` at the release commit redoes no stage.
 On this machine the flow from a clean checkout took 5 hours 14 minutes to the final database, 3 hours 37 minutes of it in the two detailed routes, and the sign-off run with `--record` took 111 minutes, the release run 102.
@@ -24,10 +25,11 @@ On this machine the flow from a clean checkout took 5 hours 14 minutes to the fi
 What is still open:
 
 - `core_clk` insertion and skew (`signoff/pending`, a project row of the trunk report): 410.4 and 99.7 ps at the slow corner on R5's routed, extracted database against 350 and 80 (329.4 and 92.9 ps typical, 286.5 and 90.2 ps fast), after three trees (R2 491/157, R3 407/119, R4 404/135; R5 has R4's tree). Every region's mean lies between 321 and 350 ps, but the engine's latest registers arrive 61 ps after its mean, below the tops with the longest middle and leaf wires; balancing works on branch means and leaves that spread. `fab_clk` meets both (210.4 and 23.3 ps).
-- The ECO's route redoes every wire (109 minutes in R5 for 296 changed nets). Routing only the changed nets over the kept wires as routed wires failed in R4, E4 and E5; holding the kept wires as fixed shapes of special nets (R6, R7) routes in 44 minutes but leaves 175 spacing and end-of-line markers against the held wires in sign-off's routing check. Not tried: the kept wires held as fixed routed wires of their own nets (wire type FIXED), which the router reads with every rule and does not rewrite.
+- The ECO route over the kept wires (head of the branch) has not passed sign-off: R8 left two routing markers that the whole-die check of fb3a997 is meant to mend, and 234 of 84,584 kept nets had their wires changed by the router in R8. R5's ECO, which routes every wire again (109 minutes), is the one that passed.
 - Mutants 8, 10 and 21 survive sign-off's mutants check, which passes at 90%. 8 and 21 fail the project's gate and tag-macro checks (`tb/ccp_gate_checks.sv`), which run in the bench selftest because the sign-off bench may not read inside the design; 10 is argued equivalent in `runs/f1_f2_mutants.rst`.
 - The DRC check of sign-off runs its deck on 111 of the die's 551 windows, as the tool draws them. `signoff run signoff/ccp.toml --only drc --seed 7` on R5's final database (the release's, at a572ffc) drew another 111 and passed 3 of 3 items; the windows that neither draw took are unchecked.
-- No single `make signoff` has run from an empty build folder: R5's flow ran from a clean checkout (`make final`), and the recorded and release sign-off runs reused its build in clean clones of later commits whose stage keys are unchanged. One such run would take about 7 hours on this machine.
+- No single `make signoff` has run from an empty build folder. On the machine of R9 the flow reached the routed database in 75 minutes from a clean checkout, so one such run (the flow and a sign-off run of about 111 minutes on R5's machine) now fits a session; it has not been run.
+- A trial of another `core_clk` tree below the gates, started after R8 on that machine, ended with the machine before its results were read; nothing of it is recorded or committed, and the `core_clk` row stays pending with R5's figures.
 
 Of the own checks on R5's final database (`make -k final-checks`, run again inside the release's `make signoff`), gate share (96.1%), SLVT share (14.7%), the four-state check, scan shift, the enable slack (6 gates, 2 modes, 3 corners) and the floorplan check passed, and the trunk report failed at all three corners (insertion and skew at slow, skew at typical and fast).
 
@@ -106,11 +108,12 @@ These must be installed: the `signoff` command (the project's sign-off; only its
 | `make ci` | the test command: bench, design rules, coverage and mutants through `signoff`, the flow through placement, `signoff run --early` on the placed database, the floorplan and scan check, and the own checks' and the bench's self-tests; the function checks, the bench self-test and the RTL half of the checks' self-tests run beside placement, and the placed half after it, where the scan shift simulation sets the length (19 minutes 54 seconds on a clean clone of 8f6d61a) |
 | `make function` | bench, design rules, coverage and mutants only |
 | `make bench-selftest` | the directed tests and the gate and tag-macro checks (`tb/ccp_gate_checks.sv`) on the sources and on the faulty copies in `tests/cases/bench/`, each of which must fail |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | flow stages into `build/flow/`, each redone only when its inputs' content changes (about 3, 1, 11, 16, 30, 59, 10 plus the ECO's route, and 5 minutes in R4, at 8 threads and 12 for detailed routing); `eco` repairs on the extracted routed database (`flow/eco.tcl`) and routes again from the guides (`flow/eco_route.tcl`), and both detailed routes need about 36 GB |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | flow stages into `build/flow/`, each redone only when its inputs' content changes (about 3, 1, 11, 16, 30, 59, 10 plus the ECO's route, and 5 minutes in R4, at 8 threads and 12 for detailed routing); `eco` repairs on the extracted routed database (`flow/eco.tcl`) and routes the changed nets and their neighbours again from the guides, then checks the whole die (`flow/eco_route.tcl`), and both detailed routes need about 36 GB |
 | `make -k signoff` | every stage to GDS, the full `signoff run` with both modes and corners and `--record` (`SIGNOFF_FLAGS`), the own checks on the final database and the hand-off views (in R5 3 hours 5 minutes of flow to the routed database and 2 hours 10 minutes of ECO and final stage, at 8 threads and 12 for detailed routing; 111 minutes of sign-off for R5 with `--record` and 102 with `--release`, the exceptions audit of `func` at SS the longest part; `SIGNOFF_FLAGS=--release` gives the release run) |
 | `make handoff`, `make handoff-commit` | the hand-off views of `doc/integration.rst` from the final database into `build/handoff/` (one OpenROAD session a view, mode and corner, so use `make -j`), and the LEF and Liberty views copied to `views/` |
 | `make checks`, `make floorplan-check` | the own checks on the latest database: gate share, SLVT share, four-state X check, scan shift, trunk report, the regional gates' enable slack at every corner in both modes, and the floorplan and scan check |
 | `make hold-classes`, `make tree-levels` | hold misses sorted by class (same domain, scan shift, between the domains, ports) on a database with a tree, and the clock arrival at each level of the trees below the gates |
+| `make eco-route-case` | `flow/eco_route.tcl` on a case made from the flow's own asap7 gcd (`tests/cases/eco_route/`): the ECO route must leave no marker of the router's rules over the whole die, and a copy without its whole-die check must fail (about 3 minutes, in CI) |
 | `make picture`, `make picture-final` | the layout pictures in `runs/` |
 | `make feed-points` | the static-drop feed points in `signoff/ccp.toml` for the die in `scripts/signoff.mk` |
 | `make model` | both Murphi models and their fault runs (about 8 minutes, outside CI) |
