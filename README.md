@@ -37,7 +37,7 @@ Closed: the specification (`doc/interface.rst`) and plan, both protocol models (
 
 Hold buffers: 12,980 in R3, 5,509 in R4 and 4,185 in R5 (3,772 at the tree step, 351 after global routing and 62 in the ECO), since shift paths between registers are repaired to a 10 ps margin of their own and the scan inputs now have their `func` budgets in the flow SDC.
 
-CI: a clean clone of 2e7c6a8 (the flow through placement as at a572ffc) with an empty HOME passed 8 of 8 steps in about 41 minutes at 4 flow threads, 2 sign-off cores and 2 bench jobs beside R6's sign-off run; a clean clone of edacb94 with an empty HOME, alone on the machine at the default threads, passed 8 of 8 steps in about 25 minutes (placement 1,180 s, then the placed checks' selftests 311 s); a clean clone of a572ffc passed 8 of 8 steps in about 36 minutes at 4 flow threads, 2 sign-off cores and 2 bench jobs beside the release's sign-off run (placement 1,505 s); a clean clone of 3dfa362 passed in about 28 minutes beside R5's flow at 8 threads (placement 1,231 s); a clean clone of 8f6d61a took 19 minutes 54 seconds at 4 flow threads, 2 sign-off cores and 2 bench jobs beside a sign-off run.
+CI: a clean clone of fb3a997 with an empty HOME passed 9 of 9 steps, the ECO route case among them (188 s), in 915 seconds at 4 flow threads, 2 sign-off cores and 2 bench jobs beside R9's ECO stage on a new machine (placement 678 s); a clean clone of 2e7c6a8 (the flow through placement as at a572ffc) with an empty HOME passed 8 of 8 steps in about 41 minutes at 4 flow threads, 2 sign-off cores and 2 bench jobs beside R6's sign-off run; a clean clone of edacb94 with an empty HOME, alone on the machine at the default threads, passed 8 of 8 steps in about 25 minutes (placement 1,180 s, then the placed checks' selftests 311 s); a clean clone of a572ffc passed 8 of 8 steps in about 36 minutes at 4 flow threads, 2 sign-off cores and 2 bench jobs beside the release's sign-off run (placement 1,505 s); a clean clone of 3dfa362 passed in about 28 minutes beside R5's flow at 8 threads (placement 1,231 s); a clean clone of 8f6d61a took 19 minutes 54 seconds at 4 flow threads, 2 sign-off cores and 2 bench jobs beside a sign-off run.
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
 
