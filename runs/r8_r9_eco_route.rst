@@ -100,11 +100,18 @@ whole-die check.
    * - ECO extraction and repair
      - 6 (10)
      - the same figures as R5 and R8 (setup -36.2 to +23.1 ps slow, hold +2.1 to +10.0 ps fast, 147 cells, 296 nets)
-   * - ECO route and later
-     - not finished
-     - running at the time of this record; the run ends with the session
+   * - ECO route
+     - about 30 to the first attempt's end (R8: 72 for all of it)
+     - violations 20,019, 1,091, 518, 21, 3, 3, 0: R8's sequence; then ``eco: route 1 clean in the router's report,
+       1184 markers over the whole die``, and 496 nets (net12914, R8's marker net, among them, and 22 clock tree
+       nets) lost their wires for a second attempt, which was running when this record was written and ends with the
+       session
 
 From the clean checkout to the routed database took 75 minutes, against R5's 3 hours 3 minutes, with the same
 results at the same thread counts, so this machine runs the flow about 2.4 times as fast as R5's.
 At that pace one ``make signoff`` from an empty build folder (flow, then the sign-off run of about 111 minutes on
 R5's machine) fits a session; it has not been run.
+
+
+The whole-die check found 1,184 markers where R8's sign-off routing check found 2 on the same route; which of them
+sign-off counts was not read, and whether the second and third attempts end with none is not known.

@@ -17,7 +17,7 @@ Release 1.0 is the R5 database at a572ffc, tagged `v1.0` (section Release 1.0 be
 The flow at the head of the branch is no longer R5's from the ECO on: every stage up to the ECO repair keeps R5's key, but the ECO extraction runs in a session of its own (0135164), the ECO route routes again only the changed nets, the trunk nets and the kept nets beside cells on changed nets over the other wires as routed, and it checks the whole die with the router's rules after a route that the router calls clean, routing the nets of each marker again (fb3a997).
 The committed views and `runs/signoff.csv` are still R5's, so sign-off's `rebuilt` check fails on any database of this flow until views from its final database are committed.
 Run R8 (0135164 on R5's build, `runs/r8_r9_eco_route.rst`) routed the ECO in 72 minutes against 109, but its full sign-off run was SIGNOFF FAIL: two markers of the routing rules on M4 between VDD and one signal net, which the router's own report did not hold, and `rebuilt`; the whole-die check of fb3a997 is the fix, shown on a case from the flow's gcd (`make eco-route-case`, in CI) and not yet on `ccp`.
-Run R9, a clean checkout on a new machine, repeated R5's stages exactly up to the ECO repair, in 75 minutes to the routed database (R5: 3 hours 3 minutes); its ECO route with the whole-die check had not finished when this README was written, so no database of the flow at the head has been signed off.
+Run R9, a clean checkout on a new machine, repeated R5's stages exactly up to the ECO repair, in 75 minutes to the routed database (R5: 3 hours 3 minutes); its ECO route repeated R8's, whose route the whole-die check then found with 1,184 markers (R8's sign-off: 2), and its second attempt on 496 nets had not finished when this README was written, so no database of the flow at the head has been signed off.
 
 Run R5 is a full pass from a clean checkout of 3dfa362 (`make final`, then `make -j 5 handoff picture-final`); later commits up to the release change only documents, the committed views (rebuilt from R5), the trunk report's corners, `signoff/pending`, run records and `runs/signoff.csv`, so every flow stage's key is unchanged and `make -n` at the release commit redoes no stage.
 On this machine the flow from a clean checkout took 5 hours 14 minutes to the final database, 3 hours 37 minutes of it in the two detailed routes, and the sign-off run with `--record` took 111 minutes, the release run 102.
