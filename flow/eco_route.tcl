@@ -13,124 +13,148 @@ foreach name $changed {
   dict set routed_set $name 1
 }
 
-# kept wires as the router wrote them
-# an extraction rewrites wires into its own order. Kept in that order, they ended R4's first ECO with 3.5 million
-# violations and a crash, and lost 16 wire ends in R6's GDS.
-set reordered 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL" && [$net isWireOrdered]} {
-    incr reordered
-  }
+# scope of the route
+# ECO_ROUTE_SCOPE all (the default, run R5's): with any change every signal wire goes and the route starts from the
+# guides, as the flow's own detailed route does. Routing only the changed nets over the kept wires of the others ended
+# R4's first ECO with 3.5 million violations and a crash. Held as fixed shapes, the kept wires failed sign-off's routing
+# check in R7 (175 markers); kept with the trunk and the nets beside changed cells routed again, they failed it in R8
+# (2 markers), and in R9 the check over the whole die below found 1,184 markers after that route. That form stays a
+# choice, ECO_ROUTE_SCOPE changed, which the gcd case of scripts/eco_route_case.sh runs.
+set scope [expr {[info exists ::env(ECO_ROUTE_SCOPE)] ? $::env(ECO_ROUTE_SCOPE) : "all"}]
+if {$scope ni {all changed}} {
+  utl::error FLW 954 "eco route: ECO_ROUTE_SCOPE is '$scope', not all or changed"
 }
-if {$reordered} {
-  utl::error FLW 952 "eco route: $reordered kept wires were reordered by an extraction after the route"
-}
-
-# cells on the changed nets
-# kept wires on M1 to V2 within a halo of such a cell are routed again, so that no kept shape blocks a pin that the
-# router must reach.
-set halo 100
-set bin 2000
-set cell_bins [dict create]
-set cells [dict create]
-foreach name $changed {
-  foreach iterm [[$block findNet $name] getITerms] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock] || [dict exists $cells [$inst getName]]} {
-      continue
-    }
-    dict set cells [$inst getName] 1
-    set box [$inst getBBox]
-    set area [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-    for {set bx [expr {[lindex $area 0] / $bin}]} {$bx <= [lindex $area 2] / $bin} {incr bx} {
-      for {set by [expr {[lindex $area 1] / $bin}]} {$by <= [lindex $area 3] / $bin} {incr by} {
-        dict lappend cell_bins $bx,$by $area
+if {$scope eq "all"} {
+  set rerouted 0
+  if {[llength $changed]} {
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
       }
     }
   }
-}
+  puts "eco route: scope all, wires removed from $rerouted nets"
+} else {
+  # kept wires as the router wrote them
+  # an extraction rewrites wires into its own order. Kept in that order, they ended R4's first ECO with 3.5 million
+  # violations and a crash, and lost 16 wire ends in R6's GDS.
+  set reordered 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL" && [$net isWireOrdered]} {
+      incr reordered
+    }
+  }
+  if {$reordered} {
+    utl::error FLW 952 "eco route: $reordered kept wires were reordered by an extraction after the route"
+  }
 
-proc near_cell {x1 y1 x2 y2} {
-  global cell_bins bin
-  for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
-    for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} {
-      if {![dict exists $cell_bins $bx,$by]} {
+  # cells on the changed nets
+  # kept wires on M1 to V2 within a halo of such a cell are routed again, so that no kept shape blocks a pin that the
+  # router must reach.
+  set halo 100
+  set bin 2000
+  set cell_bins [dict create]
+  set cells [dict create]
+  foreach name $changed {
+    foreach iterm [[$block findNet $name] getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [dict exists $cells [$inst getName]]} {
         continue
       }
-      foreach area [dict get $cell_bins $bx,$by] {
-        lassign $area ax1 ay1 ax2 ay2
-        if {$x1 < $ax2 && $x2 > $ax1 && $y1 < $ay2 && $y2 > $ay1} {
-          return 1
+      dict set cells [$inst getName] 1
+      set box [$inst getBBox]
+      set area [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+      for {set bx [expr {[lindex $area 0] / $bin}]} {$bx <= [lindex $area 2] / $bin} {incr bx} {
+        for {set by [expr {[lindex $area 1] / $bin}]} {$by <= [lindex $area 3] / $bin} {incr by} {
+          dict lappend cell_bins $bx,$by $area
         }
       }
     }
   }
-  return 0
-}
 
-# kept nets routed again
-# the trunk nets are routed again from their guides too. Kept, their wires read as spacing violations against the rails
-# and their neighbours in run E7, which 55 passes did not mend, as did shorts against kept wires beside changed cells.
-set low_layers {M1 M2 V1 V2}
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
-set path_iterator [odb::dbWirePathItr]
-
-proc wire_shapes {wire} {
-  global path path_shape path_iterator
-  set shapes {}
-  $path_iterator begin $wire
-  while {[$path_iterator getNextPath $path]} {
-    while {[$path_iterator getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        set point [$path_shape cget -point]
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
+  proc near_cell {x1 y1 x2 y2} {
+    global cell_bins bin
+    for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
+      for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} {
+        if {![dict exists $cell_bins $bx,$by]} {
+          continue
         }
-        lappend shapes [list via $via [$point getX] [$point getY] [[$via getBottomLayer] getName] \
-          [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      } else {
-        lappend shapes [list rect [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        foreach area [dict get $cell_bins $bx,$by] {
+          lassign $area ax1 ay1 ax2 ay2
+          if {$x1 < $ax2 && $x2 > $ax1 && $y1 < $ay2 && $y2 > $ay1} {
+            return 1
+          }
+        }
       }
     }
+    return 0
   }
-  return $shapes
-}
 
-set trunk_nets 0
-set halo_nets 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net isSpecial] || [dict exists $routed_set $name] || [$net getWire] eq "NULL"} {
-    continue
-  }
-  set reroute [expr {[$net getNonDefaultRule] ne "NULL"}]
-  if {$reroute} {
-    incr trunk_nets
-  } else {
-    foreach shape [wire_shapes [$net getWire]] {
-      if {[lindex $shape 0] eq "via"} {
-        lassign $shape kind via x y bottom x1 y1 x2 y2
-        set layer [expr {$bottom eq "M1" ? "V1" : ($bottom eq "M2" ? "V2" : "")}]
-      } else {
-        lassign $shape kind layer x1 y1 x2 y2
-        set layer [$layer getName]
-      }
-      if {$layer in $low_layers && [near_cell $x1 $y1 $x2 $y2]} {
-        set reroute 1
-        incr halo_nets
-        break
+  # kept nets routed again
+  # the trunk nets are routed again from their guides too. Kept, their wires read as spacing violations against the rails
+  # and their neighbours in run E7, which 55 passes did not mend, as did shorts against kept wires beside changed cells.
+  set low_layers {M1 M2 V1 V2}
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set path_iterator [odb::dbWirePathItr]
+
+  proc wire_shapes {wire} {
+    global path path_shape path_iterator
+    set shapes {}
+    $path_iterator begin $wire
+    while {[$path_iterator getNextPath $path]} {
+      while {[$path_iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set point [$path_shape cget -point]
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          lappend shapes [list via $via [$point getX] [$point getY] [[$via getBottomLayer] getName] \
+            [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        } else {
+          lappend shapes [list rect [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
       }
     }
+    return $shapes
   }
-  if {$reroute} {
-    dict set routed_set $name 1
-    odb::dbWire_destroy [$net getWire]
+
+  set trunk_nets 0
+  set halo_nets 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial] || [dict exists $routed_set $name] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set reroute [expr {[$net getNonDefaultRule] ne "NULL"}]
+    if {$reroute} {
+      incr trunk_nets
+    } else {
+      foreach shape [wire_shapes [$net getWire]] {
+        if {[lindex $shape 0] eq "via"} {
+          lassign $shape kind via x y bottom x1 y1 x2 y2
+          set layer [expr {$bottom eq "M1" ? "V1" : ($bottom eq "M2" ? "V2" : "")}]
+        } else {
+          lassign $shape kind layer x1 y1 x2 y2
+          set layer [$layer getName]
+        }
+        if {$layer in $low_layers && [near_cell $x1 $y1 $x2 $y2]} {
+          set reroute 1
+          incr halo_nets
+          break
+        }
+      }
+    }
+    if {$reroute} {
+      dict set routed_set $name 1
+      odb::dbWire_destroy [$net getWire]
+    }
   }
+  puts "eco route: [dict size $routed_set] nets to route ($trunk_nets trunk nets, $halo_nets beside [dict size $cells] cells on changed nets)"
 }
-puts "eco route: [dict size $routed_set] nets to route ($trunk_nets trunk nets, $halo_nets beside [dict size $cells] cells on changed nets)"
 
 proc destroy_wires {block names} {
   foreach name $names {

@@ -62,7 +62,10 @@ eco: $(ECO_STAMP)
 final: $(FINAL_STAMP)
 
 $(SYNTH_STAMP):
-	$(ORFS) yosys-dependencies do-yosys-canonicalize do-yosys do-1_synth
+	$(ORFS) yosys-dependencies
+	$(ORFS) do-yosys-canonicalize
+	$(ORFS) do-yosys
+	$(ORFS) do-1_synth
 	mkdir -p $(FLOW_STAMPS) && rm -f $(FLOW_STAMPS)/synth.* && touch $(FLOW_STAMPS)/synth.$(SYNTH_KEY)
 
 $(FLOORPLAN_STAMP): $(SYNTH_STAMP)
@@ -74,7 +77,8 @@ $(PLACE_STAMP): $(FLOORPLAN_STAMP)
 	rm -f $(FLOW_STAMPS)/place.* && touch $(FLOW_STAMPS)/place.$(PLACE_KEY)
 
 $(CTS_STAMP): $(PLACE_STAMP)
-	$(ORFS) do-4_1_cts do-4_cts
+	$(ORFS) do-4_1_cts
+	$(ORFS) do-4_cts
 	rm -f $(FLOW_STAMPS)/cts.* && touch $(FLOW_STAMPS)/cts.$(CTS_KEY)
 
 $(GRT_STAMP): $(CTS_STAMP)
@@ -82,8 +86,12 @@ $(GRT_STAMP): $(CTS_STAMP)
 	rm -f $(FLOW_STAMPS)/grt.* && touch $(FLOW_STAMPS)/grt.$(GRT_KEY)
 
 $(ROUTE_STAMP): $(GRT_STAMP)
-	$(ORFS) NUM_CORES=$(ROUTE_THREADS) do-5_2_route do-5_3_fillcell
+	$(ORFS) NUM_CORES=$(ROUTE_THREADS) do-5_2_route
+	$(ORFS) NUM_CORES=$(ROUTE_THREADS) do-5_3_fillcell
 	rm -f $(FLOW_STAMPS)/route.* && touch $(FLOW_STAMPS)/route.$(ROUTE_KEY)
+
+# ORFS's do- targets name no prerequisites, so a stage's steps are run one sub-make each: given in one call under
+# make -j, its final report ran before its fill (run R8).
 
 # ECO on the routed database
 # extraction, repair on its parasitics and a global route of the changed nets, then the detailed route, each in a
@@ -100,7 +108,11 @@ $(ECO_STAMP): $(ECO_REPAIR_STAMP)
 	rm -f $(FLOW_STAMPS)/eco.* && touch $(FLOW_STAMPS)/eco.$(ECO_KEY)
 
 $(FINAL_STAMP): $(ECO_STAMP)
-	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(ORFS) do-6_1_fill
+	$(ORFS) do-6_1_fill.sdc
+	$(ORFS) do-6_final.sdc
+	$(ORFS) do-6_report
+	$(ORFS) do-gds
 	rm -f $(FLOW_STAMPS)/final.* && touch $(FLOW_STAMPS)/final.$(FINAL_KEY)
 
 # floorplan and scan targets on the placed design

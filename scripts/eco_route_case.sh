@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # flow/eco_route.tcl on a case made from the flow's own asap7 gcd (tests/cases/eco_route/stub_beside_kept_wire.tcl):
-# the route must end with no marker of the router's rules over the whole die. With 'bad', the script runs with its
-# check of the whole die replaced by an empty report, and the case must then fail.
+# the route of the changed nets over the kept wires (ECO_ROUTE_SCOPE changed) must end with no marker of the router's
+# rules over the whole die. With 'bad', the script runs with its check of the whole die replaced by an empty report,
+# and the case must then fail.
 set -euo pipefail
 mode=${1:-good}
 threads=${ECO_CASE_THREADS:-2}
@@ -45,7 +46,7 @@ if [ "$mode" = bad ]; then
     "$root/flow/eco_route.tcl" > "$script"
   ! cmp -s "$script" "$root/flow/eco_route.tcl" || { echo "FAIL: the bad copy equals the script"; exit 1; }
 fi
-orfs WORK_HOME="$case_home" run RUN_SCRIPT="$script" RUN_LOG_NAME_STEM=5_5_eco_route > "$case_home/route.log" 2>&1 \
+orfs WORK_HOME="$case_home" ECO_ROUTE_SCOPE=changed run RUN_SCRIPT="$script" RUN_LOG_NAME_STEM=5_5_eco_route > "$case_home/route.log" 2>&1 \
   || { echo "FAIL: the ECO route stopped, see $case_home/route.log"; exit 1; }
 grep '^eco' "$case_home/logs/asap7/gcd/base/5_5_eco_route.log"
 
