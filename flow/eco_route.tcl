@@ -197,7 +197,10 @@ proc drc_count {report} {
 # the router's own report covers what its last passes worked on. Run R8 ended it with none, yet its final database
 # had two markers on M4 between VDD and a signal net (end-of-line keep-out and spacing), so a route that the router
 # calls clean is checked again over the whole die with the router's rules, and the signal nets of each marker are
-# routed again too.
+# routed again too. That check is made in the scope of the changed nets alone: in run R10 it found 1,206 markers after
+# the route of every wire, whose violation counts repeated R5's pass for pass, and R5's final database of that route
+# passed sign-off's routing check with none, so the check does not read the rules as sign-off does and would route
+# again a route that passes.
 file delete $drc_report $check_report
 for {set attempt 1} {[llength $changed]} {incr attempt} {
   file delete $drc_report $check_report
@@ -205,7 +208,7 @@ for {set attempt 1} {[llength $changed]} {incr attempt} {
   set failed [catch {tee -variable route_log [list detailed_route -output_drc $drc_report {*}$arguments]} message]
   set reroute {}
   set markers $drc_report
-  if {!$failed && [drc_count $drc_report] == 0} {
+  if {$scope eq "changed" && !$failed && [drc_count $drc_report] == 0} {
     drt::check_drc -output_file $check_report
     if {![file exists $check_report]} {
       utl::error FLW 953 "eco: the check of the whole die wrote no report"
