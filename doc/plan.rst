@@ -443,6 +443,10 @@ Routing only the nets that it changed over the kept wires failed in run R4 and i
 untouched nets' guides removed the router's memory grew by about 13 GB for each tenth of its first pass
 (``runs/e5_eco_route_changed_nets.rst``), so the route starts again from the guides for every net, and its margins cover what that route moves: in R4, which repaired to 0 ps and no slew margin, setup
 went from +2.9 ps to -7.5 ps and 3 to 14 pins went just over the slew limit.
+Three later forms of the route of the changed nets alone, with the other wires held as fixed shapes (runs R6 and R7)
+or kept with the trunk and the nets beside changed cells routed again (R8, and R9 with a check of the whole die), failed
+sign-off's routing check or did not end (``runs/r8_r9_eco_route.rst``, ``runs/r10_clean_checkout.rst``); that form
+stays the choice ``ECO_ROUTE_SCOPE=changed``, and the default routes every wire again (45 minutes in R10).
 
 Scan and threshold mix
 ----------------------

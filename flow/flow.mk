@@ -143,8 +143,9 @@ tree-levels: $(CTS_STAMP)
 	$(ORFS) TREE_ODB=$(TREE_LEVELS_ODB) TREE_SDC=$(TREE_LEVELS_ODB:.odb=.sdc) $(if $(TREE_GLOBAL_ROUTE),TREE_GLOBAL_ROUTE=1) \
 	  run RUN_SCRIPT=scripts/tree_levels.tcl RUN_LOG_NAME_STEM=tree_levels
 
-# flow/eco_route.tcl on a case from the flow's own gcd (scripts/eco_route_case.sh): the ECO route must end with no
-# marker of the router's rules over the whole die, and a copy of the script without its check of the whole die must fail
+# flow/eco_route.tcl on a case from the flow's own gcd (scripts/eco_route_case.sh): the ECO route of the changed nets
+# (ECO_ROUTE_SCOPE=changed) must end with no marker of the router's rules over the whole die, and a copy of the script
+# without its check of the whole die must fail
 .PHONY: eco-route-case
 eco-route-case:
 	scripts/eco_route_case.sh good

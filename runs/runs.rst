@@ -310,3 +310,14 @@ Function runs are ``signoff run signoff/ccp.toml --only lock,design,bench,mutant
      - 0 after the detailed route (router's report)
      - 75 minutes from the clean checkout to the routed database
      - ``r8_r9_eco_route.rst``
+   * - R10
+     - clean clone of 0bd0665 (``make route``), then efeafd2 and 37c5b5c (``make final``, ECO route of every wire),
+       sign-off ``--record`` at 37c5b5c
+     - final database, SIGNOFF PASS (29 checks); trunk report fails (``core_clk``, pending)
+     - +16.1 (estimate)
+     - 0
+     - +6.6 (estimate)
+     - 0 (R5's run repeated)
+     - 0 (sign-off's routing and DRC checks)
+     - R5's database, views and figures; 79 minutes to the routed database, 135 minutes of stages to the final one
+     - ``r10_clean_checkout.rst``
