@@ -75,8 +75,13 @@ nets of a route that passes, and in R9 its second attempt had not ended when tha
 It was stopped by hand after the first attempt, and 37c5b5c makes it part of the ``changed`` scope only, where the gcd
 case still needs it (5 markers left by the router's report, mended in a second attempt).
 The same check in a session of its own on the routed database (``5_3_fillcell.odb``, 3 threads), started to see
-whether the count depends on the route's session, was killed by the kernel at 38.8 GB beside the ECO route; it read
-nothing, and the question stays open.
+whether the count depends on the route's session, was killed by the kernel at 38.8 GB beside the ECO route.
+Run again alone after the sign-off run, on the ECO's result (``5_route.odb``, the database that the final stage fills
+and sign-off passes; ``tests/cases/eco_route/check_drc.tcl`` at 4 threads, 7 minutes 35 seconds, 38.6 GB), it found
+the same 1,206 markers: 804 end-of-line keep-out (Lef58EolKeepOut), 162 metal spacing, 102 corner spacing, 89
+end-of-line spacing and 49 minimum width, on M2 (527), M3 (534), M4 (100), M5 (29) and M6 (16), spread over the whole
+die. The count is therefore the check's own reading of the rules, not a state of the route's session; which of these
+rules sign-off reads otherwise was not read.
 
 Hand-off views and sign-off
 ---------------------------
@@ -156,5 +161,5 @@ What R10 settles and what it leaves
   final`` at efeafd2 and 37c5b5c before it, with stage keys unchanged up to the ECO repair.
 - The ECO routes every wire again, 45 minutes here; the route of the changed nets alone has not passed sign-off in
   any of its three forms (R7, R8, R9).
-- The whole-die check reads markers that sign-off's routing check does not, on a route that sign-off passes; why
-  was not read.
+- The whole-die check reads 1,206 markers, in a session of its own too, on a route that sign-off's routing check
+  passes with none; why they differ was not read.

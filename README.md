@@ -23,7 +23,7 @@ That check (`drt::check_drc` in the route's session) found 1,206 markers on R10'
 What is still open:
 
 - `core_clk` insertion and skew (`signoff/pending`, a project row of the trunk report): 410.4 and 99.7 ps at the slow corner on the routed, extracted database of R5 and again of R10 against 350 and 80 (329.4 and 92.9 ps typical, 286.5 and 90.2 ps fast), after three trees (R2 491/157, R3 407/119, R4 404/135; R5 has R4's tree). Every region's mean lies between 321 and 350 ps, but the engine's latest registers arrive 61 ps after its mean, below the tops with the longest middle and leaf wires; balancing works on branch means and leaves that spread. `fab_clk` meets both (210.4 and 23.3 ps).
-- The ECO route of the changed nets alone, which the closure plan asks for: three forms of it missed (R7, R8 and R9, `runs/r6_eco_route_held_wires.rst` and `runs/r8_r9_eco_route.rst`), so the flow routes every wire again (45 minutes in R10) and the route of the changed nets stays a choice that has not passed sign-off on `ccp`. Why the whole-die check finds markers on a route that sign-off passes was not read; the same check in a session of its own on R10's routed database was killed by the kernel at 38.8 GB beside the ECO route.
+- The ECO route of the changed nets alone, which the closure plan asks for: three forms of it missed (R7, R8 and R9, `runs/r6_eco_route_held_wires.rst` and `runs/r8_r9_eco_route.rst`), so the flow routes every wire again (45 minutes in R10) and the route of the changed nets stays a choice that has not passed sign-off on `ccp`. The whole-die check finds the same 1,206 markers (804 of them end-of-line keep-out, on M2 to M6 over the whole die) in a session of its own on R10's ECO result, which sign-off's routing check passes with none; why the two read the rules differently was not read.
 - Mutants 8, 10 and 21 survive sign-off's mutants check, which passes at 90%. 8 and 21 fail the project's gate and tag-macro checks (`tb/ccp_gate_checks.sv`), which run in the bench selftest because the sign-off bench may not read inside the design; 10 is argued equivalent in `runs/f1_f2_mutants.rst`.
 - The DRC check of sign-off runs its deck on 111 of the die's 551 windows, as the tool draws them. `signoff run signoff/ccp.toml --only drc --seed 7` on R5's final database (the release's, at a572ffc) drew another 111 and passed 3 of 3 items; the windows that neither draw took are unchecked.
 - No single `make signoff` command has run from an empty build folder: R10 reached SIGNOFF PASS from one in one session, but through `make route`, `make final` at two commits and then `make signoff`, as above.
@@ -35,7 +35,7 @@ Closed: the specification (`doc/interface.rst`) and plan, both protocol models (
 
 Hold buffers: 12,980 in R3, 5,509 in R4 and 4,185 in R5 (3,772 at the tree step, 351 after global routing and 62 in the ECO), since shift paths between registers are repaired to a 10 ps margin of their own and the scan inputs now have their `func` budgets in the flow SDC.
 
-CI: a clean clone of 37c5b5c with an empty HOME passed 9 of 9 steps in 1,032 seconds at 4 flow threads, 2 sign-off cores and 2 bench jobs beside R10's sign-off run, and one of efeafd2 in 848 seconds beside R10's detailed route; a clean clone of fb3a997 with an empty HOME passed 9 of 9 steps, the ECO route case among them (188 s), in 915 seconds at 4 flow threads, 2 sign-off cores and 2 bench jobs beside R9's ECO stage on a new machine (placement 678 s); a clean clone of 2e7c6a8 (the flow through placement as at a572ffc) with an empty HOME passed 8 of 8 steps in about 41 minutes at 4 flow threads, 2 sign-off cores and 2 bench jobs beside R6's sign-off run; a clean clone of edacb94 with an empty HOME, alone on the machine at the default threads, passed 8 of 8 steps in about 25 minutes (placement 1,180 s, then the placed checks' selftests 311 s); a clean clone of a572ffc passed 8 of 8 steps in about 36 minutes at 4 flow threads, 2 sign-off cores and 2 bench jobs beside the release's sign-off run (placement 1,505 s); a clean clone of 3dfa362 passed in about 28 minutes beside R5's flow at 8 threads (placement 1,231 s); a clean clone of 8f6d61a took 19 minutes 54 seconds at 4 flow threads, 2 sign-off cores and 2 bench jobs beside a sign-off run.
+CI: a clean clone of 8d21471 with an empty HOME passed 9 of 9 steps in 880 seconds at 4 flow threads, 2 sign-off cores and 2 bench jobs beside one check session; a clean clone of 37c5b5c passed 9 of 9 steps in 1,032 seconds at 4 flow threads, 2 sign-off cores and 2 bench jobs beside R10's sign-off run, and one of efeafd2 in 848 seconds beside R10's detailed route; a clean clone of fb3a997 with an empty HOME passed 9 of 9 steps, the ECO route case among them (188 s), in 915 seconds at 4 flow threads, 2 sign-off cores and 2 bench jobs beside R9's ECO stage on a new machine (placement 678 s); a clean clone of 2e7c6a8 (the flow through placement as at a572ffc) with an empty HOME passed 8 of 8 steps in about 41 minutes at 4 flow threads, 2 sign-off cores and 2 bench jobs beside R6's sign-off run; a clean clone of edacb94 with an empty HOME, alone on the machine at the default threads, passed 8 of 8 steps in about 25 minutes (placement 1,180 s, then the placed checks' selftests 311 s); a clean clone of a572ffc passed 8 of 8 steps in about 36 minutes at 4 flow threads, 2 sign-off cores and 2 bench jobs beside the release's sign-off run (placement 1,505 s); a clean clone of 3dfa362 passed in about 28 minutes beside R5's flow at 8 threads (placement 1,231 s); a clean clone of 8f6d61a took 19 minutes 54 seconds at 4 flow threads, 2 sign-off cores and 2 bench jobs beside a sign-off run.
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
 
