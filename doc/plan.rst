@@ -235,13 +235,21 @@ Clock trunk and regional gates
 
 ``core_clk`` enters on the south edge just west of the keep-out.
 Its AO22 root mux stands at the pin and drives one head buffer for each of the five arms (mesh, engine, sf, lc, bridge)
-at the keep-out's north-west corner, and each arm runs from its head to its gate with a repeater every 90 um.
+at the keep-out's north-west corner, and each arm runs from its head to its gate with its repeaters spaced evenly, at
+most 100 um apart (``CCP_TRUNK_SEGMENT``).
+With a repeater every 90 um from the head, as up to run R10, the bridge arm (182 um) had its second repeater 2 um ahead
+of its gate, a stage of 27 ps that drove only the gate.
 ``fab_clk`` enters on the east edge at mid height, and its mux and root buffer drive one arm to the fab gate.
 The muxes, trunk and tree buffers are SLVT, which is faster than LVT by about a quarter, and the trunk buffers are
 BUFx24.
 ASAP7 has no mux cell, so the scan clock mux is an AO22, counted in the trunk.
 
 Every clock net is routed on M6 and M7, whose resistance is about 12 ohm/um against 19 to 20 on M4 and M5.
+The global router takes that layer range as a preference only: on run R10's global-route database, 19 clock nets above
+the leaves had 67 runs of 3 um or more on M2 to M5 (644 um in all), and the engine's eleventh spoke, routed 175 um with 133 um on M2 to M4, took 68 ps of
+wire where a spoke of the same span on M6 and M7 took 25; the 100 leaves below it set the insertion delay.
+``flow/clock_guides.tcl``, at the end of the global route step, moves every such run of 3 um or more to M6 or M7,
+widened by 1.2 um on each side, with a stack of guides from M2 to M7 at each end.
 The trunk carries a double-spacing rule from global routing on.
 A double width as well left width and Rect Only markers beside the split buffer in run R1.
 
@@ -297,6 +305,9 @@ waits on a wire from a distant net.
 Balancing is done with BUFx2 delay buffers, each about 20 ps at the slow corner.
 The spokes of each gate are first brought to the latest of them, and then every gate and free-running tap to the
 latest branch of its own domain.
+A branch is judged by its latest sink (``CCP_BALANCE_QUANTILE`` 1.0), since the insertion limit binds the latest
+register; up to run R10 the branches were balanced on their mean arrivals, which left the late registers of each region
+8 to 27 ps after its mean.
 The two domains are balanced apart, since no timed path crosses between them in a signed-off mode, so ``fab_clk`` is
 built for its own least insertion.
 Delay buffers ahead of the ``core_clk`` mux's scan input make ``scan_clk`` reach both muxes together.

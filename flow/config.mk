@@ -77,6 +77,11 @@ export CCP_TREE_BUFFER = BUFx24_ASAP7_75t_SL
 export CCP_LEAF_BUFFER = BUFx24_ASAP7_75t_SL
 export CCP_DELAY_BUFFER = BUFx2_ASAP7_75t_L
 export CCP_DELAY_STEP = 20
+# longest trunk segment between repeaters, in um; the repeaters of an arm are spaced evenly
+export CCP_TRUNK_SEGMENT = 100
+# branches are balanced on the arrival that this share of their sinks reach: 1.0, their latest sink, since the
+# insertion limit binds the latest register
+export CCP_BALANCE_QUANTILE = 1.0
 export CCP_SETUP_MARGIN = 30
 export CCP_SCAN_HOLD_MARGIN = 10
 
@@ -84,6 +89,9 @@ export CCP_SCAN_HOLD_MARGIN = 10
 # repair runs again on global-routing parasitics, with hold buffers kept off paths with less than 20 ps of setup slack.
 export PRE_GLOBAL_ROUTE_TCL = flow/pre_grt.tcl
 export CCP_CLOCK_LAYERS = M6-M7
+# runs of clock guides above the leaves on lower layers that flow/clock_guides.tcl moves up, and their widening
+export CCP_CLOCK_GUIDE_MIN_UM = 3
+export CCP_CLOCK_GUIDE_SLACK_UM = 1.2
 export POST_GLOBAL_ROUTE_TCL = flow/grt.tcl
 export SKIP_INCREMENTAL_REPAIR = 0
 

@@ -24,7 +24,7 @@ SYNTH_INPUTS = $(wordlist 2,$(words $(SYNTH_SOURCES)),$(SYNTH_SOURCES)) \
 FLOORPLAN_INPUTS = flow/die_size.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl flow/pdn_keepout.tcl
 PLACE_INPUTS = flow/pins.tcl flow/scan_stitch.tcl
 CTS_INPUTS = flow/trunk.tcl flow/post_cts.tcl flow/scan_hold.tcl constraints/ccp_flow.sdc
-ROUTE_INPUTS = flow/pre_grt.tcl flow/grt.tcl flow/scan_hold.tcl
+ROUTE_INPUTS = flow/pre_grt.tcl flow/grt.tcl flow/clock_guides.tcl flow/scan_hold.tcl
 ECO_REPAIR_INPUTS = flow/eco_extract.tcl flow/eco.tcl flow/scan_hold.tcl
 
 SYNTH_KEY := $(call flow_key,$(FLOW_DONT_USE) $(SYNTH_SOURCES),sources,floorplan,$(SYNTH_INPUTS))

@@ -16,3 +16,6 @@ global_route -start_incremental
 repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(CCP_SCAN_HOLD_MARGIN) -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_scan_hold.rpt
+
+# clock nets above the leaves on M6 and M7
+source flow/clock_guides.tcl

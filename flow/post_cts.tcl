@@ -103,18 +103,21 @@ proc arrival {iterm} {
   return $value
 }
 
-# mean sink arrival of each branch at the slow corner, in the libraries' ps
-proc branch_means {heads} {
-  set means [dict create]
+# the late arrival of each branch at the slow corner, in the libraries' ps: the arrival that the share
+# CCP_BALANCE_QUANTILE of the branch's sinks reach. Balanced on their means, the branches of run R10 left their late
+# registers 8 to 27 ps after the mean of their region, and the latest register sets the insertion delay.
+proc branch_late {heads} {
+  set late [dict create]
   dict for {name head} $heads {
-    set sum 0.0
-    set sinks [tree_sinks [head_output $head]]
-    foreach sink $sinks {
-      set sum [expr {$sum + [arrival $sink]}]
+    set values {}
+    foreach sink [tree_sinks [head_output $head]] {
+      lappend values [arrival $sink]
     }
-    dict set means $name [expr {$sum / [llength $sinks]}]
+    set values [lsort -real $values]
+    set index [expr {min([llength $values] - 1, int(floor($::env(CCP_BALANCE_QUANTILE) * [llength $values])))}]
+    dict set late $name [lindex $values $index]
   }
-  return $means
+  return $late
 }
 
 # delay buffers ahead of a head pin
@@ -148,13 +151,13 @@ for {set pass 1} {$pass <= 4} {incr pass} {
         dict set spokes [$inst getName] [$inst findITerm A]
       }
     }
-    set means [branch_means $spokes]
-    set latest [tcl::mathfunc::max {*}[dict values $means]]
-    dict for {name mean} $means {
-      set count [delay_count [expr {$latest - $mean}] $delay_step]
+    set late [branch_late $spokes]
+    set latest [tcl::mathfunc::max {*}[dict values $late]]
+    dict for {name arrival} $late {
+      set count [delay_count [expr {$latest - $arrival}] $delay_step]
       if {$count} {
-        puts [format "spoke pass %d: %-28s mean %.1f ps, %.1f ps before the latest, %d delay buffers" $pass $name \
-          $mean [expr {$latest - $mean}] $count]
+        puts [format "spoke pass %d: %-28s late %.1f ps, %.1f ps before the latest, %d delay buffers" $pass $name \
+          $arrival [expr {$latest - $arrival}] $count]
       }
       for {set buffer 0} {$buffer < $count} {incr buffer} {
         add_delay [dict get $spokes $name]
@@ -171,23 +174,23 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 
 # balancing
 # the tree builder balances nothing across the nets it is given, and the trees below the gates are not alike, so each
-# branch gets delay buffers ahead of it until its mean arrival is within half a buffer of the latest branch of its
+# branch gets delay buffers ahead of it until its late arrival is within half a buffer of the latest branch of its
 # domain. The domains are balanced apart, because no timed path crosses between them in a signed-off mode.
 # scan_mode is held low meanwhile, so that only the functional clocks arrive.
 for {set pass 1} {$pass <= 6} {incr pass} {
   set changed 0
   set heads [top_heads]
-  set means [branch_means $heads]
+  set late [branch_late $heads]
   set targets [dict create]
-  dict for {name mean} $means {
+  dict for {name arrival} $late {
     set domain [head_domain $name]
-    if {![dict exists $targets $domain] || $mean > [dict get $targets $domain]} {
-      dict set targets $domain $mean
+    if {![dict exists $targets $domain] || $arrival > [dict get $targets $domain]} {
+      dict set targets $domain $arrival
     }
   }
-  dict for {name mean} $means {
-    set count [delay_count [expr {[dict get $targets [head_domain $name]] - $mean}] $delay_step]
-    puts [format "balance pass %d: %-24s mean %.1f ps, %d delay buffers" $pass $name $mean $count]
+  dict for {name arrival} $late {
+    set count [delay_count [expr {[dict get $targets [head_domain $name]] - $arrival}] $delay_step]
+    puts [format "balance pass %d: %-24s late %.1f ps, %d delay buffers" $pass $name $arrival $count]
     for {set buffer 0} {$buffer < $count} {incr buffer} {
       add_delay [dict get $heads $name]
       set changed 1

@@ -38,16 +38,17 @@ proc trunk_buffer {name input x y} {
   return $output
 }
 
-# repeaters every 90 um along an L from the driver's point, horizontal first
+# repeaters along an L from the driver's point, horizontal first, spaced evenly so that no segment is longer than
+# CCP_TRUNK_SEGMENT um. With a repeater every 90 um from the start, the bridge arm of run R10 (182 um) got its second
+# repeater 2 um ahead of the gate, a stage of 27 ps that drove nothing but that gate.
 proc trunk_run {name input from to} {
   lassign $from x0 y0
   lassign $to x1 y1
-  set step [um 90]
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  set count [expr {int($length / $step)}]
+  set count [expr {max(0, int(ceil(double($length) / [um $::env(CCP_TRUNK_SEGMENT)])) - 1)}]
   set net $input
   for {set index 1} {$index <= $count} {incr index} {
-    set travel [expr {$index * $step}]
+    set travel [expr {round(double($length) * $index / ($count + 1))}]
     if {$travel <= abs($x1 - $x0)} {
       set x [expr {$x0 + ($x1 > $x0 ? $travel : -$travel)}]
       set y $y0

@@ -125,6 +125,16 @@ if {$routed} {
   source $platform/setRC.tcl
   set_global_routing_layer_adjustment M2-M7 0.25
   set_routing_layers -signal M2-M7
+  # flow/pre_grt.tcl reads the clock layers from the environment that the flow's make sets, so a session of its own
+  # takes them from the flow's configuration
+  if {![info exists ::env(CCP_CLOCK_LAYERS)]} {
+    set config [open flow/config.mk]
+    set found [regexp -line {^export CCP_CLOCK_LAYERS = (\S+)} [read $config] -> ::env(CCP_CLOCK_LAYERS)]
+    close $config
+    if {!$found} {
+      stop "no CCP_CLOCK_LAYERS in flow/config.mk"
+    }
+  }
   source flow/pre_grt.tcl
   if {[catch {global_route -congestion_iterations 30} message]} {
     stop "global routing failed: $message"
