@@ -258,8 +258,8 @@ Distribution below the gates
 
 The tree below each gate is built by ``flow/trunk.tcl`` ahead of the tree builder, which is left only the small trees
 below the free-running taps.
-Its levels follow from the sink count and spread of each region, with every buffer placed at the middle of what it
-drives.
+Its levels follow from the sink count and spread of each region, with every buffer placed at the middle of the
+bounding box of what it drives, which bounds its longest wire (up to run R10, at the mean of what it drives).
 
 .. list-table::
    :header-rows: 1

@@ -107,7 +107,8 @@ set ::gate_names {mesh engine sf lc bridge fab}
 # distribution below each gate
 # a root buffer beside the gate drives one spoke buffer for each top, also beside the gate, so that every long wire
 # below the gate runs from one driver to one load. Each top drives at most 8 middles within 100 um, each middle at most
-# 6 leaves within 40 um, and each leaf at most 36 registers within 32 um, every buffer at the middle of what it drives.
+# 6 leaves within 40 um, and each leaf at most 36 registers within 32 um, every buffer at the middle of the bounding
+# box of what it drives.
 # A region of at most 64 leaves has no middles, and its tops drive the leaves.
 # Each SRAM clock pin is a leaf of its own, with its buffer beside the pin, so that a memory is clocked at the same
 # depth as the registers around it.
@@ -165,14 +166,19 @@ proc split_groups {items limit diameter} {
     [split_groups [lrange $sorted $cut end] $limit $diameter]]
 }
 
+# the middle of the group's bounding box, which bounds the longest wire from the buffer to its group, since the latest
+# sink sets the insertion delay. At the mean of its group (up to run R10) a buffer stood nearer the crowded side of
+# what it drives: the bridge gate stood at 222.5 103.0 um, beside most of its registers, and those west of x = 181 um
+# arrived last.
 proc group_middle {group} {
-  set x 0
-  set y 0
+  set xs {}
+  set ys {}
   foreach item $group {
-    incr x [lindex $item 0]
-    incr y [lindex $item 1]
+    lappend xs [lindex $item 0]
+    lappend ys [lindex $item 1]
   }
-  return [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+  return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
 }
 
 # a buffer driving the group's pins, returned as an item of the level above
