@@ -47,6 +47,13 @@ handoff-commit: $(HANDOFF_REBUILT)
 # sign-off's rebuilt check reads these views, so they are built first
 signoff-run: $(HANDOFF_REBUILT)
 
+# A run whose database is not the committed views' (a new clock tree, say) adopts its own views before its sign-off run
+# with HANDOFF_ADOPT=1. The rebuilt check then compares those views with themselves in that run, and says nothing of
+# the committed ones; a later run from a clean checkout must rebuild them byte for byte.
+ifeq ($(HANDOFF_ADOPT),1)
+signoff-run: handoff-commit
+endif
+
 $(HANDOFF_DIR) $(HANDOFF_WORK):
 	mkdir -p $@
 
