@@ -315,8 +315,10 @@ Delay buffers ahead of the ``core_clk`` mux's scan input make ``scan_clk`` reach
 Clock budget
 ------------
 
-Stage delays at the slow corner with the 5% late derate, read on global-routing parasitics in the tree trials
-(``runs/t3_tree_trials.rst``, trial f, engine branch), against the budget that meets the insertion limit.
+Stage delays at the slow corner with the 5% late derate, against the budget that meets the insertion limit: read on
+global-routing parasitics in the tree trials (``runs/t3_tree_trials.rst``, trial f, engine branch), and on run R12's
+routed database before its ECO, extracted, along the path to the latest ``core_clk`` register (engine, below
+``top11``; ``runs/r12_fourth_tree.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -324,33 +326,43 @@ Stage delays at the slow corner with the 5% late derate, read on global-routing 
    * - Stage
      - Budget (ps)
      - Trial f (ps)
+     - R12, latest register (ps)
    * - mux and arm to the gate input
      - 115
      - about 120 (engine, without delay buffers)
+     - 106 (mux 51, arm head 37, wire 8)
    * - gate
      - 20
      - 19
+     - 20
    * - root
+     - 28
      - 28
      - 28
    * - spoke and its wire
      - 45
      - 28 and 2 to 57
+     - 7 to the spoke, 28, and 39 on its 134 um wire
    * - top and its wire
      - 35
      - 27 to 48
+     - 39 and 3
    * - middle and its wire
      - 32
      - 28 to 39
+     - 27 and 1
    * - leaf and its wire
      - 32
      - 24 to 37
+     - 26 and 5
    * - insertion, latest register
      - 350
      - 418
+     - 329.2
    * - skew in each domain, SRAM clock pins included
      - 80
      - 131 (``core_clk``), 24 (``fab_clk``)
+     - 62.5 (``core_clk``), 22.9 (``fab_clk``)
 
 The far tops set the latest arrival, because their spokes and subtrees run 50 to 60 ps behind the mean, so the spokes
 are now balanced within each gate before the gates are balanced.

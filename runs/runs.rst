@@ -321,3 +321,24 @@ Function runs are ``signoff run signoff/ccp.toml --only lock,design,bench,mutant
      - 0 (sign-off's routing and DRC checks)
      - R5's database, views and figures; 79 minutes to the routed database, 135 minutes of stages to the final one
      - ``r10_clean_checkout.rst``
+   * - T4
+     - 097659d and 907b00d, tree step and global route on R10's placement beside R11
+     - tree step and trunk report on a global route, trials AC, D and F: ``core_clk`` insertion and skew 369.9 / 67.8
+       ps (AC, D) and 340.2 / 62.7 ps (F) on global-routing parasitics, against R10's routed 410.4 / 99.7
+     -
+     -
+     - +21.7 to +24.5 (slow, after the tree step's repair)
+     -
+     -
+     - tree only
+     - ``t4_tree_trials.rst``
+   * - R11
+     - clean clone of fcd94c9, one ``make -k -j 5 signoff picture-final`` from an empty build folder
+     - final database, SIGNOFF PASS (29 checks) in 3 hours 22 minutes; trunk report fails (``core_clk``, pending)
+     - +16.1 (estimate)
+     - 0
+     - +6.6 (estimate)
+     - 0 (R5's run repeated)
+     - 0 (sign-off's routing and DRC checks)
+     - R5's database, views and figures
+     - ``r11_one_command.rst``
