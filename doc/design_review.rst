@@ -34,7 +34,9 @@ First review
        free-running registers of ``core_clk`` arrive from 310.7 ps (mean 321.1) against 334.5 to 349.5 ps for the gated
        regions' means (slow, extracted; R4: from 269 against 314 to 336), and the sign-off run with ``--record``
        passes hold at every corner in both modes (worst +6.6 ps, an estimate) and port skew (30.9 ps against 58.8);
-       the domain's skew limit, set by the engine's latest registers, stays open under DR-11
+       the domain's skew limit, set by the engine's latest registers, stayed open under DR-11 until run R12, where the
+       free-running registers arrive from 296.2 ps (mean 301.7) against 292.5 to 314.3 ps for the gated regions' means
+       and the domain's skew is 63.7 ps (slow, extracted)
    * - DR-3
      - high
      - A line in M with a fabric copy is evicted with WriteBackFull, the home stops tracking the port, and the fabric keeps
@@ -89,10 +91,13 @@ First review
      - The trunk round the keep-out makes insertion about 388 ps against 350.
      - Each arm has a head buffer of its own at the keep-out's north-west corner, the tree below each gate has
        spokes, tops, middles and leaves, and the budget is that of the plan's section Clock budget.
-     - first clock tree run; per-region trunk report; still open after three trees, at 410.4 ps for ``core_clk`` in
-       run R5 (slow, extracted; R4 404, R3 407, R2 491; R5 has R4's tree), set by the engine's latest registers while
-       every region's mean lies within 350 ps; ``fab_clk`` meets it at 210.4 ps; the row stays in
-       ``signoff/pending``
+     - first clock tree run; per-region trunk report; open after three trees (410.4 ps for ``core_clk`` in run R5,
+       slow, extracted; R4 404, R3 407, R2 491) and closed by the fourth in run R12 (``runs/t4_tree_trials.rst``,
+       ``runs/r12_fourth_tree.rst``): arm repeaters spaced evenly, every tree buffer and gate at the middle of the
+       bounding box of what it drives, branches balanced on their latest sink and the clock guides above the leaves on
+       M6 and M7 give ``core_clk`` 328.4 ps of insertion and 63.7 ps of skew at the slow corner, 263.5 and 57.6 ps
+       typical, 229.6 and 54.3 ps fast, and ``fab_clk`` 216.6 and 22.9 ps; the trunk report passes at all three
+       corners and its row has left ``signoff/pending``
    * - DR-12
      - medium
      - The write-data strobe sideband makes the bridge and fabric port about 10,700 cells.

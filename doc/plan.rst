@@ -375,6 +375,12 @@ and 210.4 and 23.3 ps for ``fab_clk`` at the slow corner (``runs/r5_clean_checko
 In R4 every region's mean arrival lies between 307 and 336 ps, but the engine's latest registers arrive 83 ps after its
 mean, below tops whose middle and leaf wires are the longest (top outputs 245 to 316 ps, leaf outputs 308 to 389 ps on
 global-routing parasitics), since balancing works on branch means and leaves the spread inside a subtree.
+Run R12 has the fourth tree (``runs/t4_tree_trials.rst``): arm repeaters spaced evenly, every buffer and gate at the
+middle of its group's bounding box, branches balanced on their latest sink and the clock guides above the leaves moved
+to M6 and M7.
+Its final database gives 328.4 ps of insertion and 63.7 ps of skew for ``core_clk`` and 216.6 and 22.9 ps for
+``fab_clk`` at the slow corner, extracted, and ``core_clk`` 263.5 and 57.6 ps typical and 229.6 and 54.3 ps fast
+(``runs/r12_fourth_tree.rst``).
 
 A gate sees the clock a third to a half of the insertion delay before its flops.
 Each gate's enable is a register on the region's free-running branch and drives only a short wire into the gate, so the early

@@ -342,3 +342,14 @@ Function runs are ``signoff run signoff/ccp.toml --only lock,design,bench,mutant
      - 0 (sign-off's routing and DRC checks)
      - R5's database, views and figures
      - ``r11_one_command.rst``
+   * - R12
+     - clean clone of e49d9e9 (the fourth tree of 907b00d), one ``make -k -j 5 signoff picture-final HANDOFF_ADOPT=1``
+       from an empty build folder, detailed route held 26 minutes beside R11
+     - final database, SIGNOFF PASS (29 checks); trunk report PASS at every corner (``core_clk`` 328.4 / 63.7 ps slow)
+     - +22.2 (estimate)
+     - 0
+     - +6.9 (estimate)
+     - 0
+     - 0 (router, sign-off's routing and DRC checks)
+     - 86,386 placed cells, 4,012 hold buffers
+     - ``r12_fourth_tree.rst``
