@@ -37,7 +37,7 @@ Closed: the specification (`doc/interface.rst`) and plan, both protocol models (
 
 Hold buffers: 12,980 in R3, 5,509 in R4, 4,185 in R5 (3,772 at the tree step, 351 after global routing and 62 in the ECO) and 4,012 in R12 (3,332, 479 and 201), since shift paths between registers are repaired to a 10 ps margin of their own and the scan inputs have their `func` budgets in the flow SDC.
 
-CI: a clean clone of 7b3a17e (the flow of R12 and its records but R12's own) with an empty HOME passed 9 of 9 steps in 908 seconds at 4 flow threads, 2 sign-off cores and 2 bench jobs beside R12's sign-off run, and one of 097659d in 1,031 seconds beside R11's detailed route; a clean clone of 8d21471 with an empty HOME passed 9 of 9 steps in 880 seconds at 4 flow threads, 2 sign-off cores and 2 bench jobs beside one check session; a clean clone of 37c5b5c passed 9 of 9 steps in 1,032 seconds at 4 flow threads, 2 sign-off cores and 2 bench jobs beside R10's sign-off run, and one of efeafd2 in 848 seconds beside R10's detailed route; a clean clone of fb3a997 with an empty HOME passed 9 of 9 steps, the ECO route case among them (188 s), in 915 seconds at 4 flow threads, 2 sign-off cores and 2 bench jobs beside R9's ECO stage on a new machine (placement 678 s); a clean clone of 2e7c6a8 (the flow through placement as at a572ffc) with an empty HOME passed 8 of 8 steps in about 41 minutes at 4 flow threads, 2 sign-off cores and 2 bench jobs beside R6's sign-off run; a clean clone of edacb94 with an empty HOME, alone on the machine at the default threads, passed 8 of 8 steps in about 25 minutes (placement 1,180 s, then the placed checks' selftests 311 s); a clean clone of a572ffc passed 8 of 8 steps in about 36 minutes at 4 flow threads, 2 sign-off cores and 2 bench jobs beside the release's sign-off run (placement 1,505 s); a clean clone of 3dfa362 passed in about 28 minutes beside R5's flow at 8 threads (placement 1,231 s); a clean clone of 8f6d61a took 19 minutes 54 seconds at 4 flow threads, 2 sign-off cores and 2 bench jobs beside a sign-off run.
+CI: a clean clone of 38b0cb8 (R12's record, views and figures) with an empty HOME passed 9 of 9 steps in 780 seconds at 8 flow threads, 4 sign-off cores and 4 bench jobs, alone on the machine; a clean clone of 7b3a17e (the flow of R12 and its records but R12's own) with an empty HOME passed 9 of 9 steps in 908 seconds at 4 flow threads, 2 sign-off cores and 2 bench jobs beside R12's sign-off run, and one of 097659d in 1,031 seconds beside R11's detailed route; a clean clone of 8d21471 with an empty HOME passed 9 of 9 steps in 880 seconds at 4 flow threads, 2 sign-off cores and 2 bench jobs beside one check session; a clean clone of 37c5b5c passed 9 of 9 steps in 1,032 seconds at 4 flow threads, 2 sign-off cores and 2 bench jobs beside R10's sign-off run, and one of efeafd2 in 848 seconds beside R10's detailed route; a clean clone of fb3a997 with an empty HOME passed 9 of 9 steps, the ECO route case among them (188 s), in 915 seconds at 4 flow threads, 2 sign-off cores and 2 bench jobs beside R9's ECO stage on a new machine (placement 678 s); a clean clone of 2e7c6a8 (the flow through placement as at a572ffc) with an empty HOME passed 8 of 8 steps in about 41 minutes at 4 flow threads, 2 sign-off cores and 2 bench jobs beside R6's sign-off run; a clean clone of edacb94 with an empty HOME, alone on the machine at the default threads, passed 8 of 8 steps in about 25 minutes (placement 1,180 s, then the placed checks' selftests 311 s); a clean clone of a572ffc passed 8 of 8 steps in about 36 minutes at 4 flow threads, 2 sign-off cores and 2 bench jobs beside the release's sign-off run (placement 1,505 s); a clean clone of 3dfa362 passed in about 28 minutes beside R5's flow at 8 threads (placement 1,231 s); a clean clone of 8f6d61a took 19 minutes 54 seconds at 4 flow threads, 2 sign-off cores and 2 bench jobs beside a sign-off run.
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
 
