@@ -5,19 +5,23 @@ The plan was reviewed before design work by working concrete cases through it, a
 requirements.
 Each fault found is listed here with the fix taken and the test or run that covers it.
 Bench runs are named by their plusargs (``test=NAME``), and model checks by their Murphi file.
+The last column names the run that covers each row for release 1.1: R12 (``runs/r12_fourth_tree.rst``), whose
+database the release carries and whose sign-off bench ran every test named here, the models' run M1
+(``runs/m1_models.rst``), and the first synthesis S1.
 
 First review
 ------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 8 36 30 20
+   :widths: 6 7 32 27 18 10
 
    * - Id
      - Severity
      - Failing case
      - Fix
      - Covered by
+     - Run
    * - DR-1
      - high
      - The mesh region sleeps. Snoop S1 is captured in the free-running input register, the enable first sees it a cycle
@@ -25,18 +29,16 @@ First review
      - Credit capture, transmit credit counters and link state run free. The mesh enable samples the raw ``flitv`` and
        ``lcrdv`` inputs at the same edge as the input register.
      - ``test=credits`` (credit returns into an idle port) and ``test=latency`` (idle-port snoops, back-to-back burst, latency against 7 cycles)
+     - R12 (sign-off ``bench``, 17 of 17)
    * - DR-2
      - high
      - Free-running registers clocked at the trunk end feed gated flops 170 ps later, breaking skew and hold on about 770
        input bits.
      - Free-running registers hang on a branch from their region's trunk end, balanced with the gated leaves.
-     - per-region trunk report; signoff clocks and slack after the first tree; closed in run R5, where the
-       free-running registers of ``core_clk`` arrive from 310.7 ps (mean 321.1) against 334.5 to 349.5 ps for the gated
-       regions' means (slow, extracted; R4: from 269 against 314 to 336), and the sign-off run with ``--record``
-       passes hold at every corner in both modes (worst +6.6 ps, an estimate) and port skew (30.9 ps against 58.8);
-       the domain's skew limit, set by the engine's latest registers, stayed open under DR-11 until run R12, where the
-       free-running registers arrive from 296.2 ps (mean 301.7) against 292.5 to 314.3 ps for the gated regions' means
-       and the domain's skew is 63.7 ps (slow, extracted)
+     - per-region trunk report; sign-off ``clocks`` (port skew) and ``slack`` (hold) at every corner in both modes.
+       The free-running registers of ``core_clk`` arrive from 296.2 ps (mean 301.7) against 292.5 to 314.3 ps for the
+       gated regions' means, and the domain's skew is 63.7 ps (slow, extracted)
+     - R12 (trunk report, sign-off ``clocks`` and ``slack``)
    * - DR-3
      - high
      - A line in M with a fabric copy is evicted with WriteBackFull, the home stops tracking the port, and the fabric keeps
@@ -44,6 +46,7 @@ First review
      - The port stays a sharer while its filter entry is valid. A dirty victim with a fabric copy is written back with
        WriteCleanFull and a clean one is dropped silently.
      - ``murphi/ccp_messages.m``; ``test=fabric`` (fabric copy outliving its cache line)
+     - M1 (``make model``); R12 (sign-off ``bench``)
    * - DR-4
      - high
      - A miss chooses a victim whose line a snoop in C2 is about to write, the snoop's tag write lands over the new line,
@@ -51,6 +54,7 @@ First review
      - The set interlock compares sets, and a lookup waits while an older lookup of its set is in C1 to C3 or has a tag
        write pending.
      - ``murphi/ccp_pipeline.m``; ``test=snoops`` (same-set miss and snoop back to back at 12 offsets)
+     - M1 (``make model``); R12 (sign-off ``bench``)
    * - DR-5
      - high
      - A store's data waits in its tracker entry while CleanUnique is pending, a SnpUnique takes the line and another node
@@ -58,22 +62,26 @@ First review
      - A store is exposed from its lookup until its bytes are merged with ownership held. A snoop in that span marks it to
        be looked up again, and it then fetches the new data.
      - both models; ``test=snoops`` (snoop during each phase of a store)
+     - M1 (``make model``); R12 (sign-off ``bench``)
    * - DR-6
      - high
      - A store waits for data on a line in M, two misses of the same set make that line the LRU victim, and it is written
        back with old data.
      - Tracker entries record their set and ways, and victims are chosen only among ways that no entry holds.
      - ``murphi/ccp_pipeline.m``; ``test=fabric`` (a set filled while a store is pending in it)
+     - M1 (``make model``); R12 (sign-off ``bench``)
    * - DR-7
      - medium
      - At a pace of 1 in 4, an invalidation push waits for the pattern and the snoop response leaves at cycle 8 or 9.
      - A registered flag set while an invalidating snoop with a fabric copy is in C2 overrides the pattern.
      - ``test=pace``: pacing 1 of 4 with snoop latency measured
+     - R12 (sign-off ``bench``)
    * - DR-8
      - high
      - A core reset clears the write pointer while the fabric side still compares against it, and a stale entry crosses.
      - One bridge reset per side, and both sides stop before either clears its pointers.
      - ``test=reset_core``, ``test=reset_fab`` and ``test=reset_both`` in mid-traffic, scoreboard checking for duplicate or stale words
+     - R12 (sign-off ``bench``)
    * - DR-9
      - high
      - After a core reset alone, owed store beats pair with the next store. After a fabric reset alone, entries wait for
@@ -81,47 +89,49 @@ First review
      - Owed beats are dropped after a core reset and a status word cancels every id. After a fabric reset, orphaned entries
        finish without forwarding and ``fab_req_ready`` stays low until none remain.
      - ``test=reset_core``, ``test=reset_fab``, each with an access in the first cycle after release
+     - R12 (sign-off ``bench``)
    * - DR-10
      - high
      - A core reset zeroes the port's credits while the mesh still counts those it was given.
      - CHI link activation on both links. A core reset deactivates them and both sides drop their credits.
      - ``test=reset_core`` with a mesh model that follows link activation
+     - R12 (sign-off ``bench``)
    * - DR-11
      - medium
      - The trunk round the keep-out makes insertion about 388 ps against 350.
      - Each arm has a head buffer of its own at the keep-out's north-west corner, the tree below each gate has
        spokes, tops, middles and leaves, and the budget is that of the plan's section Clock budget.
-     - first clock tree run; per-region trunk report; open after three trees (410.4 ps for ``core_clk`` in run R5,
-       slow, extracted; R4 404, R3 407, R2 491) and closed by the fourth in run R12 (``runs/t4_tree_trials.rst``,
-       ``runs/r12_fourth_tree.rst``): arm repeaters spaced evenly, every tree buffer and gate at the middle of the
-       bounding box of what it drives, branches balanced on their latest sink and the clock guides above the leaves on
-       M6 and M7 give ``core_clk`` 328.4 ps of insertion and 63.7 ps of skew at the slow corner, 263.5 and 57.6 ps
-       typical, 229.6 and 54.3 ps fast, and ``fab_clk`` 216.6 and 22.9 ps; the trunk report passes at all three
-       corners and its row has left ``signoff/pending``
+     - per-region trunk report at three corners. ``core_clk`` reads 328.4 ps of insertion and 63.7 ps of skew at the
+       slow corner, 263.5 and 57.6 ps typical and 229.6 and 54.3 ps fast, and ``fab_clk`` 216.6 and 22.9 ps slow.
+       Earlier trees and their figures are in ``runs/clock_tree_history.rst``
+     - R12 (trunk report at the slow, typical and fast corners)
    * - DR-12
      - medium
      - The write-data strobe sideband makes the bridge and fabric port about 10,700 cells.
      - A WritePartial carries its strobes in one extra FIFO word.
      - first synthesis cell count by unit in ``runs/``
+     - S1 (``runs/s1_first_synthesis.rst``)
    * - DR-13
      - medium
      - Single-port tag macros halve the rate for lookups that change state.
      - None. The tag macros are fixed as single-port 256x34, and moving the state to flops would take about 10,000 cells from
        the tracker. The specification states the rate for each mix.
      - ``test=workload`` prints both figures
+     - R12 (sign-off ``bench``, ``test=workload``: 100 and 50 lookups per 100 cycles)
 
 Second review
 -------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 8 36 30 20
+   :widths: 6 7 32 27 18 10
 
    * - Id
      - Severity
      - Failing case
      - Fix
      - Covered by
+     - Run
    * - R2-1
      - high
      - A snoop meets a write-back waiting for CompDBIDResp. If the tags were freed it answers I and the dirty line is lost,
@@ -129,6 +139,7 @@ Second review
      - A snoop that matches a waiting write-back is answered with its data, and the copy-back then carries the state that
        the snoop left (I with no byte enabled after an invalidating snoop).
      - ``murphi/ccp_messages.m``; ``test=snoops`` (snoop on a pending WriteBackFull and WriteCleanFull)
+     - M1 (``make model``); R12 (sign-off ``bench``)
    * - R2-2
      - high
      - With pacing on, an invalidation pushed by the override overtakes older read data of its line, and the fabric keeps
@@ -136,6 +147,7 @@ Second review
      - Words toward the fabric are pushed in lookup order, and the override stays on until the older words and the
        invalidation are in the FIFO.
      - ``murphi/ccp_messages.m``; ``test=pace`` (read hit then SnpUnique of the same line at 1 in 8)
+     - M1 (``make model``); R12 (sign-off ``bench``)
    * - R2-3
      - high
      - The bridge reset falls asynchronously into synchronous-reset logic of the domain that keeps running, so store beats
@@ -143,20 +155,24 @@ Second review
      - In the running domain the other reset is synchronized on assertion and release, and both sides stop before pointers
        are cleared.
      - ``test=reset_core`` (six core resets near fabric clock edges while a store is offered)
+     - R12 (sign-off ``bench``)
    * - R2-4
      - high
      - After a core reset, old CompData for a forgotten transaction id arrives and is installed as a new line.
      - The mesh completes or cancels every transaction and snoop open with the port before it acknowledges link
        activation. This is a rule for the mesh in the specification.
      - ``test=reset_core`` (mesh model follows the rule and checks that the port issues nothing before activation)
+     - R12 (sign-off ``bench``)
    * - R2-5
      - high
      - After a fabric reset alone, invalidations are dropped and the fabric keeps using its old copies.
      - The fabric drops every shared copy when ``fab_rst_n`` is asserted, and a status word with code 2 is its first
        response after release.
      - ``murphi/ccp_messages.m``; ``test=reset_fab``
+     - M1 (``make model``); R12 (sign-off ``bench``)
    * - R2-6
      - high
      - An idle bridge gate stays shut during a fabric reset alone, so the core-side pointers are never cleared.
      - The bridge reset of each side is ORed into that side's gate enable after the pace pattern.
      - ``test=reset_fab``
+     - R12 (sign-off ``bench``)

@@ -54,8 +54,9 @@ Each of these files begins with a comment line that names its generator.
 Sign-off's ``rebuilt`` check compares the committed files with the ones in ``build/handoff/``, which ``make signoff-run``
 builds first.
 The abstract must be equal, and the Liberty figures must agree within 1% or 0.5 ps.
-The committed views were written from the final database of run R5 (a clean checkout of 3dfa362, see
-``runs/r5_clean_checkout.rst``).
+The committed views of release 1.1 were written from the final database of run R12 (a clean checkout of e49d9e9, see
+``runs/r12_fourth_tree.rst``), which a run from a clean checkout of the release commit builds again
+(``runs/v1_1_release.rst``).
 GDS, netlist, parasitics and constraints are built and never committed.
 
 Timing models
@@ -98,7 +99,7 @@ In scan shift, ``scan_en`` holds every regional clock gate open.
 OpenSTA then passes no rising edge through the kit's clock gate, because the condition on its falling-only arc disables the
 default arc, and the registers behind the gates would have no clock.
 The timers of the hand-off read a copy of each sequential library without that condition, as sign-off does.
-With the mended copy, ``ccp_shift_ss.lib`` has 679 clock-to-output arcs on ``scan_clk``, where the earlier view had 11.
+With the mended copy, ``ccp_shift_ss.lib`` of R12 has 679 clock-to-output arcs on ``scan_clk``.
 
 Constraints
 -----------
@@ -125,40 +126,8 @@ hand-off delays are:
      - budget - late arrival
      - budget - early arrival
 
-The arrivals at the reference registers of run R5 are listed below in ps.
-Each file also states them in a comment above the delays that use them.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Clock
-     - SS early
-     - SS late
-     - TT early
-     - TT late
-     - FF early
-     - FF late
-   * - ``core_clk``
-     - 292.100
-     - 344.412
-     - 228.213
-     - 269.047
-     - 194.741
-     - 228.351
-   * - ``fab_clk``
-     - 169.087
-     - 200.191
-     - 133.796
-     - 157.538
-     - 115.513
-     - 135.512
-   * - ``scan_clk``
-     - 333.425
-     - 393.187
-     - 259.161
-     - 302.918
-     - 218.327
-     - 254.130
+Each hand-off file states the arrivals at its reference registers in a comment above the delays that use them.
+The figures of release 1.1, read from the hand-off files of the release run, are listed in ``runs/v1_1_release.rst``.
 
 The sign-off helper also sets every clock propagated once the tree is built, and the hand-off files say so in a
 ``set_propagated_clock`` of their own.
@@ -239,9 +208,8 @@ Port budgets count from the mean clock arrival at the block's port registers, so
 ``core_clk`` pin to the mesh's registers less the block's insertion delay from the trunk report.
 ``scan_clk`` drives both domains only in shift mode.
 
-Insertion delays from each clock pin to the registers and memory clock pins of the final database of run R5, with extracted
-parasitics (the trunk report of ``make handoff``, in ps; the typical rows from ``scripts/trunk_report.tcl`` with
-``CORNER=typical`` on the same database, run after the slow and fast ones):
+Insertion delays from each clock pin to the registers and memory clock pins of the final database of run R12, with extracted
+parasitics (the trunk report of ``make handoff``, one OpenROAD session a corner, in ps):
 
 .. list-table::
    :header-rows: 1
@@ -249,41 +217,45 @@ parasitics (the trunk report of ``make handoff``, in ps; the typical rows from `
    * - Clock
      - Corner
      - Earliest
-     - Mean
      - Latest
+     - Skew
    * - ``core_clk``
      - slow
-     - 310.7
-     - 345.5
-     - 410.4
+     - 264.7
+     - 328.4
+     - 63.7
    * - ``core_clk``
      - typical
-     - 236.5
-     - 269.0
-     - 329.4
+     - 205.9
+     - 263.5
+     - 57.6
    * - ``core_clk``
      - fast
-     - 196.3
-     - 228.3
-     - 286.5
+     - 175.3
+     - 229.6
+     - 54.3
    * - ``fab_clk``
      - slow
-     - 187.2
-     - 200.0
-     - 210.4
+     - 193.7
+     - 216.6
+     - 22.9
    * - ``fab_clk``
      - typical
-     - 145.1
-     - 157.4
-     - 166.2
+     - 151.1
+     - 172.6
+     - 21.5
    * - ``fab_clk``
      - fast
-     - 122.9
-     - 135.4
-     - 143.9
+     - 128.7
+     - 150.4
+     - 21.7
 
-The latest ``core_clk`` registers lie in the engine region, up to 61 ps after its mean at the slow corner, which the
-specification's limits of 350 ps insertion and 80 ps skew do not allow (``signoff/pending``).
+At the slow corner the mean arrival of ``core_clk`` is 292.5 ps over the mesh region's registers and between 297.4 and
+314.3 ps over the other regions, and the latest registers lie in the engine region.
+The specification allows at most 350 ps of insertion and 80 ps of skew for each clock, and both clocks meet these limits at
+every corner.
+The means of each corner and the arrivals at the reference registers, which set the port budgets, are in each hand-off SDC
+file and in ``runs/v1_1_release.rst``.
 
 The mesh must follow the link rules of the specification: after a core reset it completes or cancels every transaction and
 snoop that was open with the port, and drops the port from its directory, before it acknowledges the transmit link or

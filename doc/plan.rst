@@ -6,8 +6,8 @@ It holds a 32 KiB line cache and a snoop filter for the fabric, answers the home
 the fabric holds, and moves lines between ``core_clk`` (850 MHz) and ``fab_clk`` (400 MHz) through a bisynchronous bridge.
 It is hardened once, flat, in ASAP7 with the 7.5-track cells, and is signed off by ``signoff run signoff/ccp.toml``.
 What is seen at the ports is specified in ``doc/interface.rst``.
-This document is the implementation plan: units, memories, pipeline, clocking, floorplan, power and the sizes and margins
-behind them.
+Each measured figure names its run, and those of the built design come from run R12 (``runs/r12_fourth_tree.rst``),
+whose final database is that of release 1.1.
 
 Targets
 -------
@@ -146,7 +146,8 @@ A fill arrives as two ``rxdat`` beats into the entry's buffer, is written to the
 forwarded to the fabric.
 The data macros have no write mask, so a partial store reads the old line into its buffer before merging.
 Tracker depth is the parameter ``TRACKER_DEPTH``, set from the first synthesis within 8 to 24, and is 8.
-The workload run measures 66 fills per 1,000 cycles at that depth, with a fill round trip of about 110 cycles.
+The workload run of R12's sign-off measures 66 fills per 1,000 cycles at that depth, with a fill round trip of about
+110 cycles.
 
 Credits and queues
 ~~~~~~~~~~~~~~~~~~
@@ -234,32 +235,48 @@ Clock trunk and regional gates
 ------------------------------
 
 ``core_clk`` enters on the south edge just west of the keep-out.
-Its AO22 root mux stands at the pin and drives one head buffer for each of the five arms (mesh, engine, sf, lc, bridge)
-at the keep-out's north-west corner, and each arm runs from its head to its gate with its repeaters spaced evenly, at
-most 100 um apart (``CCP_TRUNK_SEGMENT``).
-With a repeater every 90 um from the head, as up to run R10, the bridge arm (182 um) had its second repeater 2 um ahead
-of its gate, a stage of 27 ps that drove only the gate.
-``fab_clk`` enters on the east edge at mid height, and its mux and root buffer drive one arm to the fab gate.
-The muxes, trunk and tree buffers are SLVT, which is faster than LVT by about a quarter, and the trunk buffers are
-BUFx24.
-ASAP7 has no mux cell, so the scan clock mux is an AO22, counted in the trunk.
+Its root mux, an AO22 because ASAP7 has no mux cell, stands at the pin and drives, with no buffer between, one head
+buffer for each of the five arms (mesh, engine, sf, lc, bridge) at the keep-out's north-west corner.
+Each arm runs from its head to its gate, horizontally first, and its repeaters are spaced evenly so that no segment
+is longer than 100 um (``CCP_TRUNK_SEGMENT``).
+``fab_clk`` enters on the east edge at mid height, and its mux and root buffer drive one arm to the ``fab`` gate.
+The muxes, the gates (ICGx2) and the trunk and tree buffers (BUFx24) are SLVT.
 
-Every clock net is routed on M6 and M7, whose resistance is about 12 ohm/um against 19 to 20 on M4 and M5.
-The global router takes that layer range as a preference only: on run R10's global-route database, 19 clock nets above
-the leaves had 67 runs of 3 um or more on M2 to M5 (644 um in all), and the engine's eleventh spoke, routed 175 um with 133 um on M2 to M4, took 68 ps of
-wire where a spoke of the same span on M6 and M7 took 25; the 100 leaves below it set the insertion delay.
-``flow/clock_guides.tcl``, at the end of the global route step, moves every such run of 3 um or more to M6 or M7,
-widened by 1.2 um on each side, with a stack of guides from M2 to M7 at each end.
-The trunk carries a double-spacing rule from global routing on.
-A double width as well left width and Rect Only markers beside the split buffer in run R1.
+Each regional gate is placed at the middle of the bounding box of its tops, with its enable register beside it.
+A gate sees the clock a third to a half of the insertion delay before its flops.
+Its enable is a register on the region's free-running branch and drives only a short wire into the gate, so the early
+gate clock costs it no more than that wire's slack.
+In run R12 the worst enable slack is 625.4 ps for setup (engine, ``func``, SS) and 154.5 ps for hold (fab, FF), and
+96.1% of flops (13,776 of 14,340) sit behind the gates.
+
+A few registers run free so that nothing that arrives is lost while a region sleeps: the input registers of both ports,
+the ``lcrdv`` capture and transmit credit counters, the link activation state, the gate enable registers, and the
+pointer and reset synchronizers.
+Each hangs on a tap beside the nearest gate of its domain, fed from that gate's trunk end and balanced with the gated
+branches, so that ports and the first gated stage see one clock arrival.
+Only the small trees below these taps are left to the tree builder.
+The mesh enable samples the ``rx*_flitv`` and ``*_lcrdv`` inputs, which the mesh drives from registers, so a flit captured at
+one edge enters the gated queue at the next.
+
+The trunk nets, from the root muxes to the trunk ends, carry a double-spacing rule at minimum width from global routing
+on, and the nets below the gates and taps keep the default rule.
+
+Clock nets are routed on M6 and M7 (``CCP_CLOCK_LAYERS``), whose resistance is about 12 ohm/um against 19 to 20 on M4
+and M5, and the tree step estimates clock wires as M6.
+The global router takes that layer range as a preference only and leaves runs of clock nets on M2 to M5, where a long
+spoke took 68 ps of wire against 25 ps for one of about the same span on M6 and M7 (run R10).
+At the end of the global route step ``flow/clock_guides.tcl`` therefore moves every guide run of at least 3 um
+(``CCP_CLOCK_GUIDE_MIN_UM``) on M2 to M5 of a clock net above the leaves to M6 if horizontal or M7 if vertical, widened
+by 1.2 um on each side (``CCP_CLOCK_GUIDE_SLACK_UM``), with a stack of guides from M2 to M7 at each end of the run.
+Leaf nets keep the global router's guides.
 
 Distribution below the gates
 ----------------------------
 
-The tree below each gate is built by ``flow/trunk.tcl`` ahead of the tree builder, which is left only the small trees
-below the free-running taps.
-Its levels follow from the sink count and spread of each region, with every buffer placed at the middle of the
-bounding box of what it drives, which bounds its longest wire (up to run R10, at the mean of what it drives).
+The tree below each gate is built by ``flow/trunk.tcl`` ahead of the tree builder, with levels that follow from the sink
+count and spread of each region.
+Leaves, middles and tops are placed at the middle of the bounding box of what they drive, which bounds the longest wire
+to the latest sink.
 
 .. list-table::
    :header-rows: 1
@@ -283,115 +300,93 @@ bounding box of what it drives, which bounds its longest wire (up to run R10, at
      - BUFx24
      - at most 36 registers within 32 um, or one SRAM clock pin from beside the pin
 
-A root that drove its tops directly spread their arrivals over 100 ps in the trials, because each long wire then
-carried the load of every other, so each top has a spoke of its own and each long wire runs from one driver to one load.
-With every spoke beside the gate, global routing took the long spokes round that crowd on M2 to M5 at up to twice their
-length, so each spoke stands a little way out along its own direction.
+Each long wire below a gate runs from one driver to one load, and the spokes stand apart because the global router
+takes long spokes that leave one crowded spot round it on lower layers, at up to twice their length.
 An SRAM clock pin is a leaf of its region, so the memory is clocked at the depth of the registers around it and never
 waits on a wire from a distant net.
 
-.. list-table:: Engine tree (8,586 registers over 162 x 111 um)
-   :header-rows: 1
-
-   * - Level
-     - Count
-   * - tops
-     - 12
-   * - middles
-     - 62
-   * - leaves
-     - 273
-
-Balancing is done with BUFx2 delay buffers, each about 20 ps at the slow corner.
-The spokes of each gate are first brought to the latest of them, and then every gate and free-running tap to the
-latest branch of its own domain.
-A branch is judged by its latest sink (``CCP_BALANCE_QUANTILE`` 1.0), since the insertion limit binds the latest
-register; up to run R10 the branches were balanced on their mean arrivals, which left the late registers of each region
-8 to 27 ps after its mean.
-The two domains are balanced apart, since no timed path crosses between them in a signed-off mode, so ``fab_clk`` is
-built for its own least insertion.
+Balancing is done on placement estimates at the slow corner with ``scan_mode`` held low, by BUFx2 delay buffers
+(``CCP_DELAY_STEP``, about 20 ps each) ahead of a branch.
+The spokes of each gate are first brought to the latest of them, because a far top arrives up to 60 ps after a near one.
+Every gate and free-running tap is then brought to within one delay buffer of the latest branch of its own domain.
+A branch is judged by its latest sink (``CCP_BALANCE_QUANTILE`` 1.0), because the insertion limit binds the latest
+register and a branch's mean hides the spread inside its subtrees.
+The two domains are balanced apart, because no timed path crosses between them in a signed-off mode.
 Delay buffers ahead of the ``core_clk`` mux's scan input make ``scan_clk`` reach both muxes together.
 
 Clock budget
 ------------
 
-Stage delays at the slow corner with the 5% late derate, against the budget that meets the insertion limit: read on
-global-routing parasitics in the tree trials (``runs/t3_tree_trials.rst``, trial f, engine branch), and on run R12's
-routed database before its ECO, extracted, along the path to the latest ``core_clk`` register (engine, below
-``top11``; ``runs/r12_fourth_tree.rst``).
+The budget meets the insertion limit at the slow corner with the 5% late derate along the engine branch (8,586
+registers), whose tree is the deepest, and its stages add up to 307 ps.
+Run R12 is read on its routed database before the ECO, extracted, along the path to the latest ``core_clk`` register.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - Budget (ps)
-     - Trial f (ps)
      - R12, latest register (ps)
    * - mux and arm to the gate input
      - 115
-     - about 120 (engine, without delay buffers)
-     - 106 (mux 51, arm head 37, wire 8)
+     - 106
    * - gate
      - 20
-     - 19
      - 20
    * - root
      - 28
      - 28
-     - 28
    * - spoke and its wire
      - 45
-     - 28 and 2 to 57
-     - 7 to the spoke, 28, and 39 on its 134 um wire
+     - 74 (root wire 7, spoke 28, its 134 um wire 39)
    * - top and its wire
      - 35
-     - 27 to 48
-     - 39 and 3
+     - 42 (39 and 3)
    * - middle and its wire
      - 32
-     - 28 to 39
-     - 27 and 1
+     - 28 (27 and 1)
    * - leaf and its wire
      - 32
-     - 24 to 37
-     - 26 and 5
+     - 31 (26 and 5)
    * - insertion, latest register
      - 350
-     - 418
      - 329.2
    * - skew in each domain, SRAM clock pins included
      - 80
-     - 131 (``core_clk``), 24 (``fab_clk``)
      - 62.5 (``core_clk``), 22.9 (``fab_clk``)
 
-The far tops set the latest arrival, because their spokes and subtrees run 50 to 60 ps behind the mean, so the spokes
-are now balanced within each gate before the gates are balanced.
-The figures of record are the trunk report's on the routed and extracted database (``make trunk-report``).
-In run R3, the first with this tree, they were 407 ps of insertion and 119 ps of skew for ``core_clk`` and 213 and
-26 ps for ``fab_clk`` at the slow corner (``runs/r3_tree_to_route.rst``), and in run R4, with the spokes spread, 404 and
-135 ps and 210 and 24 ps (``runs/r4_clean_checkout.rst``).
-Run R5, the released database, has R4's tree with other repair buffers around it: 410.4 ps and 99.7 ps for ``core_clk``
-and 210.4 and 23.3 ps for ``fab_clk`` at the slow corner (``runs/r5_clean_checkout.rst``).
-In R4 every region's mean arrival lies between 307 and 336 ps, but the engine's latest registers arrive 83 ps after its
-mean, below tops whose middle and leaf wires are the longest (top outputs 245 to 316 ps, leaf outputs 308 to 389 ps on
-global-routing parasitics), since balancing works on branch means and leaves the spread inside a subtree.
-Run R12 has the fourth tree (``runs/t4_tree_trials.rst``): arm repeaters spaced evenly, every buffer and gate at the
-middle of its group's bounding box, branches balanced on their latest sink and the clock guides above the leaves moved
-to M6 and M7.
-Its final database gives 328.4 ps of insertion and 63.7 ps of skew for ``core_clk`` and 216.6 and 22.9 ps for
-``fab_clk`` at the slow corner, extracted, and ``core_clk`` 263.5 and 57.6 ps typical and 229.6 and 54.3 ps fast
-(``runs/r12_fourth_tree.rst``).
+.. code-block:: text
 
-A gate sees the clock a third to a half of the insertion delay before its flops.
-Each gate's enable is a register on the region's free-running branch and drives only a short wire into the gate, so the early
-gate clock costs it no more than that wire's slack.
-A few registers run free so that nothing that arrives is lost while a region sleeps: the input registers of both ports, the
-``lcrdv`` capture and transmit credit counters, the link activation state, the gate enable registers, and the pointer and
-reset synchronizers.
-They hang on a free-running branch from the same trunk end as their region's gate, balanced with the gated leaves, so that
-ports and the first gated stage see one clock arrival.
-The mesh enable samples the ``rx*_flitv`` and ``*_lcrdv`` inputs, which the mesh drives from registers, so a flit captured at
-one edge enters the gated queue at the next.
+   329.2 | root in127 out154 h26 | spoke11 in161 out189 h134 | top11 in228 out267 h54 | middle58 in270 out297 h10 | leaf276 in298 out324 h15
+
+The spoke and top of that path exceed their budgets by 29 and 7 ps, because ``spoke11`` spans 134 um.
+The path still meets the limit with 20.8 ps to spare, since the budget keeps 43 ps in reserve.
+The other gates take their clock later (gate inputs 111.8 to 150.3 ps in R12) but drive smaller regions, and their latest
+registers arrive by 327.0 ps.
+
+The figures of record are the trunk report's on the routed and extracted database (``make trunk-report``), here R12's
+final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``core_clk`` insertion / skew (ps)
+     - ``fab_clk`` insertion / skew (ps)
+   * - slow
+     - 328.4 / 63.7
+     - 216.6 / 22.9
+   * - typical
+     - 263.5 / 57.6
+     - 172.6 / 21.5
+   * - fast
+     - 229.6 / 54.3
+     - 150.4 / 21.7
+
+At the slow corner every ``core_clk`` region's latest register arrives at most 21 ps after the region's mean.
+The clock pin slew is near its limit, at 56.6 ps at worst against sign-off's 60 ps at TT (R12).
+``core_clk`` port skew is 36.4 ps at SS against a limit of 58.8 ps.
+How the tree came to this form is recorded in ``runs/clock_tree_history.rst``.
 
 Floorplan
 ---------
@@ -430,6 +425,8 @@ For the static drop, macro power is counted as 6 mW for each 256x128, 2 mW for e
 in all.
 The block is fed only where the top's M8 straps cross its M7 pins, at the pitch given in ``doc/integration.rst``.
 The limit is 3% on each rail, 21 mV at the typical 0.7 V supply.
+In run R12 the static drop is 2.39% on VDD and 2.13% on VSS, and the workload draws 155.8 mW at TT.
+These are estimates, because the memories have typical-only views.
 
 Timing repair
 -------------
@@ -464,27 +461,27 @@ Hold buffers stay off paths with less setup slack than the step's setup margin, 
 tag's address took that path from +131 ps to -59.5 ps after routing.
 A shift path from a register's QN to the next SI has no logic, and most such paths hold by a few ps once the tree is
 balanced, so they are repaired to a smaller margin than functional paths and scan inputs fed from ports.
-The slew margin after global routing is there because in run R3, after that repair had met the 0.32 ns limit on
-global-routing parasitics, 87 to 151 pins were up to 16% over it on extracted ones.
-The ECO repairs with extracted parasitics and routes in a session of its own, since its detailed route needs about as
-much memory as the flow's.
-Routing only the nets that it changed over the kept wires failed in run R4 and in trials E4 and E5, where with the
-untouched nets' guides removed the router's memory grew by about 13 GB for each tenth of its first pass
-(``runs/e5_eco_route_changed_nets.rst``), so the route starts again from the guides for every net, and its margins cover what that route moves: in R4, which repaired to 0 ps and no slew margin, setup
-went from +2.9 ps to -7.5 ps and 3 to 14 pins went just over the slew limit.
-Three later forms of the route of the changed nets alone, with the other wires held as fixed shapes (runs R6 and R7)
-or kept with the trunk and the nets beside changed cells routed again (R8, and R9 with a check of the whole die), failed
-sign-off's routing check or did not end (``runs/r8_r9_eco_route.rst``, ``runs/r10_clean_checkout.rst``); that form
-stays the choice ``ECO_ROUTE_SCOPE=changed``, and the default routes every wire again (45 minutes in R10).
+The 20% slew margin after global routing covers the rise to extracted parasitics, which took 87 to 151 pins up to 16%
+over the 0.32 ns limit in run R3.
+The ECO repairs with extracted parasitics, and its route, in a session of its own, removes every signal wire and routes
+again from the guides (``ECO_ROUTE_SCOPE`` ``all``, the default).
+The ECO margins cover what that route moves: in run R4, whose ECO repaired to 0 ps with no slew margin, setup went
+from +2.9 ps to -7.5 ps and 3 to 14 pins went just over the slew limit.
+The route of the changed nets alone (``ECO_ROUTE_SCOPE`` ``changed``) has not passed sign-off on this block.
+
+On R12's final database sign-off reads +22.2 ps of setup and +6.9 ps of hold at worst over both modes and every corner.
+Both are estimates, because paths through the memories use their typical-only views.
+The data pin slew is near its limit, at 0.319 ns at worst against 0.32 ns (R12).
 
 Scan and threshold mix
 ----------------------
 
 Eight chains, six in the ``core_clk`` domain and two in the ``fab_clk`` domain, balanced within each domain.
 No chain crosses a domain, so no lockup latch is needed, and no chain ends on a synchronizer's first stage.
-Flops are swapped to SDFH after the floorplan and stitched by location after global placement.
+Flops are swapped to SDFH after the floorplan and stitched by location after global placement, one gate's flops after
+another, so that a chain does not see the skew between two trees at every hop.
 Flops are LVT, the clock trunk and tree buffers SLVT for the insertion budget, and other cells SLVT only where timing
-needs it, at most 32% of cells.
+needs it, at most 32% of cells (14.7% of 86,386 in run R12).
 
 Size
 ----
@@ -514,8 +511,8 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 93c2ecf, with ``TRACKER_DEPTH`` 8.
-That commit registers ``orphans_left`` before its synchronizer, the change that the sign-off crossing check called for on
-the first placed netlist, and no other RTL change came from the first full pass.
+That commit registers ``orphans_left`` before its synchronizer, as the sign-off crossing check required on the first
+placed netlist.
 At freeze the block synthesizes to 81,821 cells and 22 macros, and the outline is fixed at 280.26 x 186.84 um (width 1.5
 times height, 52.4% utilization of the core at the floorplan).
 After freeze an RTL change needs a reason from a report, a review or a failing test, and the commit that makes it names

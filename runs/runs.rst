@@ -353,3 +353,90 @@ Function runs are ``signoff run signoff/ccp.toml --only lock,design,bench,mutant
      - 0 (router, sign-off's routing and DRC checks)
      - 86,386 placed cells, 4,012 hold buffers
      - ``r12_fourth_tree.rst``
+   * - M1
+     - 6f70a59
+     - ``make model``, both Murphi models and their ten fault runs
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``m1_models.rst``
+
+Stage times
+-----------
+
+In R10, at 8 threads and 12 for detailed routing, the stages took 2 minutes for synthesis, 1 for the floorplan, 8 for
+placement, 11 for the tree, 13 for global routing, 43 for detailed routing, 6 for the ECO's repair and 45 for its route of
+every wire, and 5 for the final stage.
+From an empty build folder, one ``make -k -j 5 signoff`` with ``SIGNOFF_FLAGS="--record -j 10"`` took 3 hours 22 minutes
+in R11 (41 minutes of it sign-off) and about 3 hours 30 minutes in R12, not counting the 26 minutes for which its detailed
+route was held.
+On R5's machine, sign-off took 111 minutes with ``--record`` and 102 with ``--release`` (``v1_release.rst``), the exceptions
+audit of ``func`` at SS being the longest part.
+Each detailed route needs about 36 GB, and a sign-off run 17 to 26 GB in its first 20 minutes.
+
+CI runs
+-------
+
+Each CI run is ``.ci/run`` on a clean clone with an empty ``HOME``, at 4 flow threads, 2 sign-off cores and 2 bench jobs
+unless the row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Steps passed
+     - Time
+     - Beside it
+   * - 38b0cb8
+     - 9 of 9
+     - 780 s
+     - nothing (8 flow threads, 4 sign-off cores, 4 bench jobs)
+   * - 7b3a17e
+     - 9 of 9
+     - 908 s
+     - R12's sign-off run
+   * - 097659d
+     - 9 of 9
+     - 1,031 s
+     - R11's detailed route
+   * - 8d21471
+     - 9 of 9
+     - 880 s
+     - one check session
+   * - 37c5b5c
+     - 9 of 9
+     - 1,032 s
+     - R10's sign-off run
+   * - efeafd2
+     - 9 of 9
+     - 848 s
+     - R10's detailed route
+   * - fb3a997
+     - 9 of 9, the ECO route case among them (188 s)
+     - 915 s
+     - R9's ECO stage (placement 678 s)
+   * - 2e7c6a8
+     - 8 of 8
+     - about 41 minutes
+     - R6's sign-off run
+   * - edacb94
+     - 8 of 8
+     - about 25 minutes
+     - nothing, at the default threads (placement 1,180 s)
+   * - a572ffc
+     - 8 of 8
+     - about 36 minutes
+     - the release 1.0 sign-off run (placement 1,505 s)
+   * - 3dfa362
+     - 8 of 8
+     - about 28 minutes
+     - R5's flow at 8 threads (placement 1,231 s)
+   * - 8f6d61a
+     - 8 of 8
+     - 19 minutes 54 seconds
+     - a sign-off run
+
+The last stop's CI at 5e42d9a passed in 618 s.
