@@ -1,7 +1,17 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
 
-BUILD := build
+# configurations
+# ccp, or with VARIANT=compact the derivative ccp_compact: the same design in a smaller outline, with its own flow
+# settings (flow/compact.mk), build folder, sign-off configuration, views and pictures
+VARIANT ?=
+ifneq ($(filter-out compact,$(VARIANT)),)
+$(error VARIANT must be empty or compact, not $(VARIANT))
+endif
+CONFIG_NAME := ccp$(if $(VARIANT),_$(VARIANT))
+BUILD := build$(if $(VARIANT),/$(VARIANT))
+# utilization of the core at the floorplan, as the plan derives it for each outline
+PLAN_UTILIZATION := $(if $(VARIANT),65,52)
 SIGNOFF_OUT := $(BUILD)/signoff
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 MACRO_MODELS := $(wildcard macros/*.v)
@@ -16,7 +26,7 @@ lint:
 
 # bench, design rules, coverage and mutants on the sources
 function:
-	signoff run signoff/ccp.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+	signoff run signoff/$(CONFIG_NAME).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 # the directed CompAck test must fail on the sources with CompAck sent ahead of the install
 bench-selftest:
@@ -24,7 +34,7 @@ bench-selftest:
 
 # constraints and taps on the placed database
 early: place
-	signoff run signoff/ccp.toml --early $(FLOW_RESULTS)/3_place.odb --out $(SIGNOFF_OUT)/early
+	signoff run signoff/$(CONFIG_NAME).toml --early $(FLOW_RESULTS)/3_place.odb --out $(SIGNOFF_OUT)/early
 
 include flow/flow.mk
 -include murphi/model.mk
@@ -41,10 +51,10 @@ define draw
 endef
 
 picture: place
-	$(call draw,$(FLOW_RESULTS)/3_place.odb,ccp_place)
+	$(call draw,$(FLOW_RESULTS)/3_place.odb,$(CONFIG_NAME)_place)
 
 picture-final: final
-	$(call draw,$(FLOW_RESULTS)/6_final.odb,ccp_final)
+	$(call draw,$(FLOW_RESULTS)/6_final.odb,$(CONFIG_NAME)_final)
 
 # every stage to GDS, the full sign-off run in both modes, the own checks on the final database and the hand-off views.
 # Use make -k, so that one failure leaves the rest to run.
@@ -53,7 +63,7 @@ signoff: signoff-run final-checks handoff
 # the full run records its main figures in runs/signoff.csv, which is committed from it. A release run adds --release.
 SIGNOFF_FLAGS ?= --record
 signoff-run: final
-	signoff run signoff/ccp.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ccp
+	signoff run signoff/$(CONFIG_NAME).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(CONFIG_NAME)
 
 # both run, so that a missed trunk limit does not hide the floorplan check
 final-checks: final

@@ -1,4 +1,4 @@
-FLOW_WORK ?= build/flow
+FLOW_WORK ?= $(BUILD)/flow
 DESIGN_JSON ?= design.json
 FLOW_THREADS ?= 8
 # detailed routing takes about 3 GB a thread on this block (36.7 GB at 12 threads in run R3)
@@ -9,7 +9,10 @@ FLOW_STAMPS = $(FLOW_WORK)/stamps
 # the platform sets DONT_USE_CELLS with '=', so only the command line can add DFFHQx4, which has no scan twin.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+# the derivative's settings file includes flow/config.mk and overrides only what its outline changes
+FLOW_CONFIG = $(if $(VARIANT),flow/$(VARIANT).mk,flow/config.mk)
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
 	WORK_HOME=$(FLOW_WORK) DESIGN_JSON=$(DESIGN_JSON) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 # stage keys
@@ -21,11 +24,13 @@ flow_key = $(shell { echo '$(1)'; sed -n '/^# $(2)/,/^# $(3)/p' flow/config.mk; 
 SYNTH_SOURCES := $(shell python3 -c "import json; d = json.load(open('$(DESIGN_JSON)')); print(d['top'], *d['files'])")
 SYNTH_INPUTS = $(wordlist 2,$(words $(SYNTH_SOURCES)),$(SYNTH_SOURCES)) \
 	constraints/ccp_flow.sdc flow/synth_keep.tcl
-FLOORPLAN_INPUTS = flow/die_size.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl flow/pdn_keepout.tcl
+FLOORPLAN_INPUTS = flow/die_size.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl flow/pdn_keepout.tcl \
+	$(if $(VARIANT),$(FLOW_CONFIG))
 PLACE_INPUTS = flow/pins.tcl flow/scan_stitch.tcl
 CTS_INPUTS = flow/trunk.tcl flow/post_cts.tcl flow/scan_hold.tcl constraints/ccp_flow.sdc
-ROUTE_INPUTS = flow/pre_grt.tcl flow/grt.tcl flow/clock_guides.tcl flow/scan_hold.tcl
-ECO_REPAIR_INPUTS = flow/eco_extract.tcl flow/eco.tcl flow/scan_hold.tcl
+ROUTE_INPUTS = flow/pre_grt.tcl flow/grt.tcl flow/clock_guides.tcl flow/scan_hold.tcl \
+	$(if $(VARIANT),flow/$(VARIANT)_pre_grt.tcl)
+ECO_REPAIR_INPUTS = flow/eco_extract.tcl flow/eco.tcl flow/scan_hold.tcl $(if $(VARIANT),flow/$(VARIANT)_eco.tcl)
 
 SYNTH_KEY := $(call flow_key,$(FLOW_DONT_USE) $(SYNTH_SOURCES),sources,floorplan,$(SYNTH_INPUTS))
 FLOORPLAN_KEY := $(call flow_key,$(SYNTH_KEY),floorplan,placement,$(FLOORPLAN_INPUTS))
@@ -98,7 +103,7 @@ $(ROUTE_STAMP): $(GRT_STAMP)
 # session of its own. Its result stands in for the routed database from here on.
 $(ECO_REPAIR_STAMP): $(ROUTE_STAMP)
 	$(ORFS) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) run RUN_SCRIPT=$(if $(VARIANT),flow/$(VARIANT)_eco.tcl,flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
 	rm -f $(FLOW_STAMPS)/eco_repair.* && touch $(FLOW_STAMPS)/eco_repair.$(ECO_REPAIR_KEY)
 
 $(ECO_STAMP): $(ECO_REPAIR_STAMP)
@@ -117,8 +122,8 @@ $(FINAL_STAMP): $(ECO_STAMP)
 
 # floorplan and scan targets on the placed design
 # stdin is closed, so that a script error ends the session instead of waiting at a prompt
-FLOW_CHECK_INPUTS = CHECK_CONFIG=flow/config.mk CHECK_FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb \
-	CHECK_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v
+FLOW_CHECK_INPUTS = CHECK_CONFIG=$(FLOW_CONFIG) CHECK_FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb \
+	CHECK_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v CHECK_UTILIZATION=$(PLAN_UTILIZATION)
 FLOW_CHECK = $(FLOW_CHECK_INPUTS) CHECK_FEED_DIE='$(FEED_DIE_UM)' openroad -no_init -exit -threads $(FLOW_THREADS)
 
 FLOORPLAN_CHECK_ODB ?= $(FLOW_RESULTS)/3_place.odb

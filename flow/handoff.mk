@@ -1,13 +1,13 @@
-HANDOFF_RESULTS ?= build/flow/results/asap7/ccp/base
+HANDOFF_RESULTS ?= $(BUILD)/flow/results/asap7/ccp/base
 HANDOFF_ODB ?= $(HANDOFF_RESULTS)/6_final.odb
 HANDOFF_GDS ?= $(HANDOFF_RESULTS)/6_final.gds
 # sign-off's parasitics folder (SS.spef, TT.spef, FF.spef) of the same database, or empty to extract them here
 HANDOFF_SPEF_DIR ?=
-HANDOFF_DIR ?= build/handoff
-HANDOFF_WORK ?= build/handoff-work
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_WORK ?= $(BUILD)/handoff-work
 HANDOFF_THREADS ?= 1
 HANDOFF_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
-HANDOFF_COMMITTED ?= views
+HANDOFF_COMMITTED ?= views$(if $(VARIANT),/$(CONFIG_NAME))
 
 # parasitics
 # The platform ships one set of OpenRCX rules (rcx_patterns.rules) with a single model and no separate minimum or

@@ -1,4 +1,4 @@
-# inputs: CHECK_ODB, CHECK_FLOORPLAN_ODB, CHECK_NETLIST, CHECK_CONFIG and CHECK_FEED_DIE
+# inputs: CHECK_ODB, CHECK_FLOORPLAN_ODB, CHECK_NETLIST, CHECK_CONFIG, CHECK_UTILIZATION and CHECK_FEED_DIE
 set failures 0
 
 proc report {ok item detail} {
@@ -18,21 +18,34 @@ proc um {value} {
 }
 
 # targets
-set utilization_target 52.0
+# the plan's utilization of the outline being checked
+if {![info exists ::env(CHECK_UTILIZATION)] || ![string is double -strict $::env(CHECK_UTILIZATION)]} {
+  report 0 "utilization target" "CHECK_UTILIZATION must give the plan's utilization of this outline"
+  set utilization_target 0.0
+} else {
+  set utilization_target $::env(CHECK_UTILIZATION)
+}
 set aspect_target 1.5
 
 # flow settings
+# a derivative's settings file includes flow/config.mk first, and its own settings override those
 set config [dict create]
-if {[catch {open $::env(CHECK_CONFIG)} file]} {
-  report 0 settings "cannot read the flow configuration: $file"
-} else {
+proc read_settings {path} {
+  global config
+  if {[catch {open $path} file]} {
+    report 0 settings "cannot read the flow configuration: $file"
+    return
+  }
   while {[gets $file line] >= 0} {
-    if {[regexp {^export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+    if {[regexp {^include\s+(\S+)\s*$} $line -> included]} {
+      read_settings $included
+    } elseif {[regexp {^export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
       dict set config $name $value
     }
   }
   close $file
 }
+read_settings $::env(CHECK_CONFIG)
 proc setting {name} {
   global config
   return [expr {[dict exists $config $name] ? [dict get $config $name] : "(unset)"}]

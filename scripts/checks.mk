@@ -1,5 +1,5 @@
-CHECKS_RESULTS ?= build/flow/results/asap7/ccp/base
-CHECKS_WORK ?= build/checks
+CHECKS_RESULTS ?= $(BUILD)/flow/results/asap7/ccp/base
+CHECKS_WORK ?= $(BUILD)/checks
 CHECKS_OPENROAD = openroad -no_init -exit -threads 2
 checks_comma := ,
 

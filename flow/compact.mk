@@ -1,0 +1,9 @@
+# ccp_compact: the design of flow/config.mk in an outline a fifth smaller. Only what the outline changes is set here.
+include flow/config.mk
+
+# floorplan
+export CCP_UTILIZATION = 65
+
+# global route
+# repair after global routing to its own slew margin, and the ECO's margin in flow/compact_eco.tcl
+export PRE_GLOBAL_ROUTE_TCL = flow/compact_pre_grt.tcl
