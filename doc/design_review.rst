@@ -176,3 +176,85 @@ Second review
      - The bridge reset of each side is ORed into that side's gate enable after the pace pattern.
      - ``test=reset_fab``
      - R12 (sign-off ``bench``)
+
+Derivative review
+-----------------
+
+The section "Derivative ``ccp_compact``" of the plan was reviewed before the first placement of the derivative, by
+working concrete cases through it on its floorplan database (synthesis and floorplan only).
+Rows marked K1 are covered by the derivative's first placement, tree and global route (``runs/k1_compact_placement.rst``);
+the drop is covered only by the derivative's sign-off run, which has not been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 32 27 18 10
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Run
+   * - D-1
+     - medium
+     - The plan gave 24,841 um2 of free core and 49.6% density, but the placer can use only the rows, 23,119 um2 outside
+       the macros, their halos and the keep-out, so R12's cells fill 53.3% and ``PLACE_DENSITY`` 0.60 leaves 6.7 points.
+     - The plan quotes the row area and that headroom.
+     - global placement overflow and the placed picture
+     - K1
+   * - D-2
+     - medium
+     - The engine band's rows hold about 3,580 um2 of cells at 0.60, and the engine's 8,586 gated flops alone take
+       3,130 um2, so the engine spreads beyond the band and its spokes do not shrink with the outline. The estimate of
+       311 ps rested on that shrink.
+     - The budget keeps R12's stage figures as planning figures until the derivative's own tree levels replace them.
+     - ``make tree-levels VARIANT=compact`` and the trunk report on the final database
+     - K1 (levels); final run open
+   * - D-3
+     - low
+     - The band's track count used 1,150 M2 tracks (the database has 7 a row, 1,072 over 41.4 um) and 7% for the M6
+       straps (they block about 12 of 84 tracks, 14%).
+     - The plan gives 1,072, 862 and 556 tracks, about 1,870 after the 0.25 adjustment.
+     - the global route's overflow map
+     - K1
+   * - D-4
+     - medium
+     - At 24 um the derivative has 138 feed points a net against ``ccp``'s 182, so each carries 1.32 times the current,
+       about 3.15% of drop against the 3% limit, not the 3.0% the plan gave.
+     - M8 pairs every 16 um (230 points a net), about 1.9%, marked as an estimate.
+     - sign-off ``ir`` on the derivative's final database
+     - open
+   * - D-5
+     - low
+     - The plan said the integration notes state the 16 um pitch, but they gave only ``ccp``'s 24 um and die.
+     - ``doc/integration.rst`` has a section for the derivative with its outline and pitch.
+     - this table's commit
+     - none needed
+   * - D-6
+     - low
+     - The drop comment in ``signoff/ccp_compact.toml`` said 24 um, while its feed points are 16 um apart.
+     - The comment says 16 um.
+     - this table's commit
+     - none needed
+   * - D-7
+     - low
+     - The plan said that ``flow/compact.mk`` sets only the utilization, and at the start of the review it did, so the
+       promised slew margins of 25% after global routing and 15% in the ECO were not set.
+     - ``flow/compact.mk`` sets ``PRE_GLOBAL_ROUTE_TCL`` to ``flow/compact_pre_grt.tcl`` and the ECO runs
+       ``flow/compact_eco.tcl``, and the plan says so.
+     - the global route log's repair (K1) and the ECO log's margin line (final run)
+     - K1; final run open
+   * - D-8
+     - low
+     - The plan put the trunk head at the keep-out corner (100.44, 28.08 um), where ``flow/trunk.tcl`` places the head
+       buffers 4 um west and north of it (96.44, 32.08 um).
+     - The plan gives the head buffers' position.
+     - the trunk placement in the tree step's log
+     - K1
+   * - D-9
+     - low
+     - The plan counted 643 fabric pins and ``fab_clk`` on the east edge, but 642 ``fab_*`` pins go east (``fab_rst_n``
+       goes south), 643 with ``fab_clk``.
+     - The plan gives 642 and ``fab_clk``.
+     - the floorplan check's pin sides
+     - K1

@@ -286,3 +286,31 @@ These figures rest on it and are estimates:
 ``fab_rsp_ready`` is the only port that reaches memory pins with no register between, the read enables of the four bridge
 response memories (``u_bridge.u_rsp.u_ram_0`` to ``u_ram_3``).
 The fan-in and fan-out of every other port end at registers only, so its arcs do not rest on a memory's view.
+
+Derivative ``ccp_compact``
+--------------------------
+
+``ccp_compact`` is the same design in a smaller outline, for a top that needs the area.
+Its cell is also named ``ccp``, so a top instantiates one of the two, and its views are built by ``make handoff
+VARIANT=compact`` into ``build/compact/handoff/`` and committed under ``views/ccp_compact/``.
+Everything above holds for it except what follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``ccp_compact``
+   * - outline
+     - 251.10 by 167.40 um
+   * - keep-out
+     - x = 100.44 to 150.66 um, y = 0 to 28.08 um
+   * - supply pins
+     - 23 M7 straps of each net, from y = 0.531 to 166.869 um
+   * - top's M8 strap pairs over the block
+     - every 16 um at most
+
+The pins keep their edges and layers.
+The block draws the same power as ``ccp`` in four fifths of the area, so its drop is analysed with the top's M8 pairs
+every 16 um, and the top must provide at least that.
+Its hand-off views, timing models and insertion delays are given once the derivative has a signed-off final database,
+which it does not have yet.

@@ -640,3 +640,166 @@ gate's force bit and the domain's reset.
 
 The engine drives the tag and data macros of the filter and the cache through ports of ``ccp_snoop_filter`` and
 ``ccp_line_cache`` that the engine's author defines.
+
+Derivative ``ccp_compact``
+--------------------------
+
+``ccp_compact`` is the same RTL, testbench, constraints and limits hardened again in an outline a fifth smaller.
+Its flow settings are ``flow/compact.mk``, which includes ``flow/config.mk`` and sets the utilization and its own repair
+hooks, and every make target builds it with ``VARIANT=compact`` into ``build/compact/``.
+Die, keep-out, macro and pin positions, the grid, the trunk and the trees are computed by the same scripts from the outline.
+Its sign-off configuration is ``signoff/ccp_compact.toml``, with the specification's limits in
+``signoff/ccp_compact.limits.toml``.
+
+Outline and macros
+~~~~~~~~~~~~~~~~~~
+
+``flow/die_size.tcl`` sizes the core for 65% utilization of the synthesized area (10,481 um2 of cells, 1,045 um2 of scan
+growth and 15,359 um2 of macros, the synthesis of R12).
+This gives a core of at least 41,362 um2, so the die is 251.10 x 167.40 um (42,034 um2), within the specification's
+42,100 um2 and 80.3% of ``ccp``'s 52,364 um2.
+The floorplan scripts place the macros as in ``ccp``, and only their coordinates change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``ccp`` (um)
+     - ``ccp_compact`` (um)
+   * - die
+     - 280.26 x 186.84
+     - 251.10 x 167.40
+   * - keep-out (x, then height from the south edge)
+     - 112.10 to 168.16, 31.32
+     - 100.44 to 150.66, 28.08
+   * - data row, 8 x 256x128 (x, y)
+     - 61.61 to 213.09, 102.82 to 186.82
+     - 44.12 to 195.59, 83.38 to 167.38
+   * - bridge columns, 8 x 64x64 (x, y)
+     - 213.09 to 239.20, 74.74 to 186.83
+     - 195.59 to 221.71, 55.30 to 167.39
+   * - filter tags, 4 x 256x34 (x)
+     - 49.25 to 92.10
+     - 37.58 to 80.43
+   * - cache tags, 2 x 256x34 (x)
+     - 188.14 to 209.56
+     - 170.64 to 192.06
+   * - west strip (mesh port), east strip (fabric port)
+     - 61.6, 41.1
+     - 44.1, 29.4
+   * - band between the tag tops and the data row
+     - 60.8
+     - 41.4
+
+The channels inside each macro pair keep their widths (4.428 um for data, 3.564 for tags, 9.396 for the bridge), since
+they follow from the macros' input counts, and the trunk corridors beside the keep-out stay 20 um wide.
+The data row still clears the tag row by more than the 10 um that ``flow/macro_place.tcl`` requires.
+
+Standard cells
+~~~~~~~~~~~~~~
+
+The rows left to standard cells, outside the macros, their 1 um halos and the keep-out, hold 23,119 um2, against
+33,053 um2 in ``ccp``.
+R12's 12,324 um2 of placed cells fill 53.3% of them, against 37.3% in ``ccp``, and cells and taps already fill 51.0% at the
+floorplan.
+``PLACE_DENSITY`` stays 0.60, which leaves 6.7 points over the mean; global placement's overflow on the first placement
+shows whether that is enough.
+The engine band's rows (x 44.1 to 195.6 um, y 43.0 to 82.4 um) hold 5,964 um2, about 3,580 um2 of cells at that density,
+while the 8,586 flops behind the engine gate alone take 3,130 um2.
+The engine therefore spreads into the west strip and round the tag macros, more than it does in ``ccp``, whose band held
+5,345 um2 of cells at the same density.
+
+The 512-bit line path runs from the mesh strip through the engine band between the tag row and the data row to the
+data pairs.
+The macros obstruct M1 to M4 only, so the path reaches its pins over the data row on M5 to M7 as in ``ccp``, and what
+shrinks is the engine band.
+Across the band at the data row's west end (41.4 um), M2, M4 and M6 offer 1,072, 862 and 556 tracks once the M6 straps
+have taken about 14% of M6, about 1,870 after the global router's 0.25 adjustment.
+The same cut in ``ccp`` had 60.8 um, so the horizontal demand per um of the band rises by about 1.5 times.
+This is judged at global routing by the overflow map, and detailed routing starts only with no overflow.
+
+Pins
+~~~~
+
+The mesh port's 786 pins need 113.2 um of the west edge at the placer's minimum of three M4 tracks (0.144 um), 68% of
+its 167.40 um (61% in ``ccp``).
+The fabric port's 642 pins and ``fab_clk`` need 92.6 um of the east edge, 55% of it.
+Clocks, resets and scan keep their 17 um corridors beside the keep-out on the south edge.
+
+Clock trunk and budget
+~~~~~~~~~~~~~~~~~~~~~~
+
+The trunk's head buffers stand 4 um west and north of the keep-out's north-west corner (96.44, 32.08 um), and each arm
+runs horizontally first to its gate at the middle of the bounding box of its tops.
+Arms shrink with the outline (0.896), so the bridge's, the longest, falls from 182 um to about 163 um and keeps two
+segments under ``CCP_TRUNK_SEGMENT`` (100 um).
+The spokes below the engine gate do not shrink with the outline, because the engine spreads beyond its band (above), so
+the budget keeps R12's stage figures as the derivative's planning figures until the tree levels of its first placement
+(``make tree-levels VARIANT=compact``) replace them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Budget (ps)
+     - ``ccp``, R12 (ps)
+     - ``ccp_compact``, planning figure (ps)
+   * - root mux and arm to the gate input
+     - 115
+     - 106
+     - 106
+   * - gate
+     - 20
+     - 20
+     - 20
+   * - root
+     - 28
+     - 28
+     - 28
+   * - spoke and its wire
+     - 45
+     - 74
+     - 74
+   * - top and its wire
+     - 35
+     - 42
+     - 42
+   * - middle and its wire
+     - 32
+     - 28
+     - 28
+   * - leaf and its wire
+     - 32
+     - 31
+     - 31
+   * - insertion, latest register
+     - 350
+     - 329.2
+     - 329
+
+Skew is set by the engine's spread below its gate and should stay near ``ccp``'s 63.7 ps, against the limit of 80 ps.
+The trunk report must pass at the slow, typical and fast corners on the final database, as for ``ccp``.
+
+Hold and slew
+~~~~~~~~~~~~~
+
+Hold repair keeps its margins (20 ps after the tree and after global routing, 15 ps in the ECO, 10 ps on shift paths
+between registers), and the memory channels keep room for five hold buffers an input.
+The denser core shortens wires, so neither data nor clock slew should rise above ``ccp``'s, but ``ccp`` signs off with
+0.319 ns of data pin slew against 0.32 ns and 56.6 ps of clock pin slew against 60 ps at TT.
+``ccp_compact`` therefore repairs slew to its own margins, 25% under the limit after global routing (20% in ``ccp``)
+and 15% in the ECO (10%), so that its final figures leave at least 5% to the limit.
+Leaves keep at most 36 registers within 32 um.
+
+Grid and drop
+~~~~~~~~~~~~~
+
+The grid is ``ccp``'s (``flow/pdn.tcl``): 23 M7 straps of each net at 10.8 um over the 251.10 um width.
+``ccp`` is fed at 182 points a net (26 straps by 7 rows of M8 pairs 24 um apart).
+At that pitch the derivative would have 138 (23 by 6), so each point would carry 1.32 times the current, which takes
+R12's 2.39% to about 3.15%, over the limit.
+``ccp_compact`` is therefore fed by M8 pairs every 16 um (``FEED_TOP_PITCH_UM`` in ``scripts/signoff.mk``), 230 points a
+net (23 by 10), 0.79 times the current per point, which gives an estimate of about 1.9%.
+The rails and the M5 and M6 straps carry 1.25 times ``ccp``'s current density whatever the M8 pitch, so this figure is an
+estimate until the derivative's own drop analysis.
+``doc/integration.rst`` states the 16 um pitch as a requirement on the top.
