@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# function checks, the bench selftest and the selftest of the RTL checks beside the flow through placement, then the
-# checks on the placed design
+# function checks, the bench selftest and the selftest of the RTL checks beside the flow through placement of both
+# configurations, then the checks on the placed designs
 set -u
 cd "$(dirname "$0")/.."
 out=build/ci
@@ -66,15 +66,22 @@ start function signoff run signoff/ccp.toml -j "$FUNCTION_CORES" --only lock,des
 start bench-selftest make bench-selftest
 start checks-selftest-rtl make checks-selftest-rtl
 start place make place FLOW_THREADS="$FLOW_THREADS"
+start place-compact make VARIANT=compact place FLOW_THREADS="$FLOW_THREADS"
 start eco-route-case make eco-route-case
 finish checks-selftest-rtl
 finish eco-route-case
 finish place
 place_status=$?
+finish place-compact
+compact_status=$?
 
 # The placed design is only read from here on, and each step writes to a folder of its own. The selftests of the own
 # checks are independent of one another. The two scan shift simulations take longest, on one thread each, and three
-# more jobs of two threads end the other selftests well inside them.
+# more jobs of two threads end the other selftests well inside them. The derivative's floorplan and scan check runs on
+# its own placement beside them.
+if [ $compact_status -eq 0 ]; then
+  start floorplan-compact make VARIANT=compact floorplan-check FLOW_THREADS=2
+fi
 if [ $place_status -eq 0 ]; then
   start early make early
   start floorplan make floorplan-check FLOW_THREADS=2
@@ -88,6 +95,11 @@ else
   for name in early floorplan floorplan-bad checks-selftest; do
     not_run $name
   done
+fi
+if [ $compact_status -eq 0 ]; then
+  finish floorplan-compact
+else
+  not_run floorplan-compact
 fi
 
 finish bench-selftest
