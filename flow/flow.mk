@@ -131,8 +131,8 @@ FLOORPLAN_CHECK_ODB ?= $(FLOW_RESULTS)/3_place.odb
 floorplan-check: $(PLACE_STAMP)
 	CHECK_ODB=$(FLOORPLAN_CHECK_ODB) $(FLOW_CHECK) scripts/check_floorplan.tcl < /dev/null
 
-# the check must fail on a placed design with a cell moved into the keep-out and a data macro turned, and on feed
-# points made for another die
+# the check must fail on a placed design with a cell moved into the keep-out and a data macro turned, on feed
+# points made for another die, and against the other outline's utilization
 floorplan-check-bad: $(PLACE_STAMP)
 	mkdir -p $(FLOW_WORK)/check
 	CASE_IN=$(FLOW_RESULTS)/3_place.odb CASE_OUT=$(FLOW_WORK)/check/bad.odb \
@@ -141,6 +141,10 @@ floorplan-check-bad: $(PLACE_STAMP)
 	CHECK_ODB=$(FLOW_RESULTS)/3_place.odb $(FLOW_CHECK_INPUTS) CHECK_FEED_DIE='280 186.84' \
 	  openroad -no_init -exit -threads $(FLOW_THREADS) scripts/check_floorplan.tcl < /dev/null > $(FLOW_WORK)/check/feed_die.log 2>&1 || true
 	grep -q '^FAIL feed-point die' $(FLOW_WORK)/check/feed_die.log
+	CHECK_ODB=$(FLOW_RESULTS)/3_place.odb $(FLOW_CHECK_INPUTS) CHECK_UTILIZATION=$(if $(VARIANT),52,65) \
+	  CHECK_FEED_DIE='$(FEED_DIE_UM)' openroad -no_init -exit -threads $(FLOW_THREADS) scripts/check_floorplan.tcl \
+	  < /dev/null > $(FLOW_WORK)/check/utilization.log 2>&1 || true
+	grep -q '^FAIL floorplan settings' $(FLOW_WORK)/check/utilization.log
 
 # clock arrival at each level of the trees below the gates (slow corner), on the tree step's database before repair
 TREE_LEVELS_ODB ?= 4_1_tree.odb

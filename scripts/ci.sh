@@ -81,6 +81,7 @@ compact_status=$?
 # its own placement beside them.
 if [ $compact_status -eq 0 ]; then
   start floorplan-compact make VARIANT=compact floorplan-check FLOW_THREADS=2
+  start floorplan-bad-compact make VARIANT=compact floorplan-check-bad FLOW_THREADS=2
 fi
 if [ $place_status -eq 0 ]; then
   start early make early
@@ -98,8 +99,10 @@ else
 fi
 if [ $compact_status -eq 0 ]; then
   finish floorplan-compact
+  finish floorplan-bad-compact
 else
   not_run floorplan-compact
+  not_run floorplan-bad-compact
 fi
 
 finish bench-selftest
