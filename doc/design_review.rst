@@ -216,7 +216,7 @@ the drop is covered only by the derivative's sign-off run, which has not been ma
        straps (they block about 12 of 84 tracks, 14%).
      - The plan gives 1,072, 862 and 556 tracks, about 1,870 after the 0.25 adjustment.
      - the global route's overflow map
-     - K1
+     - K1 (see D-10)
    * - D-4
      - medium
      - At 24 um the derivative has 138 feed points a net against ``ccp``'s 182, so each carries 1.32 times the current,
@@ -242,8 +242,8 @@ the drop is covered only by the derivative's sign-off run, which has not been ma
        promised slew margins of 25% after global routing and 15% in the ECO were not set.
      - ``flow/compact.mk`` sets ``PRE_GLOBAL_ROUTE_TCL`` to ``flow/compact_pre_grt.tcl`` and the ECO runs
        ``flow/compact_eco.tcl``, and the plan says so.
-     - the global route log's repair (K1) and the ECO log's margin line (final run)
-     - K1; final run open
+     - the repair after global routing and the ECO log's margin line
+     - open (K1 stopped before that repair)
    * - D-8
      - low
      - The plan put the trunk head at the keep-out corner (100.44, 28.08 um), where ``flow/trunk.tcl`` places the head
@@ -258,3 +258,13 @@ the drop is covered only by the derivative's sign-off run, which has not been ma
      - The plan gives 642 and ``fab_clk``.
      - the floorplan check's pin sides
      - K1
+   * - D-10
+     - high
+     - Found by K1's global route, not by the review: the bridge columns come down to y = 55.30 um in the shorter die
+       (74.74 um in ``ccp``), leaving 13.3 um between the cache tags' tops and the bridge where ``ccp`` has 32.7 um. The
+       engine's traffic to the bridge and the fabric port passes east there, and global routing stops with 968 tracks
+       of overflow, 90 of the 143 reported in the 25 um squares at x 175 to 200 um, y 25 to 75 um.
+     - Open. The next floorplan must clear the bridge columns' span of the cache tags, or start the columns higher, and
+       the plan must count the tracks through that corner.
+     - the global route's overflow map
+     - K1 (fails); fix open

@@ -55,8 +55,8 @@ Sign-off's ``rebuilt`` check compares the committed files with the ones in ``bui
 builds first.
 The abstract must be equal, and the Liberty figures must agree within 1% or 0.5 ps.
 The committed views of release 1.1 were written from the final database of run R12 (a clean checkout of e49d9e9, see
-``runs/r12_fourth_tree.rst``), which a run from a clean checkout of the release commit builds again
-(``runs/v1_1_release.rst``).
+``runs/r12_fourth_tree.rst``), which a run from a clean checkout of the release commit must build again; that
+release run has not yet been completed (``runs/r13_release_attempt.rst``).
 GDS, netlist, parasitics and constraints are built and never committed.
 
 Timing models
@@ -127,7 +127,7 @@ hand-off delays are:
      - budget - early arrival
 
 Each hand-off file states the arrivals at its reference registers in a comment above the delays that use them.
-The figures of release 1.1, read from the hand-off files of the release run, are listed in ``runs/v1_1_release.rst``.
+The figures of release 1.1 will be read from the hand-off files of its release run, which has not yet been completed.
 
 The sign-off helper also sets every clock propagated once the tree is built, and the hand-off files say so in a
 ``set_propagated_clock`` of their own.
@@ -255,7 +255,7 @@ At the slow corner the mean arrival of ``core_clk`` is 292.5 ps over the mesh re
 The specification allows at most 350 ps of insertion and 80 ps of skew for each clock, and both clocks meet these limits at
 every corner.
 The means of each corner and the arrivals at the reference registers, which set the port budgets, are in each hand-off SDC
-file and in ``runs/v1_1_release.rst``.
+file.
 
 The mesh must follow the link rules of the specification: after a core reset it completes or cancels every transaction and
 snoop that was open with the port, and drops the port from its directory, before it acknowledges the transmit link or

@@ -717,6 +717,8 @@ Across the band at the data row's west end (41.4 um), M2, M4 and M6 offer 1,072,
 have taken about 14% of M6, about 1,870 after the global router's 0.25 adjustment.
 The same cut in ``ccp`` had 60.8 um, so the horizontal demand per um of the band rises by about 1.5 times.
 This is judged at global routing by the overflow map, and detailed routing starts only with no overflow.
+The first placement (K1) overflowed at global routing, not in this cut but at the band's east end, where the bridge
+columns come down to 13.3 um above the cache tags (``doc/design_review.rst``, D-10); that corner's floorplan is open.
 
 Pins
 ~~~~

@@ -2,6 +2,7 @@ Runs
 ====
 
 Each run that decided something has a record beside this table.
+Runs named K are of the derivative ``ccp_compact`` (``make VARIANT=compact``).
 Flow runs use OpenROAD-flow-scripts with the configuration in ``flow/`` (6 threads up to run C1, 8 from placement and 12
 for detailed routing in runs R1 to R4), and timing at placement is the slow corner with ideal clocks, 5% derate and the locked
 uncertainty.
@@ -363,6 +364,26 @@ Function runs are ``signoff run signoff/ccp.toml --only lock,design,bench,mutant
      -
      -
      - ``m1_models.rst``
+   * - R13
+     - c346311, clean clone
+     - release run of 1.1, stopped in the first pass of detailed routing; the tree and global route repeat R12's
+     -
+     -
+     - +21.7 after the tree step (slow)
+     -
+     -
+     - hold buffers 2,790, 542, 176 and 303, as R12
+     - ``r13_release_attempt.rst``
+   * - K1
+     - 7382b7d, ``VARIANT=compact``
+     - ``ccp_compact`` placement, tree and global route, which fails with congestion
+     - +33.0 after the tree step (slow)
+     - 0
+     - +23.3 after the tree step (slow)
+     - 968 (GRT-0116 after 30 extra iterations)
+     -
+     - 251.10 x 167.40 um, 65.5% placed; tree 351.7 ps on placement estimates
+     - ``k1_compact_placement.rst``
 
 Stage times
 -----------
@@ -390,6 +411,10 @@ unless the row says otherwise.
      - Steps passed
      - Time
      - Beside it
+   * - 5377e07
+     - 11 of 11, ``ccp_compact``'s placement (1,597 s) and floorplan and scan check among them
+     - 2,175 s
+     - K1's global route at 8 threads
    * - 38b0cb8
      - 9 of 9
      - 780 s
@@ -439,4 +464,4 @@ unless the row says otherwise.
      - 19 minutes 54 seconds
      - a sign-off run
 
-The last stop's CI at 5e42d9a passed in 618 s.
+The CI of the stop at 5e42d9a passed in 618 s.

@@ -11,9 +11,12 @@ It is one flat ASAP7 block of 280.26 x 186.84 um with 22 SRAM macros, a clock tr
 ## Status
 
 Release 1.1 carries the final database of run R12 (a clean checkout of e49d9e9, `runs/r12_fourth_tree.rst`), which gives **SIGNOFF PASS** from `signoff run signoff/ccp.toml` in both modes at every corner (29 checks), and on which every own check passes, the trunk report at the slow, typical and fast corners included.
-`signoff/pending` has no row.
-The release run, one `make -k signoff SIGNOFF_FLAGS=--release` from a clean checkout of the release commit, is recorded in `runs/v1_1_release.rst`.
-A derivative in a smaller outline, `ccp_compact`, has its locked limits in `signoff/ccp_compact.limits.toml` and is not yet built.
+`signoff/pending` has no row, and `make -pn` at the head gives `ccp` the nine stage keys of R12 (e49d9e9) and c346311, so the derivative's files change nothing that `ccp` builds.
+Release 1.1 is not yet released: its release run from a clean checkout of c346311 (R13, `runs/r13_release_attempt.rst`) repeated R12's stage keys and figures through the tree and global routing, and was stopped in detailed routing, because on this machine a release run needs six to seven hours and must start a working session on its own.
+
+The derivative `ccp_compact`, the same design in an outline a fifth smaller (251.10 x 167.40 um, `make VARIANT=compact`), is **not signed off**.
+Its plan and review are in `doc/plan.rst` and `doc/design_review.rst` (D-1 to D-10).
+Its first placement (K1, `runs/k1_compact_placement.rst`) passes the floorplan and scan check and meets setup and hold after the tree step, but global routing stops with 968 tracks of overflow at the east end of the engine band, where the bridge columns come down to 13.3 um above the cache tags (D-10), and its clock tree arrives at 351.7 ps on placement estimates, about 30 ps later than `ccp`'s at that stage. The derivative's floorplan is therefore open, and it has not been routed.
 
 Weaknesses that stay listed:
 
@@ -22,6 +25,7 @@ Weaknesses that stay listed:
 - Sign-off's DRC runs the deck on 111 of the die's 551 windows, as the tool draws them. A second draw (`--seed 7`, on R5's database) also passed, and the windows that neither draw took are unchecked.
 - The global router takes the clock layer range as a preference, so `flow/clock_guides.tcl` moves the clock guides above the leaves to M6 and M7 after global routing.
 - Clock pin slew at TT (56.6 of 60 ps) and data pin slew (0.319 of 0.32 ns) in R12 lie near their limits.
+- Two comments in files that `ccp`'s stage keys hash are out of date and stay so that those keys stay unchanged: `flow/post_cts.tcl` says that balancing stops within half a buffer, where the code stops within one delay step (20 ps), and the ECO part of `flow/config.mk` says that setup is kept at 0, where `flow/eco.tcl` repairs to 10 ps.
 
 Timing, power and drop figures with an SRAM on their path rest on the fakeram macros' typical-only views and are estimates.
 
@@ -30,7 +34,7 @@ Timing, power and drop figures with an SRAM on their path rest on the fakeram ma
 | Release | Commit | Database | Verdict | Open rows |
 | --- | --- | --- | --- | --- |
 | 1.0 | a572ffc | R5 (clean checkout of 3dfa362) | SIGNOFF PASS with `--release` (`runs/v1_release.rst`); the project's trunk report fails (`core_clk` 410.4 ps insertion, 99.7 ps skew, slow) | trunk report |
-| 1.1 | the commit that adds this row | R12 (clean checkout of e49d9e9) | release run in `runs/v1_1_release.rst` | none |
+| 1.1 | c346311 (documents of the release) | R12 (clean checkout of e49d9e9) | not yet released: R12 gave SIGNOFF PASS with `--record`; the release run R13 was stopped (`runs/r13_release_attempt.rst`) | none |
 
 No document rests on a git tag: each release is named by its commit here and in its record.
 
@@ -77,9 +81,10 @@ Every stage is redone only when its inputs' content changes.
 
 | Command | Does |
 | --- | --- |
-| `make ci` | the test command that `.ci/run` calls: bench, design rules, coverage and mutants through `signoff`, the flow through placement, `signoff run --early` on the placed database, the floorplan and scan check, the ECO route case, and the self-tests of the own checks and of the bench |
+| `make ci` | the test command that `.ci/run` calls: bench, design rules, coverage and mutants through `signoff`; for `ccp` the flow through placement, `signoff run --early` on the placed database, the floorplan and scan check with its failing case, and the self-tests of the own checks; for `ccp_compact` the flow through placement and its floorplan and scan check with its failing cases; the ECO route case and the bench's self-test |
 | `make -k signoff` | every flow stage to GDS, the full `signoff run` (`SIGNOFF_FLAGS`, `--record` by default, `--release` for a release), the own checks on the final database and the hand-off views; from an empty build folder about 3.5 hours on 15 cores at `-j 5` with `SIGNOFF_FLAGS="--record -j 10"` (R12, not counting its 26-minute hold) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | single flow stages into `build/flow/` |
+| `VARIANT=compact` with any target | the same for `ccp_compact`, into `build/compact/`, with `signoff/ccp_compact.toml` and `views/ccp_compact/` |
 | `make handoff`, `make handoff-commit` | the hand-off views of `doc/integration.rst` into `build/handoff/`, and the LEF and Liberty views copied to `views/` |
 | `make checks`, `make floorplan-check` | the own checks on the latest database |
 | `make hold-classes`, `make tree-levels` | hold misses by class, and clock arrivals at each tree level |
