@@ -411,6 +411,10 @@ unless the row says otherwise.
      - Steps passed
      - Time
      - Beside it
+   * - f761261
+     - 12 of 12, both placements (1,493 and 1,549 s) and ``ccp_compact``'s floorplan check and its failing cases among them
+     - 2,053 s
+     - nothing, at the default threads (8 flow threads each, 4 sign-off cores, 3 bench jobs)
    * - 5377e07
      - 11 of 11, ``ccp_compact``'s placement (1,597 s) and floorplan and scan check among them
      - 2,175 s
