@@ -36,7 +36,7 @@ Opcode and field encodings are given in ``rtl/ccp_pkg.sv`` and repeated in the f
      - in
      - 1
      -
-     - fabric clock, 400 MHz, asynchronous to ``core_clk``
+     - fabric clock, at most 400 MHz, asynchronous to ``core_clk``
    * - ``core_rst_n``
      - in
      - 1
@@ -255,6 +255,9 @@ Fields are listed from the most significant bit.
 ``state`` encodes a cache state as I (0), SC (1), UC (2) or UD (3).
 ``dataid`` is 0 for beat 0 and 1 for beat 1, and the two beats of a line are always sent in that order on consecutive flits of
 their channel, though other channels may interleave.
+Bit n of ``be`` enables byte n of its beat, data[8n+7:8n].
+Fields that an opcode does not use are zero, for example ``dbid`` and ``pass_dirty`` of SnpResp, and ``dbid``,
+``pass_dirty`` and ``state`` of CompAck and CfgAck.
 
 .. list-table::
    :header-rows: 1
@@ -446,6 +449,7 @@ drain responses (see Ordering for what waits on it).
      - store the bytes whose strobes are set, two data beats
 
 Store data is sent on ``fab_wdat`` in the order of the store requests, two beats each, with ``fab_wdat_last`` on beat 1.
+Strobe bit n enables byte n of its beat, data[8n+7:8n].
 The port accepts a data beat only for a store request that it has accepted, at the earliest in the same cycle as that
 request.
 ``fab_wdat_ready`` can also be low while the write-data crossing is nearly full.
@@ -596,7 +600,7 @@ Fabric requests
        merged by a later lookup once its data is present; a fill granted SC is installed S and the store then issues
        CleanUnique
 
-A ReadShared or ReadOnce that misses on a line whose filter entry holds only a fabric copy uses that entry.
+A fabric request that misses on a line whose filter entry holds only a fabric copy uses that entry.
 ReadOnce data is the line's value at its lookup.
 A store's write completion is sent after its bytes are merged.
 Fabric requests are looked up in the order in which the port accepted them.
@@ -687,8 +691,9 @@ These are the cases in which two requests meet on one line or one resource, with
    * - invalidation and words of other lines toward the fabric
      - a snoop's invalidation may pass older words of other lines, so that it is not held behind a paced stream
    * - snoop of a line whose filter entry is being evicted (invalidation pushed, Evict not yet sent)
-     - the snoop pushes a second invalidation and its response waits for it, so the fabric must accept an invalidation of a
-       line it no longer holds
+     - the response follows that invalidation into the crossing; while it is still inside the port, the snoop pushes a
+       second invalidation and its response waits for it, so the fabric must accept an invalidation of a line it no longer
+       holds
    * - two fabric requests to one line
      - served in the order accepted
    * - fabric requests to different lines
@@ -736,21 +741,24 @@ The rates that follow are measured by the workload run of the testbench.
      - 50
    * - fabric reads that hit, copy already recorded
      - 50, because lookups other than snoops are issued at most every other cycle; the fabric port's beat rate (one line
-       in 5 ns, about 4.25 ``core_clk`` cycles) bounds the sustained rate further
+       in 5 ns at 400 MHz, about 4.25 ``core_clk`` cycles) bounds the sustained rate further
 
 A snoop is answered within 7 ``core_clk`` cycles, port register to port register.
 Edge 0 is the rising edge at which the port samples ``mesh_rxsnp_flitv`` high, and the bound is met when the output register
 that drives the last flit of the response (the SnpResp, or beat 1 of SnpRespData) is loaded at or before edge 7.
 The bound holds without contention, whether the port was idle or busy and with any PACE setting.
 Without contention means that no older snoop waits in the snoop queue, no older lookup of the same set is in flight, the port
-holds at edge 0 a credit on the response channel (two on ``txdat`` for data), and the stream toward the fabric has room for
-an invalidation.
+holds at edge 0 a credit on the response channel (two on ``txdat`` for data), the crossing has room for an invalidation, and
+no older word of the snoop's line waits to enter it.
 Fabric requests and tracker work in other sets do not delay a snoop beyond the bound.
 
-``TRACKER_DEPTH`` is 8 in this implementation.
+``TRACKER_DEPTH`` is 8 to 24, and 8 in the delivered block.
 Up to that many transactions are open at once, and a fill whose victim must be written back or evicted shares the entries
-with that victim's transaction, so at least 6 fills can be open at once.
-The sustained fill rate is about that many lines per mesh round trip.
+with that victim's transaction.
+At least ``TRACKER_DEPTH`` - 2 fills can be open at once when the home completes each victim's transaction promptly, and
+``TRACKER_DEPTH`` / 2 when every fill has a victim that stays open as long as the fill.
+The sustained fill rate is at least 80% of ``TRACKER_DEPTH`` lines per mesh round trip without victims, and 70% when every
+fill has a clean victim that the home completes at once.
 
 Resets
 ------
@@ -765,7 +773,11 @@ Core reset
 While ``core_rst_n`` is low and until initialization ends, the port holds ``mesh_txlinkactivereq``,
 ``mesh_rxlinkactiveack``, every ``flitv`` and every ``lcrdv`` low, and ``fab_req_ready`` low.
 After release the port clears every tag of the cache and filter, which takes 256 ``core_clk`` cycles, and then requests the
-transmit link and acknowledges the receive link.
+transmit link and acknowledges the receive link within 260 ``core_clk`` cycles of the release of ``core_rst_n``.
+The bound counts the first ``core_clk`` edge after the release as edge 1 and is met when the registers that drive
+``mesh_txlinkactivereq`` and ``mesh_rxlinkactiveack`` are loaded at or before edge 260.
+If the mesh requests the receive link later, ``mesh_rxlinkactiveack`` is loaded at the second ``core_clk`` edge after
+``mesh_rxlinkactivereq`` rises.
 ``fab_req_ready`` rises once the tags are clear.
 
 A core reset alone, with ``fab_clk`` running and ``fab_rst_n`` high, also does the following on the fabric side.
@@ -779,12 +791,13 @@ after ``core_rst_n`` falls.
 * A status word with code 1 is sent on ``fab_rsp`` as the first word after the bridge has restarted.
   It cancels every outstanding fabric id, and tells the fabric that its shared copies are no longer recorded, so the fabric
   must drop them.
-* ``fab_req_ready`` rises after that status word has been sent and the tags are clear.
+* ``fab_req_ready`` rises after that status word has been taken and the tags are clear.
 
 Fabric reset
 ~~~~~~~~~~~~
 
 While ``fab_rst_n`` is low, ``fab_req_ready``, ``fab_wdat_ready`` and ``fab_rsp_valid`` are low.
+``fab_clk`` may stop while ``fab_rst_n`` is low.
 The fabric must stop using every shared copy that it holds when ``fab_rst_n`` is asserted.
 A fabric reset alone, with ``core_clk`` running and ``core_rst_n`` high, does the following on the core side.
 
@@ -806,8 +819,11 @@ Both resets
 
 With both resets asserted, the port starts as after a core reset, with no status word for the fabric reset.
 A status word with code 1 is sent once both are released.
-Code 1 also replaces code 2 when a core reset starts during a fabric reset or during the tag walk, and when a code 2 word is
-already presented as a core reset starts, a code 1 word follows it.
+Code 1 replaces code 2 when a core reset starts during a fabric reset, and when a fabric reset starts during the tag walk or
+before a code 1 word has been taken, in which case code 1 is sent again.
+A core reset that starts during the tag walk of another, or before its code 1 word has been taken, gives one or two code 1
+words.
+A code 2 word may still be presented in the ``fab_clk`` edges before ``fab_req_ready`` falls, and a code 1 word follows it.
 
 Both sides of the bridge stop before either side clears its pointers, and restart with empty pointers, so no stale or
 repeated word crosses after any reset.
