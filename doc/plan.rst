@@ -3,7 +3,8 @@ Fabric coherence port: plan
 
 The fabric coherence port (level and top module ``ccp``) joins one half of the on-die FPGA fabric to the CPU mesh.
 It holds a 32 KiB line cache and a snoop filter for the fabric, answers the home's snoops for every line that the cache or
-the fabric holds, and moves lines between ``core_clk`` (850 MHz) and ``fab_clk`` (400 MHz) through a bisynchronous bridge.
+the fabric holds, and moves lines between ``core_clk`` (850 MHz) and ``fab_clk`` (at most 400 MHz) through a bisynchronous
+bridge.
 It is hardened once, flat, in ASAP7 with the 7.5-track cells, and is signed off by ``signoff run signoff/ccp.toml``.
 What is seen at the ports is specified in ``doc/interface.rst``.
 Each measured figure names its run, and those of the built design come from run R12 (``runs/r12_fourth_tree.rst``),

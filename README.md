@@ -1,7 +1,7 @@
 # Crabapple-CCP: fabric coherence port
 
 `ccp` joins one half of the on-die FPGA fabric to the CPU mesh.
-It keeps a 32 KiB, 2-way line cache and a 4-way snoop filter for the fabric, speaks a CHI-style protocol to the mesh's home on `core_clk` (850 MHz), answers the home's snoops for every line that the cache or the fabric holds, and carries lines to and from the fabric on `fab_clk` (400 MHz) through a bisynchronous bridge.
+It keeps a 32 KiB, 2-way line cache and a 4-way snoop filter for the fabric, speaks a CHI-style protocol to the mesh's home on `core_clk` (850 MHz), answers the home's snoops for every line that the cache or the fabric holds, and carries lines to and from the fabric on `fab_clk` (at most 400 MHz) through a bisynchronous bridge.
 It is one flat ASAP7 block of 280.26 x 186.84 um with 22 SRAM macros, a clock trunk with six regional gates and eight scan chains.
 
 ![final ccp](runs/ccp_final.png)
