@@ -65,9 +65,10 @@ module ccp_bridge_rsp (
   assign take = frsp_valid && frsp_ready;
   assign push = take && core_run && !skip_q;
 
-  // a read whose first word was dropped while the bridge was stopped loses the rest of its words too
+  // A read whose first word was dropped while the bridge was stopped loses the rest of its words too. Both flags are
+  // cleared with the pointers, because after a fabric reset the engine drops the rest of an open read unoffered.
   always_ff @(posedge clk_bridge) begin
-    if (core_rst) begin
+    if (core_rst || core_clear) begin
       group_open_q <= 1'b0;
     end else if (take) begin
       group_open_q <= !frsp.last;
@@ -75,7 +76,7 @@ module ccp_bridge_rsp (
   end
 
   always_ff @(posedge clk_bridge) begin
-    if (core_rst || (take && frsp.last)) begin
+    if (core_rst || core_clear || (take && frsp.last)) begin
       skip_q <= 1'b0;
     end else if (!core_run && (group_open_q || (take && !frsp.last))) begin
       skip_q <= 1'b1;
