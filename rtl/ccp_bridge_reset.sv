@@ -32,6 +32,7 @@ module ccp_bridge_reset (
   logic [1:0] core_state_q;
   logic [1:0] core_state_next;
   logic [1:0] clear_count_q;
+  logic stop_q;
   logic fab_cause_q;
   logic fab_orphan_q;
   logic fab_rst_n_seen;
@@ -75,7 +76,7 @@ module ccp_bridge_reset (
 
   ccp_sync u_core_stop_sync (
     .clk (clk_fab),
-    .d   (core_state_q[0]),
+    .d   (stop_q),
     .q   (core_stop_seen)
   );
 
@@ -95,7 +96,7 @@ module ccp_bridge_reset (
         end
       end
       CORE_HALT: begin
-        if (fab_ack_seen) begin
+        if (stop_q && fab_ack_seen) begin
           core_state_next = CORE_CLEAR;
         end
       end
@@ -110,6 +111,17 @@ module ccp_bridge_reset (
         end
       end
     endcase
+  end
+
+  // The handshake is four-phase across a core reset too. A reset in CORE_RELEASE, while the acknowledge of the
+  // previous stop is still high, raises stop only after that acknowledge has fallen, because a slow fab_clk can
+  // miss a stop that is dropped again on the stale acknowledge.
+  always_ff @(posedge clk_core) begin
+    if (core_rst) begin
+      stop_q <= stop_q || !fab_ack_seen;
+    end else begin
+      stop_q <= (core_state_next == CORE_HALT || core_state_next == CORE_CLEAR) && (stop_q || !fab_ack_seen);
+    end
   end
 
   // the clear is held for four clocked edges, which also gives the engine time to raise orphans_left

@@ -88,8 +88,8 @@ reason = "Gray pointers of the three bridge FIFOs, each bit through a two-flop c
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bridge.u_reset.core_state_q[0]", "u_bridge.u_reset.fab_state_q[1]", "u_bridge.u_reset.fab_request_q"]
-reason = "stop, acknowledge and request flags of the bridge reset handshake, each a single register. Stop and acknowledge are held until the other side answers, and the request lasts as long as the fab reset, at least two fab_clk cycles."
+from = ["u_bridge.u_reset.stop_q", "u_bridge.u_reset.fab_state_q[1]", "u_bridge.u_reset.fab_request_q"]
+reason = "stop, acknowledge and request flags of the bridge reset handshake, each a single register. Stop and acknowledge are held until the other side answers, across a core reset too, and only a fab reset drops the acknowledge early. The request lasts as long as the fab reset, at least two fab_clk cycles."
 
 # levels toward the fab domain
 [[crossing]]
