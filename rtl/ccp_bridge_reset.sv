@@ -34,7 +34,6 @@ module ccp_bridge_reset (
   logic [1:0] clear_count_q;
   logic stop_q;
   logic fab_cause_q;
-  logic fab_orphan_q;
   logic fab_rst_n_seen;
   logic fab_reset_seen;
   logic fab_request_seen;
@@ -124,13 +123,12 @@ module ccp_bridge_reset (
     end
   end
 
-  // the clear is held for four clocked edges, which also gives the engine time to raise orphans_left
+  // the clear is held for four clocked edges
   always_ff @(posedge clk_core) begin
     if (core_rst) begin
       core_state_q <= CORE_HALT;
       clear_count_q <= 2'd0;
       fab_cause_q <= 1'b0;
-      fab_orphan_q <= 1'b0;
     end else begin
       core_state_q <= core_state_next;
       if (core_state_q != CORE_CLEAR) begin
@@ -139,14 +137,15 @@ module ccp_bridge_reset (
         clear_count_q <= clear_count_q + 2'd1;
       end
       fab_cause_q <= (core_state_next != CORE_RUN) && (fab_cause_q || fab_cause_now);
-      fab_orphan_q <= (core_state_q == CORE_HALT) && (core_state_next == CORE_CLEAR) && (fab_cause_q || fab_cause_now);
     end
   end
 
   assign core_run = (core_state_q == CORE_RUN) && !core_cause;
   assign core_clear = (core_state_q == CORE_CLEAR);
   assign core_busy = (core_state_q != CORE_RUN);
-  assign fab_orphan = fab_orphan_q;
+  // Orphans are marked from the cycle in which the fab reset is seen until the bridge runs again, while the bridge
+  // drops every word. A level is used because the engine clock can still be gated in the first cycles.
+  assign fab_orphan = fab_cause_now || fab_cause_q;
 
   // fab side stops, clears once the core side has stopped, acknowledges and runs
   assign fab_cause = fab_rst | core_reset_seen | core_stop_seen;
