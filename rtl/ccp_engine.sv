@@ -268,10 +268,15 @@ module ccp_engine #(
     end
   end
 
+  // freq is the slot at the bridge's read pointer, which the fabric side may be writing until
+  // freq_valid rises, so it is loaded only on a push
   always_ff @(posedge clk_engine) begin
     if (fabric_issue) begin
-      fabric_head_q <= fabric_valid1_q ? fabric_next_q : freq;
-      fabric_next_q <= freq;
+      if (fabric_valid1_q) begin
+        fabric_head_q <= fabric_next_q;
+      end else if (fabric_push) begin
+        fabric_head_q <= freq;
+      end
     end else if (fabric_push) begin
       if (fabric_valid0_q) begin
         fabric_next_q <= freq;
