@@ -828,6 +828,8 @@ module ccp_engine #(
   logic               target_store;
   logic [1:0]         target_fill_mesi;
   logic               target_copy_old;
+  logic               target_store_bytes;
+  logic               target_merge;
 
   assign lookup_tag = c3_addr_q[37:8];
   assign lookup_set = c3_addr_q[7:0];
@@ -899,6 +901,8 @@ module ccp_engine #(
   assign target_orphan = entry_orphan[target] || (fab_orphan && entry_fabric[target]);
   assign target_store = entry_kind[target] == ENTRY_STORE;
   assign target_copy_old = c3_filter_hit_q[target_filter_way] && filter_copy_bits[target_filter_way];
+  assign target_store_bytes = target_store && entry_data_full[target];
+  assign target_merge = target_store_bytes && entry_fill_state[target] != ST_SC;
 
   always_comb begin
     case (entry_fill_state[target])
@@ -1144,16 +1148,19 @@ module ccp_engine #(
       update_valid = 1'b1;
     end
 
-    // install a fill; a store with all its data is merged and becomes M
+    // install a fill; a store with all its data is merged and becomes M unless granted SC
     if (c3_install) begin
       copy_new = target_copy_old || (entry_kind[target] == ENTRY_FILL
                                   && entry_fabric_op[target] == FOP_READ_SHARED && !target_orphan);
       next_tag_we[3'(target_way)] = 1'b1;
-      next_tag_wdata[3'(target_way)] = {(target_store && entry_data_full[target]) ? MESI_M : target_fill_mesi,
-                                 target_filter_way, lookup_tag};
+      next_tag_wdata[3'(target_way)] = {target_merge ? MESI_M : target_fill_mesi, target_filter_way, lookup_tag};
       next_tag_we[2 + target_filter_way] = 1'b1;
       next_tag_wdata[2 + target_filter_way] = {1'b0, copy_new, 1'b1, 1'b1, lookup_tag};
-      data_write = 1'b1;
+      // An SC fill of a store whose bytes are already in its buffer is installed S without
+      // writing the data macros, since the buffer no longer holds the fill's bytes under the
+      // store's strobes. The store holds the way, and no lookup reads the line before the
+      // commit after CleanUnique writes it whole.
+      data_write = !target_store_bytes || target_merge;
       data_way = target_way;
       lru_write = 1'b1;
       lru_value = !target_way;
@@ -1162,11 +1169,11 @@ module ccp_engine #(
         update_forward = !target_orphan;
         stream_push = !target_orphan;
         stream_push_kind = WORD_DATA;
-      end else if (entry_data_full[target]) begin
+      end else if (target_merge) begin
         update_done = 1'b1;
         stream_push = !target_orphan;
         stream_push_kind = WORD_DONE;
-      end else if (target_orphan) begin
+      end else if (target_orphan && !target_store_bytes) begin
         update_done = 1'b1;
       end else begin
         update_accept = 1'b1;
