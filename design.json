@@ -51,14 +51,14 @@
     "plusargs": [
       "+test=workload",
       "+test=fabric",
-      "+test=snoops,compack,compack_idle",
+      "+test=snoops,compack,compack_idle,replay_shared",
       "+test=config",
       "+test=credits",
       "+test=pace",
       "+test=latency",
       "+test=reset_core,stray",
-      "+test=reset_fab +seed=3",
-      "+test=reset_both",
+      "+test=reset_fab,orphan_fill,fabric_restart +seed=3",
+      "+test=reset_both,slow_fabric_resets",
       "+test=random +seed=1",
       "+test=random_reset +seed=2"
     ]

@@ -47,6 +47,8 @@ package ccp_ref_model;
     line_t snooped_value;
     int reads;
     int fills;
+    bit fill_requested;
+    realtime fill_times[$];
   endclass
 
   line_record lines[line_addr_t];
@@ -96,6 +98,7 @@ package ccp_ref_model;
     rec.snooped_value = '0;
     rec.reads = 0;
     rec.fills = 0;
+    rec.fill_requested = 0;
     first.value = initial_value(addr);
     first.first_pending = 0;
     first.from_time = 0.0;
@@ -250,6 +253,7 @@ package ccp_ref_model;
       default: problem = $sformatf("unknown request opcode %0d", opcode);
     endcase
     rec.seen = 4'b0001 << rec.home_state;
+    if (opcode inside {REQ_READ_SHARED, REQ_READ_UNIQUE}) rec.fill_requested = 1;
     if (problem != "") return $sformatf("line %h (home state %s): %s", addr, state_name(rec.home_state), problem);
     return "";
   endfunction
@@ -262,6 +266,8 @@ package ccp_ref_model;
     rec.stale_unique = 0;
     rec.history = SNOOP_NONE;
     rec.fills++;
+    rec.fill_requested = 0;
+    rec.fill_times.push_back(now);
     return latest_value(addr);
   endfunction
 
@@ -415,6 +421,7 @@ package ccp_ref_model;
       rec.granted_dirty = 0;
       rec.stale_unique = 0;
       rec.history = SNOOP_NONE;
+      rec.fill_requested = 0;
     end
   endfunction
 
@@ -457,10 +464,28 @@ package ccp_ref_model;
     return rec.stores.size() - 1;
   endfunction
 
-  function automatic void store_complete(line_addr_t addr, int index, realtime now);
+  // A store completes once its bytes are in a line held unique, so until its bytes leave the port in dirty data the
+  // home must still record the port as UC or UD.
+  function automatic string store_complete(line_addr_t addr, int index, realtime now);
     line_record rec = line_of(addr);
     rec.stores[index].completed = 1;
     rec.stores[index].completed_at = now;
+    if (!rec.stores[index].settled && !rec.stores[index].optional && !(rec.home_state inside {ST_UC, ST_UD}))
+      return $sformatf("line %h: store completed while the home records the port as %s, so its bytes were merged without ownership",
+                       addr, state_name(rec.home_state));
+    return "";
+  endfunction
+
+  // a fill requested from the home and not yet served
+  function automatic bit fill_waiting(line_addr_t addr);
+    if (!lines.exists(addr)) return 0;
+    return lines[addr].fill_requested;
+  endfunction
+
+  function automatic realtime fill_served_after(line_addr_t addr, realtime earliest);
+    line_record rec = line_of(addr);
+    foreach (rec.fill_times[i]) if (rec.fill_times[i] >= earliest) return rec.fill_times[i];
+    return 0.0;
   endfunction
 
   function automatic int read_position(line_addr_t addr);

@@ -38,6 +38,11 @@ package ccp_bench_pkg;
     return mask;
   endfunction
 
+  // what the fabric side shows the mesh side's checks: sets with a fabric request open or orphaned, and lines of
+  // which the port may record a fabric copy
+  bit fabric_set_busy [256];
+  bit fabric_copy_possible [logic [37:0]];
+
   bit trace_on = 0;
   logic [37:0] trace_line = '0;
 

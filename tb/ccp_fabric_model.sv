@@ -47,6 +47,7 @@ module ccp_fabric_model
   int unsigned random_store_pm /* verilator public_flat_rw */ = 400;
   line_addr_t pool [$];
   int unsigned old_words_allowed = 4;
+  real orphan_margin_ns = 4.0;
   bit present_in_reset /* verilator public_flat_rw */ = 0;
 
   // tickets, one per request the test or the generator makes
@@ -64,6 +65,7 @@ module ccp_fabric_model
   int ticket_store [$];
   bit ticket_hold_data [$];
   int ticket_beats_sent [$];
+  bit ticket_copy_before [$];
 
   int issue_queue [$];
   int data_ticket [$];
@@ -85,9 +87,16 @@ module ccp_fabric_model
   bit old_word_held = 0;
   bit fab_rsp_valid_seen = 0;
   bit fab_rsp_ready_seen = 0;
-  bit core_rst_prev = 1;
+  bit core_reset_fell = 1;
+  bit core_status_repeat = 0;
   int status_core = 0;
   int status_fabric = 0;
+  int status_repeats = 0;
+
+  // lines whose only ReadShared was orphaned before its fill, and sets that orphans may still use
+  realtime orphaned_fill [line_addr_t];
+  bit orphan_set [256];
+  int invalidations_of [line_addr_t];
 
   // statistics
   longint edge_now = 0;
@@ -151,6 +160,7 @@ module ccp_fabric_model
     ticket_store.push_back(-1);
     ticket_hold_data.push_back(hold_data);
     ticket_beats_sent.push_back(0);
+    ticket_copy_before.push_back(0);
     issue_queue.push_back(ticket);
     return ticket;
   endfunction
@@ -191,6 +201,16 @@ module ccp_fabric_model
     copies.delete();
   endfunction
 
+  function automatic void forget_records();
+    fabric_copy_possible.delete();
+    orphaned_fill.delete();
+  endfunction
+
+  function automatic void mark_busy_sets();
+    for (int s = 0; s < 256; s++) fabric_set_busy[s] = orphan_set[s];
+    for (int i = 0; i < 32; i++) if (id_open[i]) fabric_set_busy[ticket_addr[id_ticket[i]][7:0]] = 1;
+  endfunction
+
   function automatic void cancel_accepted();
     for (int i = 0; i < 32; i++) begin
       if (id_open[i] && ticket_state[id_ticket[i]] == ACCEPTED) begin
@@ -206,6 +226,12 @@ module ccp_fabric_model
     fab_status_pending = 1;
     for (int i = 0; i < 32; i++) begin
       if (id_open[i]) begin
+        int ticket = id_ticket[i];
+        orphan_set[ticket_addr[ticket][7:0]] = 1;
+        // a ReadShared whose fill the home has not yet served is orphaned before the fill is installed
+        if (ticket_state[ticket] == ACCEPTED && ticket_op[ticket] == FOP_READ_SHARED && !ticket_copy_before[ticket] &&
+            ccp_ref_model::fill_waiting(ticket_addr[ticket]))
+          orphaned_fill[ticket_addr[ticket]] = $realtime;
         if (ticket_state[id_ticket[i]] != DONE) begin
           ticket_state[id_ticket[i]] = CANCELLED;
           cancelled++;
@@ -252,6 +278,11 @@ module ccp_fabric_model
       end
     end else begin
       ticket_position[ticket] = ccp_ref_model::read_position(addr);
+    end
+    if (ticket_op[ticket] == FOP_READ_SHARED) begin
+      ticket_copy_before[ticket] = fabric_copy_possible.exists(addr);
+      fabric_copy_possible[addr] = 1;
+      if (orphaned_fill.exists(addr)) orphaned_fill.delete(addr);
     end
   endfunction
 
@@ -329,7 +360,10 @@ module ccp_fabric_model
         if (ticket_beats_sent[ticket] != 2)
           fail($sformatf("write completion for id %0d before its two data beats were taken", id));
         trace(ticket_addr[ticket], $sformatf("write completion id %0d", id));
-        ccp_ref_model::store_complete(ticket_addr[ticket], ticket_store[ticket], $realtime);
+        begin
+          string problem = ccp_ref_model::store_complete(ticket_addr[ticket], ticket_store[ticket], $realtime);
+          if (problem != "") fail($sformatf("write completion for id %0d: %s", id, problem));
+        end
         ticket_done[ticket] = $realtime;
         ticket_state[ticket] = DONE;
         stores_done++;
@@ -339,20 +373,42 @@ module ccp_fabric_model
         if (!fab_rsp_last || fab_rsp_id != '0 || fab_rsp_data != '0) fail("invalidation with unused fields set");
         invalidations++;
         trace(fab_rsp_addr, "invalidation");
+        if (invalidations_of.exists(fab_rsp_addr)) invalidations_of[fab_rsp_addr]++;
+        else invalidations_of[fab_rsp_addr] = 1;
+        if (orphaned_fill.exists(fab_rsp_addr)) begin
+          realtime served = ccp_ref_model::fill_served_after(fab_rsp_addr, orphaned_fill[fab_rsp_addr]);
+          if (served > orphaned_fill[fab_rsp_addr] + orphan_margin_ns)
+            fail($sformatf("invalidation of line %h, whose only ReadShared was orphaned by a fabric reset %0.1f ns before the home served its fill: an orphaned ReadShared records no fabric copy",
+                           fab_rsp_addr, served - orphaned_fill[fab_rsp_addr]));
+        end
         if (copies.exists(fab_rsp_addr)) copies.delete(fab_rsp_addr);
       end
       default: begin
         logic [7:0] code = fab_rsp_data[7:0];
         if (!fab_rsp_last || fab_rsp_id != '0 || fab_rsp_addr != '0 || fab_rsp_data[255:8] != '0)
           fail("status word with unused fields set");
-        if (core_reset_pending) begin
+        if (core_reset_pending && code == STATUS_COPIES_DROPPED && fab_status_pending &&
+            (edges_since_core_reset <= int'(old_words_allowed) || old_word_held)) begin
+          // a fabric reset's word presented before the core reset reached the fabric side; code 1 follows it
+          status_fabric++;
+          fab_status_pending = 0;
+        end else if (core_reset_pending) begin
           if (code != STATUS_CORE_RESET) fail($sformatf("status code %0d after a core reset", code));
           status_core++;
           core_reset_pending = 0;
           fab_status_pending = 0;
           cancel_accepted();
           drop_all_copies();
+          forget_records();
           ccp_ref_model::fabric_cancel_all($realtime);
+        end else if (core_status_repeat && code == STATUS_CORE_RESET) begin
+          // a core reset that began before the previous code 1 word was taken may give a second one
+          status_repeats++;
+          core_status_repeat = 0;
+          fab_status_pending = 0;
+          cancel_accepted();
+          drop_all_copies();
+          forget_records();
         end else if (fab_status_pending) begin
           if (code != STATUS_COPIES_DROPPED) fail($sformatf("status code %0d after a fabric reset", code));
           status_fabric++;
@@ -424,12 +480,17 @@ module ccp_fabric_model
     if (armed) begin
       edge_now++;
 
-      if (core_rst_prev && !core_rst_n) begin
+      if (core_reset_fell) begin
+        if (core_reset_pending) core_status_repeat = 1;
         core_reset_pending = 1;
         edges_since_core_reset = 0;
+        core_reset_fell = 0;
       end
-      core_rst_prev = core_rst_n;
       if (core_reset_pending) edges_since_core_reset++;
+      if (fab_req_ready && !core_reset_pending) core_status_repeat = 0;
+      if (fab_req_ready) begin
+        for (int s = 0; s < 256; s++) orphan_set[s] = 0;
+      end
 
       // a word presented before the core reset reached the fabric side may still wait for ready
       old_word_held = core_reset_pending && fab_rsp_valid_seen && !fab_rsp_ready_seen &&
@@ -476,8 +537,12 @@ module ccp_fabric_model
 
         next_rsp_ready = !ready_block && chance(ready_pm);
       end
+      mark_busy_sets();
     end
   end
+
+  // a core reset pulse may be shorter than a slow fab_clk cycle
+  always @(negedge core_rst_n) core_reset_fell = 1;
 
   always @(negedge fab_clk) begin
     fab_req_valid <= next_req_valid;

@@ -178,6 +178,8 @@ module ccp_mesh_home
   bit snoop_bounded [SNOOP_IDS];
   bit snoop_credit_ok_rsp [SNOOP_IDS];
   bit snoop_credit_ok_dat [SNOOP_IDS];
+  bit snoop_uncontended [SNOOP_IDS];
+  longint set_snoop_answered [256];
   bit snoop_data [SNOOP_IDS];
   logic [1:0] snoop_state [SNOOP_IDS];
   bit snoop_pass_dirty [SNOOP_IDS];
@@ -244,7 +246,9 @@ module ccp_mesh_home
       snoop_done[i] = 0;
       snoop_cancelled[i] = 0;
       snoop_sent[i] = 0;
+      snoop_uncontended[i] = 0;
     end
+    for (int s = 0; s < 256; s++) set_snoop_answered[s] = -100;
   end
 
   // credit returns owed to the port, one queue per transmit channel
@@ -369,6 +373,7 @@ module ccp_mesh_home
     snoop_op[id] = opcode;
     snoop_intent[id] = intent;
     snoop_bounded[id] = latency_bound_on;
+    snoop_uncontended[id] = 0;
     trace(addr, $sformatf("snoop %0d issued id %0d intent %0d", opcode, id, intent));
     snoop_queue.push_back({opcode, 8'(id), addr});
     snoop_queue_id.push_back(id);
@@ -469,12 +474,14 @@ module ccp_mesh_home
     // the last flit sampled at this edge was launched by the port's output register one edge earlier
     int latency = int'(edge_now - snoop_edge0[id]) - 1;
     bit credit_ok = with_data ? snoop_credit_ok_dat[id] : snoop_credit_ok_rsp[id];
-    if (snoop_bounded[id] && credit_ok) begin
+    if ((snoop_bounded[id] && credit_ok) || snoop_uncontended[id]) begin
       latency_checked++;
       if (latency > latency_max_checked) latency_max_checked = latency;
       snoop_latency_bound : assert (latency <= LATENCY_LIMIT)
-        else fail($sformatf("snoop %0d to line %h answered after %0d cycles", snoop_op[id], snoop_addr[id], latency));
+        else fail($sformatf("snoop %0d to line %h answered after %0d cycles, beyond the bound of %0d without contention",
+                            snoop_op[id], snoop_addr[id], latency, LATENCY_LIMIT));
     end
+    set_snoop_answered[snoop_addr[id][7:0]] = edge_now;
     trace(snoop_addr[id], $sformatf("snoop %0d answered data %0d state %0d after %0d cycles, home state %0d", snoop_op[id],
                                     with_data, state, latency, ccp_ref_model::home_state(snoop_addr[id])));
     problem = ccp_ref_model::snoop_response(snoop_addr[id], snoop_op[id], with_data, state, pass_dirty, value, $realtime);
@@ -498,6 +505,25 @@ module ccp_mesh_home
       measure_last = edge_now;
       measure_count++;
     end
+  endfunction
+
+  // Every snoop is held to the bound when the ports show no contention at edge 0: no older snoop open, no snoop of
+  // its set answered in the last four cycles, no transaction of the port and no fabric request open in its set, and
+  // credits for a copy-back beside its own response. A snoop that may have to invalidate a fabric copy is left to the
+  // directed tests, because the ports do not show whether an older word of its line waits to enter the crossing.
+  function automatic bit snoop_quiet(int id);
+    logic [7:0] set = snoop_addr[id][7:0];
+    if (withhold[CH_RSP] || withhold[CH_DAT] || credit_delay_max > 4) return 0;
+    if (port_credit[CH_RSP] < 4 || port_credit[CH_DAT] < 5) return 0;
+    if (edge_now - set_snoop_answered[set] <= 4 || fabric_set_busy[set]) return 0;
+    if (snoop_op[id] != SNP_SHARED && fabric_copy_possible.exists(snoop_addr[id])) return 0;
+    for (int i = 0; i < SNOOP_IDS; i++) if (i != id && snoop_open[i] && snoop_sent[i] && snoop_edge0[i] < snoop_edge0[id]) return 0;
+    for (int i = 0; i < 256; i++) begin
+      if ((req_open[i] && req_addr[i][7:0] == set) || (grant_open[i] && grant_addr[i][7:0] == set) ||
+          (wb_open[i] && wb_addr[i][7:0] == set))
+        return 0;
+    end
+    return 1;
   endfunction
 
   function automatic bit port_credit_take(int ch, string name);
@@ -869,6 +895,7 @@ module ccp_mesh_home
       foreach (just_sent_snoops[i]) begin
         snoop_credit_ok_rsp[just_sent_snoops[i]] = port_credit[CH_RSP] >= 1;
         snoop_credit_ok_dat[just_sent_snoops[i]] = port_credit[CH_DAT] >= 2;
+        snoop_uncontended[just_sent_snoops[i]] = snoop_quiet(just_sent_snoops[i]);
       end
       just_sent_snoops.delete();
 

@@ -130,22 +130,27 @@ module ccp_port_checks
   // fabric domain
   logic fab_low_seen = 1'b1;
   int core_low_fab_edges = 0;
+  int core_fall_fab_edges = 0;
   logic core_reset_window = 1'b0;
 
   always @(posedge fab_clk) begin
     fab_low_seen <= !fab_rst_n;
     if (!core_rst_n) core_low_fab_edges <= core_low_fab_edges + 1;
     else core_low_fab_edges <= 0;
+    if (core_fall_fab_edges < 100) core_fall_fab_edges <= core_fall_fab_edges + 1;
     if (!core_rst_n) core_reset_window <= 1'b1;
     else if (fab_rsp_valid && fab_rsp_ready && fab_rsp_kind == FRSP_STATUS) core_reset_window <= 1'b0;
   end
+
+  always @(negedge core_rst_n) core_fall_fab_edges <= 0;
 
   // the core reset reaches the fabric side through a synchronizer, so fab_req_ready is judged from the fourth edge
   fabric_reset_quiet : assert property (@(posedge fab_clk) disable iff (!armed)
                                         fab_low_seen |-> !(fab_req_ready || fab_wdat_ready || fab_rsp_valid))
     else fail("fabric port active during fabric reset");
   core_init_request_quiet : assert property (@(posedge fab_clk) disable iff (!armed)
-                                             core_rst_n && core_init_edges < INIT_CYCLES |-> !fab_req_ready)
+                                             core_rst_n && core_init_edges < INIT_CYCLES && core_fall_fab_edges > 3
+                                             |-> !fab_req_ready)
     else fail("fab_req_ready high before the tags were cleared");
   core_reset_request_quiet : assert property (@(posedge fab_clk) disable iff (!armed)
                                               core_low_fab_edges > 3 |-> !fab_req_ready)

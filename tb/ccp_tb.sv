@@ -41,7 +41,9 @@ module ccp_tb;
   // clocks and resets
   real core_period = 1.176;
   real fab_period = 2.5;
+  real fab_period_next = 2.5;
   real fab_phase = 0.7071;
+  realtime fab_rise = 0.0;
   real guard = 0.010;
   logic core_clk = 1'b0;
   logic fab_clk = 1'b0;
@@ -177,9 +179,12 @@ module ccp_tb;
     end
   end
 
+  // a test may slow the fabric clock, and the new period starts at a rising edge
   initial begin : fab_clock
     #(fab_phase);
     forever begin
+      fab_period = fab_period_next;
+      fab_rise = $realtime;
       fab_clk = 1'b1;
       #(fab_period / 2.0);
       fab_clk = 1'b0;
@@ -551,7 +556,7 @@ module ccp_tb;
       for (int tries = 0; tries < 1000; tries++) begin
         real now = $realtime;
         real core_offset = now - core_period * $floor(now / core_period);
-        real fab_offset = (now - fab_phase) - fab_period * $floor((now - fab_phase) / fab_period);
+        real fab_offset = now - fab_rise;
         if (core_offset > 0.002 && core_offset < core_period - 0.016 && fab_offset > 0.002 &&
             fab_offset < fab_period - 0.016) break;
         #(0.007);
@@ -2026,6 +2031,246 @@ module ccp_tb;
       cfg_write(CFG_PACE, 32'h00);
     endtask
 
+    // requests accepted after a reset, each answered within the limit; a core reset clears what never ends
+    task finish_or_recover(int tickets [$], int limit, string what);
+      string op_names [4] = '{"ReadShared", "ReadOnce", "WriteLine", "WritePartial"};
+      int unanswered = 0;
+      int waited = 0;
+      while (waited < limit) begin
+        bit all_done = 1;
+        foreach (tickets[i]) all_done &= fabric.finished(tickets[i]);
+        if (all_done) break;
+        @(negedge core_clk);
+        waited++;
+      end
+      foreach (tickets[i]) begin
+        if (!fabric.finished(tickets[i])) begin
+          unanswered++;
+          fail($sformatf("%s: %s of line %h (id %0d), accepted after the restart, got no response in %0d cycles; every request accepted after a reset must be answered",
+                         what, op_names[fabric.ticket_op[tickets[i]]], fabric.ticket_addr[tickets[i]],
+                         fabric.ticket_id[tickets[i]], limit));
+        end
+      end
+      if (unanswered != 0) recover(what);
+    endtask
+
+    task recover(string what);
+      int before_links = home.tx_links_up;
+      safe_moment();
+      core_rst_n = 1'b0;
+      fab_rst_n = 1'b0;
+      cycles(40);
+      safe_moment();
+      fab_rst_n = 1'b1;
+      core_rst_n = 1'b1;
+      `CCP_WAIT(home.tx_links_up > before_links, 20000, $sformatf("%s: links after the recovery resets", what))
+      wait_port_up($sformatf("%s: port after the recovery resets", what));
+    endtask
+
+    task wait_fabric_status(int earlier, string what);
+      `CCP_WAIT(fabric.status_fabric > earlier && fab_req_ready, 5000, $sformatf("%s: code 2 status word", what))
+    endtask
+
+    // A ReadShared's fill is held at the home through a fabric reset of 64 core_clk cycles (30 fab_clk cycles) and
+    // released a number of core_clk cycles before (negative) or after the reset's release.
+    task fill_across_reset(line_addr_t addr, int lead, string what);
+      int ticket, status_before;
+      home.hold_line[addr] = 1;
+      submit(FOP_READ_SHARED, addr, '0, '0, ticket);
+      wait_request(addr, REQ_READ_SHARED, $sformatf("%s: fill request", what));
+      cycles(30);
+      status_before = fabric.status_fabric;
+      safe_moment();
+      fab_rst_n = 1'b0;
+      if (lead < 0) begin
+        cycles(64 + lead);
+        home.hold_line[addr] = 0;
+        cycles(-lead);
+        safe_moment();
+        fab_rst_n = 1'b1;
+      end else begin
+        cycles(64);
+        safe_moment();
+        fab_rst_n = 1'b1;
+        cycles(lead);
+        home.hold_line[addr] = 0;
+      end
+      wait_fabric_status(status_before, what);
+      check(fabric.ticket_state[ticket] == TICKET_CANCELLED, $sformatf("%s: the orphaned ReadShared was answered", what));
+    endtask
+
+    // Read data waits before the paced bridge when a one-cycle fabric reset comes, at points two core_clk cycles
+    // apart over two pacing periods. Then fills that arrive around the end of a fabric reset, each followed by a store
+    // to its line as the first request after the restart.
+    task test_fabric_restart();
+      line_addr_t lines [$];
+      int tickets [$];
+      int ticket;
+      int tag = fresh_tag();
+      int first_set = fresh_sets(4);
+      cancel_allowed = 1;
+      next_tag++;
+      for (int i = 0; i < 8; i++) begin
+        lines.push_back(line_at(tag + i / 4, first_set + i % 4));
+        submit(FOP_READ_SHARED, lines[i], '0, '0, ticket);
+        tickets.push_back(ticket);
+      end
+      foreach (tickets[i]) finish_ticket(tickets[i], "shared reads before the paced fabric resets");
+      for (int round = 0; round < 16; round++) begin
+        int status_before;
+        string what = $sformatf("fabric reset %0d cycles into paced read data", 100 + 2 * round);
+        quiesce(what);
+        cfg_write(CFG_PACE, 32'hF1);
+        tickets.delete();
+        for (int i = 0; i < 12; i++) submit(FOP_READ_SHARED, lines[i % 8], '0, '0, ticket);
+        `CCP_WAIT(fabric.ticket_state[ticket - 11] >= 2, 5000, $sformatf("%s: first hit accepted", what))
+        cycles(100 + 2 * round);
+        status_before = fabric.status_fabric;
+        safe_moment();
+        fab_rst_n = 1'b0;
+        #(fab_period);
+        safe_moment();
+        fab_rst_n = 1'b1;
+        wait_fabric_status(status_before, what);
+        cfg_write(CFG_PACE, 32'h11);
+        foreach (lines[i]) begin
+          submit(FOP_READ_ONCE, lines[i], '0, '0, ticket);
+          tickets.push_back(ticket);
+        end
+        finish_or_recover(tickets, 1500, what);
+      end
+
+      for (int step = 0; step < 30; step++) begin
+        line_addr_t addr = line_at(fresh_tag(), fresh_set());
+        int lead = step / 6 - 4;
+        string what = $sformatf("store after a fill released %0d cycles from the end of a fabric reset, phase %0d", lead,
+                                step % 6);
+        quiesce(what);
+        #(0.41 * (step % 6));
+        fill_across_reset(addr, lead, what);
+        tickets.delete();
+        submit(FOP_WRITE_PARTIAL, addr, random_line(), random_mask(), ticket);
+        tickets.push_back(ticket);
+        finish_or_recover(tickets, 1500, what);
+      end
+    endtask
+
+    // An orphaned ReadShared records no fabric copy, wherever its fill falls in the fabric reset, so a later
+    // invalidating snoop sends no invalidation.
+    task test_orphan_fill();
+      int leads [6] = '{-62, -48, -32, -16, -4, 3};
+      cancel_allowed = 1;
+      foreach (leads[round]) begin
+        line_addr_t addr = line_at(fresh_tag(), fresh_set());
+        string what = $sformatf("orphaned ReadShared with its fill released %0d cycles from the end of the fabric reset",
+                                leads[round]);
+        fill_across_reset(addr, leads[round], what);
+        quiesce(what);
+        snoop_expect(SNP_UNIQUE, addr, INTENT_PARTIAL, 1'b0, ST_I, what);
+        quiesce(what);
+        check(!fabric.invalidations_of.exists(addr),
+              $sformatf("%s: line %h was invalidated toward the fabric, so a fabric copy was recorded; an orphaned ReadShared records no fabric copy",
+                        what, addr));
+      end
+    endtask
+
+    // A store whose line a snoop took is looked up again and sends ReadUnique, which the home grants SC. The fill is
+    // installed S, and the store must then gain ownership with CleanUnique before its bytes are merged.
+    task test_replay_shared();
+      logic [3:0] kinds [2] = '{SNP_UNIQUE, SNP_CLEAN_INVALID};
+      logic [1:0] stores [2] = '{FOP_WRITE_LINE, FOP_WRITE_PARTIAL};
+      foreach (kinds[k]) begin
+        foreach (stores[s]) begin
+          line_addr_t addr = line_at(fresh_tag(), fresh_set());
+          line_t data = random_line();
+          logic [63:0] mask = stores[s] == FOP_WRITE_LINE ? '1 : random_mask();
+          int ticket, clean_before, unique_before;
+          string what = $sformatf("store %0d replayed after snoop %0d, its ReadUnique granted SC", stores[s], kinds[k]);
+          make_state(addr, HOLD_E);
+          quiesce(what);
+          clean_before = home.count_requests(addr, REQ_CLEAN_UNIQUE);
+          unique_before = home.count_requests(addr, REQ_READ_UNIQUE);
+          ticket = fabric.submit(stores[s], addr, data, mask, 1);
+          `CCP_WAIT(fabric.ticket_state[ticket] >= 2, 5000, $sformatf("%s: store accepted", what))
+          cycles(40);
+          snoop_expect(kinds[k], addr, intent_of(kinds[k]), 1'b0, ST_I, what);
+          home.grant_override[addr] = ST_SC;
+          fabric.release_data(ticket);
+          finish_ticket(ticket, what);
+          quiesce(what);
+          home.grant_override.delete(addr);
+          check(home.count_requests(addr, REQ_READ_UNIQUE) == unique_before + 1,
+                $sformatf("%s: %0d ReadUnique sent, not one", what, home.count_requests(addr, REQ_READ_UNIQUE) - unique_before));
+          check(home.count_requests(addr, REQ_CLEAN_UNIQUE) == clean_before + 1,
+                $sformatf("%s: the store completed after %0d CleanUnique; a fill granted SC is installed S and the store then issues CleanUnique",
+                          what, home.count_requests(addr, REQ_CLEAN_UNIQUE) - clean_before));
+          snoop_expect(SNP_SHARED, addr, INTENT_NONE, 1'b1, ST_SC, $sformatf("%s, snoop after the write completion", what));
+        end
+      end
+    endtask
+
+    // Two resets close together while fab_clk runs far below 400 MHz: core then core, or fabric then core. The port
+    // must come back with a code 1 word and fab_req_ready once the tags are clear.
+    task slow_reset_pair(real period, bit fabric_first, real gap, string what);
+      int status_before = fabric.status_core;
+      int before_links = home.tx_links_up;
+      int line_ticket;
+      int waited = 0;
+      fab_period_next = period;
+      fab_cycles(4);
+      quiesce(what);
+      @(posedge fab_clk);
+      #(period * 0.3);
+      safe_moment();
+      if (fabric_first) begin
+        fab_rst_n = 1'b0;
+        fab_cycles(2);
+        safe_moment();
+        fab_rst_n = 1'b1;
+      end else begin
+        core_rst_n = 1'b0;
+        cycles(6);
+        safe_moment();
+        core_rst_n = 1'b1;
+      end
+      #(gap);
+      safe_moment();
+      core_rst_n = 1'b0;
+      #(4.0);
+      safe_moment();
+      core_rst_n = 1'b1;
+      // fab_req_ready high with the reset still unreported is judged once the tag walk is over
+      while (!(fabric.status_core > status_before && !fabric.core_reset_pending && fab_req_ready && home.tx_run()) &&
+             waited < 4000 && !(fab_req_ready && fabric.core_reset_pending && waited > 400)) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      if (fabric.core_reset_pending || !fab_req_ready || !home.tx_run()) begin
+        fail($sformatf("%s: %0d core_clk cycles after the second reset, %s and fab_req_ready is %b; a core reset ends with a code 1 word, then fab_req_ready once the tags are clear",
+                       what, waited, fabric.core_reset_pending ? "no code 1 word has followed it" : "its code 1 word was taken",
+                       fab_req_ready));
+        recover(what);
+      end
+      fab_period_next = 2.5;
+      fab_cycles(4);
+      cycles(20);
+      read_line(FOP_READ_ONCE, line_at(fresh_tag(), fresh_set()), fabric.ticket_result[0]);
+      quiesce(what);
+    endtask
+
+    task test_slow_fabric_resets();
+      cancel_allowed = 1;
+      slow_reset_pair(12.0, 1'b0, 60.0, "core reset 5 fab_clk cycles after another at 83 MHz");
+      slow_reset_pair(12.0, 1'b1, 48.0, "core reset 4 fab_clk cycles after a fabric reset at 83 MHz");
+
+      // at 200 MHz the window is about two core_clk cycles wide, so the second reset moves in steps of 0.6 ns
+      for (int step = 0; step < 16; step++) begin
+        real gap = 35.0 + 0.6 * step;
+        slow_reset_pair(5.0, 1'b0, gap, $sformatf("core reset %0.1f ns after another at 200 MHz", gap));
+        slow_reset_pair(5.0, 1'b1, gap, $sformatf("core reset %0.1f ns after a fabric reset at 200 MHz", gap));
+      end
+    endtask
+
     task test_workload();
       line_addr_t lines [$], pool [$];
       int tickets [$];
@@ -2123,6 +2368,7 @@ module ccp_tb;
       case (names[i])
         "workload": watchdog_ns += 40000.0;
         "random": watchdog_ns += 40000.0;
+        "fabric_restart", "slow_fabric_resets": watchdog_ns += 120000.0;
         default: watchdog_ns += 60000.0;
       endcase
     end
@@ -2198,6 +2444,22 @@ module ccp_tb;
         minimum_snoops += 12;
         tests.test_compack_idle();
       end
+      "fabric_restart": begin
+        minimum_requests += 60;
+        tests.test_fabric_restart();
+      end
+      "orphan_fill": begin
+        minimum_snoops += 6;
+        tests.test_orphan_fill();
+      end
+      "replay_shared": begin
+        minimum_requests += 8;
+        minimum_snoops += 8;
+        tests.test_replay_shared();
+      end
+      "slow_fabric_resets": begin
+        tests.test_slow_fabric_resets();
+      end
       "compack": begin
         minimum_requests += 200;
         minimum_snoops += 600;
@@ -2210,9 +2472,9 @@ module ccp_tb;
     for (int t = 0; t < fabric.ticket_state.size(); t++) begin
       if (!fabric.finished(t)) fail($sformatf("fabric request %0d never finished", t));
     end
-    $display("ccp_tb: %0d reads, %0d stores, %0d invalidations, %0d snoops, %0d fills, %0d checks, %0d errors",
-             fabric.reads_done, fabric.stores_done, fabric.invalidations, home.snoop_responses, home.fills_done, check_count,
-             error_count);
+    $display("ccp_tb: %0d reads, %0d stores, %0d invalidations, %0d snoops (%0d held to the latency bound), %0d fills, %0d checks, %0d errors",
+             fabric.reads_done, fabric.stores_done, fabric.invalidations, home.snoop_responses, home.latency_checked,
+             home.fills_done, check_count, error_count);
     check(fabric.reads_done + fabric.stores_done >= minimum_requests && home.snoop_responses >= minimum_snoops,
           $sformatf("test completed fewer than %0d fabric requests or %0d snoops", minimum_requests, minimum_snoops));
     if (error_count == 0) $display("BENCH PASS");
