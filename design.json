@@ -55,7 +55,7 @@
       "+test=config",
       "+test=credits",
       "+test=pace",
-      "+test=latency",
+      "+test=latency,snoop_copyback",
       "+test=reset_core,stray",
       "+test=reset_fab,orphan_fill,fabric_restart +seed=3",
       "+test=reset_both,slow_fabric_resets",

@@ -2271,6 +2271,73 @@ module ccp_tb;
       end
     endtask
 
+    // SnpShared of a dirty line reaches the port in the cycle in which a write-back of another set gets
+    // CompDBIDResp and beat 1 of a fill of a third set arrives, while the install of a fill of a fourth set holds the
+    // lookup slot. The copy-back must not take the snoop's txdat slots.
+    task copyback_snoop(int install_lead, int snoop_shift, string what);
+      line_addr_t dirty, victim, other, miss, fill, install;
+      line_t value;
+      int tickets [$];
+      int ticket, id;
+      int tag = fresh_tag();
+      int first_set = fresh_sets(4);
+      next_tag += 6;
+      dirty = line_at(tag, first_set);
+      victim = line_at(tag + 1, first_set + 1);
+      other = line_at(tag + 2, first_set + 1);
+      miss = line_at(tag + 3, first_set + 1);
+      fill = line_at(tag + 4, first_set + 2);
+      install = line_at(tag + 5, first_set + 3);
+      make_state(dirty, HOLD_M);
+      make_state(victim, HOLD_M);
+      read_line(FOP_READ_ONCE, other, value);
+      quiesce(what);
+
+      // write-back of the victim and both fills wait at the home
+      home.hold_line[victim] = 1;
+      home.hold_line[miss] = 1;
+      home.hold_line[fill] = 1;
+      home.hold_line[install] = 1;
+      submit(FOP_READ_ONCE, miss, '0, '0, ticket);
+      tickets.push_back(ticket);
+      wait_request(victim, REQ_WRITE_BACK_FULL, $sformatf("%s: write-back", what));
+      submit(FOP_READ_ONCE, fill, '0, '0, ticket);
+      tickets.push_back(ticket);
+      submit(FOP_READ_ONCE, install, '0, '0, ticket);
+      tickets.push_back(ticket);
+      wait_request(fill, REQ_READ_SHARED, $sformatf("%s: fill request", what));
+      wait_request(install, REQ_READ_SHARED, $sformatf("%s: install request", what));
+      cycles(40);
+
+      // releases on chosen cycles: the earlier install, then the fill, then the write-back and the snoop
+      home.hold_line[install] = 0;
+      cycles(install_lead);
+      home.hold_line[fill] = 0;
+      cycles(1 + snoop_shift);
+      home.hold_line[victim] = 0;
+      home.latency_bound_on = 1;
+      id = home.snoop_issue(SNP_SHARED, dirty, INTENT_NONE);
+      home.latency_bound_on = 0;
+      if (id < 0) begin
+        fail($sformatf("%s: could not issue the snoop", what));
+        return;
+      end
+      snoop_finish(id);
+      check(home.snoop_data[id] && home.snoop_latency[id] <= 7,
+            $sformatf("%s: SnpShared of a dirty line answered %s after %0d core_clk cycles; a snoop is answered within 7, and work in other sets does not delay it",
+                      what, home.snoop_data[id] ? "SnpRespData" : "SnpResp", home.snoop_latency[id]));
+      home.hold_line[miss] = 0;
+      foreach (tickets[i]) finish_ticket(tickets[i], what);
+      quiesce(what);
+    endtask
+
+    task test_snoop_copyback();
+      for (int lead = 1; lead <= 6; lead++) begin
+        for (int shift = 0; shift < 3; shift++)
+          copyback_snoop(lead, shift, $sformatf("copy-back beside a data snoop, install lead %0d, snoop shift %0d", lead, shift));
+      end
+    endtask
+
     task test_workload();
       line_addr_t lines [$], pool [$];
       int tickets [$];
@@ -2456,6 +2523,11 @@ module ccp_tb;
         minimum_requests += 8;
         minimum_snoops += 8;
         tests.test_replay_shared();
+      end
+      "snoop_copyback": begin
+        minimum_requests += 90;
+        minimum_snoops += 18;
+        tests.test_snoop_copyback();
       end
       "slow_fabric_resets": begin
         tests.test_slow_fabric_resets();
