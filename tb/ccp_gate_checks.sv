@@ -20,7 +20,12 @@ module ccp_gate_checks
   input logic lookup_in_c2,
   input logic walk,
   input logic [5:0] tag_enable,
-  input logic [5:0] tag_write
+  input logic [5:0] tag_write,
+  input logic fabric_push,
+  input logic fabric_issue,
+  input logic fabric_valid1,
+  input logic [FREQ_W-1:0] fabric_head,
+  input logic [FREQ_W-1:0] fabric_next
 );
 
   localparam int MESH = 0;
@@ -101,6 +106,15 @@ module ccp_gate_checks
       else fail($sformatf("tag macro of %s written outside the tag walk and C4", macro_names[m]));
   end
 
+  // The request FIFO's read slot may be written by the fabric side until its word has crossed, so the engine's
+  // request registers load from it only on a push.
+  fabric_next_loaded : assert property (@(posedge core_clk) disable iff (!armed || !core_rst_n || !fab_rst_n)
+                                        $changed(fabric_next) |-> $past(fabric_push))
+    else fail("fabric_next_q loaded from the request FIFO without a pushed word");
+  fabric_head_loaded : assert property (@(posedge core_clk) disable iff (!armed || !core_rst_n || !fab_rst_n)
+                                        $changed(fabric_head) |-> $past(fabric_push || (fabric_issue && fabric_valid1)))
+    else fail("fabric_head_q loaded from the request FIFO without a pushed word");
+
   final $display("gate checks: %0d rest points, %0d tag macro accesses", rest_judged, tag_accesses);
 
 endmodule
@@ -137,5 +151,10 @@ bind ccp_tb ccp_gate_checks gate_checks (
                       dut.u_engine.u_snoop_filter.g_way[1].u_tag.u_ram.we_in,
                       dut.u_engine.u_snoop_filter.g_way[0].u_tag.u_ram.we_in,
                       dut.u_engine.u_line_cache.g_way[1].u_tag.u_ram.we_in,
-                      dut.u_engine.u_line_cache.g_way[0].u_tag.u_ram.we_in})
+                      dut.u_engine.u_line_cache.g_way[0].u_tag.u_ram.we_in}),
+  .fabric_push      (dut.u_engine.fabric_push),
+  .fabric_issue     (dut.u_engine.fabric_issue),
+  .fabric_valid1    (dut.u_engine.fabric_valid1_q),
+  .fabric_head      (dut.u_engine.fabric_head_q),
+  .fabric_next      (dut.u_engine.fabric_next_q)
 );
