@@ -1386,6 +1386,9 @@ module ccp_engine #(
   logic               copy_turn_q;
   logic               lock_copy_next;
   logic               copy_go;
+  logic               copy_port;
+  logic               copy_port_q;
+  logic               copy_line_held;
   logic               reply_go;
   logic               copy_beat;
   logic [1:0]         copy_state;
@@ -1429,9 +1432,15 @@ module ccp_engine #(
     copy_pick_q <= lock_copy_next ? copy_pick_q : copy_first;
   end
 
+  // Beat 1 of a copy-back is taken from port_q, which holds the line read for beat 0, so an
+  // install, commit or write-back snoop that takes the line port cannot hold it back. A
+  // copy-back that starts while a data snoop is in C2 then sends beat 1 in the snoop's C3,
+  // ahead of the snoop's own beats.
+  assign copy_port = copy_turn_q && !port_c2 && !port_c3;
+  assign copy_line_held = lock_copy_q && copy_port_q;
   assign reply_go = lock_reply_q || (!lock_copy_q && reply_data_ready);
   // a copy-back does not start while a snoop in C3 will want txdat for its data at C4
-  assign copy_go = copy_turn_q && !reply_go && !port_c2 && !port_c3 && entry_copy[copy_pick]
+  assign copy_go = copy_turn_q && !reply_go && (copy_port || copy_line_held) && entry_copy[copy_pick]
                    && !copy_blocked[copy_pick] && (lock_copy_q || !c3_data_need_q);
   assign txdat_valid = en_engine_q && (reply_go || copy_go);
   assign txdat_fire = txdat_valid && txdat_ready;
@@ -1456,7 +1465,8 @@ module ccp_engine #(
       txdat.state = copy_state;
       txdat.dataid = copy_beat;
       txdat.be = (copy_state == ST_I) ? '0 : '1;
-      txdat.data = (copy_state == ST_I) ? '0 : port_data[copy_beat*256 +: 256];
+      txdat.data = (copy_state == ST_I) ? '0
+                 : copy_line_held ? port_q[511:256] : port_data[copy_beat*256 +: 256];
     end
   end
 
@@ -1467,8 +1477,10 @@ module ccp_engine #(
     if (rst) begin
       lock_reply_q <= 1'b0;
       lock_copy_q <= 1'b0;
+      copy_port_q <= 1'b0;
       reply_beat_q <= 1'b0;
     end else begin
+      copy_port_q <= copy_port;
       if (txdat_fire && reply_go) begin
         reply_beat_q <= !reply_beat_q;
         lock_reply_q <= !reply_beat_q;
