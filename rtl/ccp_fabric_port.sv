@@ -207,11 +207,12 @@ module ccp_fabric_port (
     end
   end
 
-  // response register, the status word goes ahead of the stream
+  // Response register, the status word goes ahead of the stream. A code 1 word waits for the end of the tag walk,
+  // because a short core reset during the walk is seen only as a walk that is still running.
   assign out_free = !out_valid_q || fab_rsp_ready;
   assign out_any_status = out_valid_q && out_status_q;
   assign out_core_status = out_any_status && out_data_q[0];
-  assign load_status = fab_run && out_free && (status_core_q ? !out_core_status : (status_fab_q && !out_any_status));
+  assign load_status = fab_run && out_free && (status_core_q ? (!out_core_status && init_done_seen) : (status_fab_q && !out_any_status));
   assign load_word = fab_run && out_free && !status_pending && rs_valid;
   assign rs_pop = load_word;
   assign word_has_id = (rs_word.kind == FRSP_READ_DATA) || (rs_word.kind == FRSP_WRITE_DONE);
