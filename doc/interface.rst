@@ -788,7 +788,8 @@ after ``core_rst_n`` falls.
 * A word already presented on ``fab_rsp`` when the fabric side stops stays until it is taken, and the status word follows it.
 * Every other word in the crossing is dropped, in both directions.
 * Store data beats still owed for stores accepted before the reset are taken (``fab_wdat_ready`` high for them) and dropped.
-* A status word with code 1 is sent on ``fab_rsp`` as the first word after the bridge has restarted.
+* A status word with code 1 is sent on ``fab_rsp`` once the bridge has restarted and the tag walk has ended, as the first
+  word after the restart.
   It cancels every outstanding fabric id, and tells the fabric that its shared copies are no longer recorded, so the fabric
   must drop them.
 * ``fab_req_ready`` rises after that status word has been taken and the tags are clear.
@@ -805,9 +806,10 @@ A fabric reset alone, with ``core_clk`` running and ``core_rst_n`` high, does th
   reset, so snoops never wait for it.
   Words made by lookups before the reset and still inside the port when the bridge restarts are dropped too, so the status
   word is the first word that the fabric receives after the release.
-* Every open transaction started by a fabric request is orphaned.
+* Every open transaction started by a fabric request is orphaned, from the third ``core_clk`` edge after ``fab_rst_n``
+  falls at the latest, and a fill installed before then is served as usual.
   A store still waiting for its data ends without writing, after it has finished any CleanUnique or ReadUnique that it had
-  sent (a ReadUnique fill is installed as it arrives, E or M, with no store bytes).
+  sent (a ReadUnique fill is installed as it arrives, in the state that it grants, with no store bytes).
   A store whose data has arrived is merged as usual, with no write completion.
   A read waiting for its fill installs the line and forwards nothing, and an orphaned ReadShared records no fabric copy.
 * The filter's records of fabric copies are left as they are, so later snoops may send invalidations that the fabric ignores.

@@ -388,7 +388,7 @@ The specification must add these rules:
   lookup is never the filter victim.
 * A fabric request whose set has no free way waits until a tracker entry ends and is then looked up again, and an entry
   that ends in the cycle of that decision still wakes it.
-* A ReadShared or ReadOnce that misses on a line whose filter entry holds only a fabric copy uses that entry.
+* A fabric request that misses on a line whose filter entry holds only a fabric copy uses that entry.
 * After WriteCleanFull the home keeps the port as SC unless the copy-back carries state I.
 * An invalidation is pushed before the snoop response is sent, but the fabric may use its copy until it takes the
   invalidation from ``fab_rsp``.

@@ -145,6 +145,8 @@ buffer with a byte mask.
 ``txnid`` on ``txreq`` is the entry's index.
 A fill arrives as two ``rxdat`` beats into the entry's buffer, is written to the four data macros of its way in one cycle and
 forwarded to the fabric.
+An SC fill of a store whose data has already arrived is installed S in the tags alone, because the buffer then holds the
+store's bytes over the fill, and the line is written whole by the commit that follows CleanUnique.
 The data macros have no write mask, so a partial store reads the old line into its buffer before merging.
 Tracker depth is the parameter ``TRACKER_DEPTH``, set from the first synthesis within 8 to 24, and is 8.
 The workload run of R12's sign-off measures 66 fills per 1,000 cycles at that depth, with a fill round trip of about
@@ -633,7 +635,7 @@ gate's force bit and the domain's reset.
    * - bridge
      - engine
      - ``fab_orphan``
-     - one-cycle pulse in the core domain when a fabric reset has stopped the bridge
+     - level in the core domain from the cycle in which the core side sees a fabric reset until the bridge runs again
    * - engine
      - bridge
      - ``orphans_left``
