@@ -1,9 +1,11 @@
 #!/usr/bin/env bash
 # The directed bench tests must pass on the sources and fail on copies with a known fault: the compack tests, busy and
-# idle port, with CompAck sent ahead of the install, and the stray test with CompDBIDResp taken as a grant. Every build
-# also carries the gate checks (tb/ccp_gate_checks.sv), which read the clock enables and tag macro pins inside the
-# design and so stay out of the sign-off bench. They must pass in all twelve runs on the sources and fail on copies
-# whose gates or tag macros break the plan's rules while the ports stay the same.
+# idle port, with CompAck sent ahead of the install, the stray test with CompDBIDResp taken as a grant, and the tests of
+# the fabric restart, the slow fabric's reset pairs, orphaned fills, SC-granted store replays and copy-backs beside a
+# data snoop, each against the fault that it was written for. Every build also carries the gate checks
+# (tb/ccp_gate_checks.sv), which read the clock enables, tag macro pins and fabric request registers inside the design
+# and so stay out of the sign-off bench. They must pass in all twelve runs on the sources and fail on copies whose
+# gates, tag macros or request registers break the plan's rules while the ports stay the same.
 set -eu
 cd "$(dirname "$0")/.."
 work=${BENCH_SELFTEST_WORK:-build/bench-selftest}
@@ -55,18 +57,15 @@ expect_fail() {
   grep -q -E "$3" "$work/$1.$2.log" || { echo "bench selftest: test=$2 failed on the $1 copy for another reason"; exit 1; }
 }
 
-make_copy early tests/cases/bench/compack_early.patch
-make_copy ownership tests/cases/bench/compdbid_ownership.patch
-make_copy link_wake tests/cases/bench/mesh_link_wake.patch
-make_copy credit_wake tests/cases/bench/mesh_credit_wake.patch
-make_copy sf_force tests/cases/bench/sf_gate_force.patch
-make_copy tag_enable tests/cases/bench/cache_tag_enable.patch
-make_copy walk_rewrite tests/cases/bench/tag_walk_rewrite.patch
+# copy name and patch
+copies="early:compack_early ownership:compdbid_ownership link_wake:mesh_link_wake credit_wake:mesh_credit_wake
+  sf_force:sf_gate_force tag_enable:cache_tag_enable walk_rewrite:tag_walk_rewrite restart_skip:fabric_restart_skip
+  stop_stale:reset_stop_stale orphan_late:orphan_late sc_merge:sc_store_merge beat_wait:copyback_beat_wait
+  slot_load:request_slot_load"
 build . sources
-build "$work/early" early
-build "$work/ownership" ownership
-for name in link_wake credit_wake sf_force tag_enable walk_rewrite; do
-  build "$work/$name" "$name"
+for copy in $copies; do
+  make_copy "${copy%%:*}" "tests/cases/bench/${copy#*:}.patch"
+  build "$work/${copy%%:*}" "${copy%%:*}"
 done
 
 expect_pass sources compack
@@ -92,4 +91,10 @@ expect_fail credit_wake credits 'mesh flit or credit taken while the mesh gate s
 expect_fail sf_force config 'port at rest: the sf gate enable is 0 with its GATE_FORCE bit 1'
 expect_fail tag_enable latency 'tag macro of cache way 1 read with no lookup in C1'
 expect_fail walk_rewrite latency 'tag macro of .* written outside the tag walk and C4'
+expect_fail restart_skip fabric_restart 'accepted after the restart, got no response'
+expect_fail stop_stale slow_fabric_resets 'no code 1 word has followed it'
+expect_fail orphan_late orphan_fill 'so a fabric copy was recorded'
+expect_fail sc_merge replay_shared 'store completed while the home records the port as SC'
+expect_fail beat_wait snoop_copyback 'answered SnpRespData after 8 core_clk cycles'
+expect_fail slot_load fabric 'fabric_head_q loaded from the request FIFO without a pushed word'
 echo "bench selftest: PASS"
