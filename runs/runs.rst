@@ -384,6 +384,16 @@ Function runs are ``signoff run signoff/ccp.toml --only lock,design,bench,mutant
      -
      - 251.10 x 167.40 um, 65.5% placed; tree 351.7 ps on placement estimates
      - ``k1_compact_placement.rst``
+   * - B1
+     - 71939f6 and the self-test of the commit that adds its record
+     - bench, coverage and mutants of the six port repairs; the directed tests on the RTL of 0a40474
+     -
+     -
+     -
+     -
+     -
+     - 10,523 um2 of cells at the floorplan, the same die
+     - ``b1_port_repairs.rst``
 
 Stage times
 -----------

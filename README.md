@@ -10,17 +10,24 @@ It is one flat ASAP7 block of 280.26 x 186.84 um with 22 SRAM macros, a clock tr
 
 ## Status
 
-Release 1.1 carries the final database of run R12 (a clean checkout of e49d9e9, `runs/r12_fourth_tree.rst`), which gives **SIGNOFF PASS** from `signoff run signoff/ccp.toml` in both modes at every corner (29 checks), and on which every own check passes, the trunk report at the slow, typical and fast corners included.
-`signoff/pending` has no row, and `make -pn` at the head gives `ccp` the nine stage keys of R12 (e49d9e9) and c346311, so the derivative's files change nothing that `ccp` builds.
-Release 1.1 is not yet released: its release run from a clean checkout of c346311 (R13, `runs/r13_release_attempt.rst`) repeated R12's stage keys and figures through the tree and global routing, and was stopped in detailed routing, because on this machine a release run needs six to seven hours and must start a working session on its own.
+After freeze, six faults of the RTL at 0a40474 were found at the ports: responses lost after a fabric reset, a replayed store granted SC merged without ownership, a hang after two close core resets with a slow `fab_clk`, a snoop answered at edge 8 beside a copy-back, a fabric copy recorded for an orphaned ReadShared, and request registers loaded from a FIFO slot still being written.
+Each is mended at its cause (b14595a to 71939f6) and has a directed test that fails on the RTL of 0a40474 and passes now, and `make bench-selftest` keeps a faulty copy for each (`runs/b1_port_repairs.rst`).
+On the mended RTL the bench, coverage and mutants pass (`make function`: 17 of 17 bench items, 99.63% of lines and 99.66% of branches, 90% and 100% of mutants caught).
+
+The mended RTL is **not yet laid out or signed off**.
+Its layout run (R14, from commit 71939f6, `make -k -j 5 signoff picture-final SIGNOFF_FLAGS="--record -j 10" HANDOFF_ADOPT=1`) synthesizes to the same 280.26 x 186.84 um die and had not reached sign-off at this commit.
+Until it does, the picture, the targets below, the committed views in `views/` and the figures of `doc/integration.rst` are those of run R12, which gave **SIGNOFF PASS** on the RTL of 0a40474 and so carries the six faults.
+Release 1.1 (R12) is therefore withdrawn, and the next release will carry the mended RTL.
 
 The derivative `ccp_compact`, the same design in an outline a fifth smaller (251.10 x 167.40 um, `make VARIANT=compact`), is **not signed off**.
 Its plan and review are in `doc/plan.rst` and `doc/design_review.rst` (D-1 to D-10).
-Its first placement (K1, `runs/k1_compact_placement.rst`) passes the floorplan and scan check and meets setup and hold after the tree step, but global routing stops with 968 tracks of overflow at the east end of the engine band, where the bridge columns come down to 13.3 um above the cache tags (D-10), and its clock tree arrives at 351.7 ps on placement estimates, about 30 ps later than `ccp`'s at that stage. The derivative's floorplan is therefore open, and it has not been routed.
+Its first placement (K1, `runs/k1_compact_placement.rst`, on the RTL of 0a40474) passes the floorplan and scan check and meets setup and hold after the tree step, but global routing stops with 968 tracks of overflow at the east end of the engine band, where the bridge columns come down to 13.3 um above the cache tags (D-10), and its clock tree arrives at 351.7 ps on placement estimates, about 30 ps later than `ccp`'s at that stage. The derivative's floorplan is therefore open, and it has not been routed.
 
 Weaknesses that stay listed:
 
 - The ECO on the routed database routes every signal wire again. Routing only the changed nets missed sign-off three times (R7 with 175 routing markers, R8 with 2, and R9, whose whole-die check did not end; `runs/r6_eco_route_held_wires.rst`, `runs/r8_r9_eco_route.rst`), and why `drt::check_drc` finds markers that sign-off's routing check does not was not read.
+- A copy-back of another set that starts after a snoop's edge 0 can spend the `txdat` credits that the snoop found there, since the engine cannot see the credit count; with only two or three credits at edge 0 the snoop's data would then wait for their return, beyond the 7-cycle bound. This follows from reading the arbitration and was not tested: the bench's home grants more credits.
+- The bench holds to the 7-cycle bound only the snoops that the ports show uncontended at edge 0, which leaves out snoops that may need an invalidation (the paced latency tests bound those at rest) and every snoop of the random runs.
 - Mutants 8, 10 and 21 survive sign-off's mutants check (90% caught, limit 85%). 8 and 21 are caught by the gate and tag-macro checks of `tb/ccp_gate_checks.sv` in `make bench-selftest`, and 10 is argued equivalent in `runs/f1_f2_mutants.rst`.
 - Sign-off's DRC runs the deck on 111 of the die's 551 windows, as the tool draws them. A second draw (`--seed 7`, on R5's database) also passed, and the windows that neither draw took are unchecked.
 - The global router takes the clock layer range as a preference, so `flow/clock_guides.tcl` moves the clock guides above the leaves to M6 and M7 after global routing.
@@ -35,13 +42,13 @@ Timing, power and drop figures with an SRAM on their path rest on the fakeram ma
 | Release | Commit | Database | Verdict | Open rows |
 | --- | --- | --- | --- | --- |
 | 1.0 | a572ffc | R5 (clean checkout of 3dfa362) | SIGNOFF PASS with `--release` (`runs/v1_release.rst`); the project's trunk report fails (`core_clk` 410.4 ps insertion, 99.7 ps skew, slow) | trunk report |
-| 1.1 | c346311 (documents of the release) | R12 (clean checkout of e49d9e9) | not yet released: R12 gave SIGNOFF PASS with `--record`; the release run R13 was stopped (`runs/r13_release_attempt.rst`) | none |
+| 1.1 | c346311 (documents of the release) | R12 (clean checkout of e49d9e9) | withdrawn before release: R12 gave SIGNOFF PASS with `--record`, the release run R13 was stopped (`runs/r13_release_attempt.rst`), and its RTL has the six faults mended after it | none |
 
 No document rests on a git tag: each release is named by its commit here and in its record.
 
 ## Targets
 
-Figures are from run R12 (`runs/r12_fourth_tree.rst`): sign-off's checks for the sign-off rows and `make -k final-checks` for the own checks, on the final database.
+Figures are from run R12 (`runs/r12_fourth_tree.rst`), on the RTL of 0a40474 before the six repairs: sign-off's checks for the sign-off rows and `make -k final-checks` for the own checks, on the final database. The function rows of the mended RTL are in `runs/b1_port_repairs.rst` (snoop response 6 cycles, coverage and mutants as here).
 
 | Target | Limit | R12 |
 | --- | --- | --- |
