@@ -88,6 +88,56 @@ repair_timing -setup -setup_margin 10 -skip_buffer_removal -verbose
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 source flow/scan_hold.tcl
 repair_hold 10 15
+
+# slew misses that the repair leaves
+# repair_design judges a routed net by its Steiner estimate, so a net whose route goes round the keep-out can stay over
+# the limit on its extracted parasitics (net17351 of run R14, 377 ps at a pin 61 um east of its driver, unchanged by the
+# repair). Each such load pin gets a buffer of its own halfway from the driver, moved north of the keep-out.
+set keepout {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box yMin] == 0} {
+    set keepout [list [$box xMin] [$box xMax] [$box yMax]]
+  }
+}
+set dbu [$block getDbUnitsPerMicron]
+set slew_pins {}
+foreach corner {slow fast} {
+  sta::with_output_to_variable text {report_check_types -scenes $corner -max_slew -violators}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $line -> pin] && $pin ni $slew_pins} {
+      lappend slew_pins $pin
+    }
+  }
+}
+set slew_buffers 0
+foreach pin $slew_pins {
+  set sta_pin [get_pins -quiet [string map [list {[} {\[} {]} {\]}] $pin]]
+  set iterm [expr {[llength $sta_pin] == 1 ? [sta::sta_to_db_pin $sta_pin] : "NULL"}]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
+    puts "eco: slew miss at $pin left to sign-off"
+    continue
+  }
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    puts "eco: slew miss at $pin left to sign-off"
+    continue
+  }
+  lassign [[$driver getInst] getLocation] x0 y0
+  lassign [[$iterm getInst] getLocation] x1 y1
+  set x [expr {($x0 + $x1) / 2}]
+  set y [expr {($y0 + $y1) / 2}]
+  lassign $keepout keepout_x0 keepout_x1 keepout_y1
+  if {[llength $keepout] && $x > $keepout_x0 && $x < $keepout_x1 && $y < $keepout_y1} {
+    set y [expr {$keepout_y1 + $dbu}]
+  }
+  insert_buffer -load_pins $sta_pin -buffer_cell BUFx4_ASAP7_75t_L \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name eco_slew_buffer_$slew_buffers -net_name eco_slew_net_$slew_buffers
+  incr slew_buffers
+}
+puts "eco: [llength $slew_pins] slew misses after the repair, $slew_buffers buffers inserted"
+
 foreach object $held {
   $object setDoNotTouch 0
 }
