@@ -103,7 +103,11 @@ foreach blockage [$block getBlockages] {
 set dbu [$block getDbUnitsPerMicron]
 set slew_pins {}
 foreach corner {slow fast} {
-  sta::with_output_to_variable text {report_check_types -scenes $corner -max_slew -violators}
+  set report $::env(REPORTS_DIR)/5_4_eco_slew_misses_$corner.rpt
+  report_check_types -scenes $corner -max_slew -violators > $report
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
   foreach line [split $text \n] {
     if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $line -> pin] && $pin ni $slew_pins} {
       lappend slew_pins $pin
