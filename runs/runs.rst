@@ -394,6 +394,17 @@ Function runs are ``signoff run signoff/ccp.toml --only lock,design,bench,mutant
      -
      - 10,523 um2 of cells at the floorplan, the same die
      - ``b1_port_repairs.rst``
+   * - R14
+     - clone of 71939f6, its ECO from 369bc19, one ``make -k -j 5 signoff picture-final HANDOFF_ADOPT=1``
+     - final database of the mended RTL; sign-off fails on setup and data pin slew at SS, trunk report fails
+       (``core_clk`` 361.6 / 70.6 ps slow)
+     - -20.6
+     - -873.4
+     - +10.0 after the ECO's repair (fast)
+     - 0 (after 30 extra iterations)
+     - 0 (router, sign-off's routing and DRC checks)
+     - 88,102 cells at the final stage
+     - ``r14_mended_layout.rst``
 
 Stage times
 -----------
@@ -421,6 +432,15 @@ unless the row says otherwise.
      - Steps passed
      - Time
      - Beside it
+   * - 369bc19
+     - 12 of 12, both placements (831 and 900 s), the bench self-test (715 s) and ``make function`` (468 s) among them
+     - 1,218 s
+     - run R14's final stage, hand-off and sign-off
+   * - 2cc4dd0
+     - 12 of 12, both placements (781 and 860 s) on the mended RTL, the bench self-test with its six new faulty copies
+       (713 s) and ``make function`` (449 s) among them
+     - 1,100 s
+     - run R14's tree step and global route
    * - f761261
      - 12 of 12, both placements (1,493 and 1,549 s) and ``ccp_compact``'s floorplan check and its failing cases among them
      - 2,053 s

@@ -14,9 +14,11 @@ After freeze, six faults of the RTL at 0a40474 were found at the ports: response
 Each is mended at its cause (b14595a to 71939f6) and has a directed test that fails on the RTL of 0a40474 and passes now, and `make bench-selftest` keeps a faulty copy for each (`runs/b1_port_repairs.rst`).
 On the mended RTL the bench, coverage and mutants pass (`make function`: 17 of 17 bench items, 99.63% of lines and 99.66% of branches, 90% and 100% of mutants caught).
 
-The mended RTL is **not yet laid out or signed off**.
-Its layout run (R14, from commit 71939f6, `make -k -j 5 signoff picture-final SIGNOFF_FLAGS="--record -j 10" HANDOFF_ADOPT=1`) synthesizes to the same 280.26 x 186.84 um die and had not reached sign-off at this commit.
-Until it does, the picture, the targets below, the committed views in `views/` and the figures of `doc/integration.rst` are those of run R12, which gave **SIGNOFF PASS** on the RTL of 0a40474 and so carries the six faults.
+The mended RTL is laid out but **not signed off**.
+Its layout run R14 (`runs/r14_mended_layout.rst`, from commits 71939f6 and 369bc19, `make -k -j 5 signoff picture-final SIGNOFF_FLAGS="--record -j 10" HANDOFF_ADOPT=1`) reached the final database on the same 280.26 x 186.84 um die with no routing violation, and sign-off fails two of the checks that had ended when this status was written (the four constraint checks had not): setup at SS misses by 20.6 ps at 132 endpoints, and 6 data pins reach 0.3252 ns against the 0.32 ns slew limit. Bench, coverage, mutants, gate-level simulation, equivalence, crossings, LVS, DRC, routing, drop and the rest passed.
+The project's trunk report also fails at the slow corner (`core_clk` insertion 361.6 ps against 350 ps), because the spoke balancing counts a delay buffer as 20 ps where it takes 27 to 28 ps and the bridge arm gained a repeater.
+All three stand in `signoff/pending`.
+Until a run passes, the picture, the targets below, the committed views in `views/` and the figures of `doc/integration.rst` are those of run R12, which gave **SIGNOFF PASS** on the RTL of 0a40474 and so carries the six faults.
 Release 1.1 (R12) is therefore withdrawn, and the next release will carry the mended RTL.
 
 The derivative `ccp_compact`, the same design in an outline a fifth smaller (251.10 x 167.40 um, `make VARIANT=compact`), is **not signed off**.
@@ -43,6 +45,7 @@ Timing, power and drop figures with an SRAM on their path rest on the fakeram ma
 | --- | --- | --- | --- | --- |
 | 1.0 | a572ffc | R5 (clean checkout of 3dfa362) | SIGNOFF PASS with `--release` (`runs/v1_release.rst`); the project's trunk report fails (`core_clk` 410.4 ps insertion, 99.7 ps skew, slow) | trunk report |
 | 1.1 | c346311 (documents of the release) | R12 (clean checkout of e49d9e9) | withdrawn before release: R12 gave SIGNOFF PASS with `--record`, the release run R13 was stopped (`runs/r13_release_attempt.rst`), and its RTL has the six faults mended after it | none |
+| next | | R14 (mended RTL, `runs/r14_mended_layout.rst`) | not signed off: setup and data pin slew at SS fail, trunk report fails at slow | `signoff/pending`: slack, electrical, trunk report |
 
 No document rests on a git tag: each release is named by its commit here and in its record.
 
