@@ -150,7 +150,17 @@ Sign-off
    PASS  drc          3 of 3 items passed, 1221 s
    PASS  mutants      2 of 2 items passed, 1273 s
    PASS  rtl          7 of 7 items passed, 1402 s
-   (exceptions, clocks, constrained, sdc, goals and record had not ended at this record's commit)
+   PASS  exceptions   3 of 3 items passed, 4003 s
+   PASS  constrained  19 of 19 items passed, 4003 s
+   PASS  clocks       13 of 13 items passed, 4003 s
+   PASS  sdc          22 of 22 items passed, 4008 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   figures: ... synth_cells=83192 die_area_um2=52364 core_area_um2=51860 cell_area_um2=12407 wire_length_um=8.6803e+05
+   power_mw=155.76 period_ns=1.176 setup_slack_ns=-0.020572 hold_slack_ns=0.007638 ...
+   SIGNOFF FAIL ccp (not signed off): 27 passed; failed: slack, electrical; not applicable: frozen, antenna, levels, faults, record
+
+Sign-off ran from 07:52 to 09:05 (4,008 s), and the command ended with status 2.
 
 The setup misses lie at SS in ``func``, on paths into the tracker's line buffers
 (``u_engine.u_tracker.g_buffer[*].line_q``) and into ``fab_rsp_data``; the ECO had repaired setup to +10.1 ps on

@@ -15,7 +15,7 @@ Each is mended at its cause (b14595a to 71939f6) and has a directed test that fa
 On the mended RTL the bench, coverage and mutants pass (`make function`: 17 of 17 bench items, 99.63% of lines and 99.66% of branches, 90% and 100% of mutants caught).
 
 The mended RTL is laid out but **not signed off**.
-Its layout run R14 (`runs/r14_mended_layout.rst`, from commits 71939f6 and 369bc19, `make -k -j 5 signoff picture-final SIGNOFF_FLAGS="--record -j 10" HANDOFF_ADOPT=1`) reached the final database on the same 280.26 x 186.84 um die with no routing violation, and sign-off fails two of the checks that had ended when this status was written (the four constraint checks had not): setup at SS misses by 20.6 ps at 132 endpoints, and 6 data pins reach 0.3252 ns against the 0.32 ns slew limit. Bench, coverage, mutants, gate-level simulation, equivalence, crossings, LVS, DRC, routing, drop and the rest passed.
+Its layout run R14 (`runs/r14_mended_layout.rst`, from commits 71939f6 and 369bc19, `make -k -j 5 signoff picture-final SIGNOFF_FLAGS="--record -j 10" HANDOFF_ADOPT=1`) reached the final database on the same 280.26 x 186.84 um die with no routing violation, and sign-off gives SIGNOFF FAIL with 27 checks passed and two failed: setup at SS misses by 20.6 ps at 132 endpoints, and 6 data pins reach 0.3252 ns against the 0.32 ns slew limit. Bench, coverage, mutants, gate-level simulation, equivalence, crossings, constraints, LVS, DRC, routing and drop passed.
 The project's trunk report also fails at the slow corner (`core_clk` insertion 361.6 ps against 350 ps), because the spoke balancing counts a delay buffer as 20 ps where it takes 27 to 28 ps and the bridge arm gained a repeater.
 All three stand in `signoff/pending`.
 Until a run passes, the picture, the targets below, the committed views in `views/` and the figures of `doc/integration.rst` are those of run R12, which gave **SIGNOFF PASS** on the RTL of 0a40474 and so carries the six faults.
