@@ -241,7 +241,7 @@ Clock trunk and regional gates
 Its root mux, an AO22 because ASAP7 has no mux cell, stands at the pin and drives, with no buffer between, one head
 buffer for each of the five arms (mesh, engine, sf, lc, bridge) at the keep-out's north-west corner.
 Each arm runs from its head to its gate, horizontally first, and its repeaters are spaced evenly so that no segment
-is longer than 100 um (``CCP_TRUNK_SEGMENT``).
+is longer than 110 um (``CCP_TRUNK_SEGMENT``), so an arm of up to 220 um takes one repeater.
 ``fab_clk`` enters on the east edge at mid height, and its mux and root buffer drive one arm to the ``fab`` gate.
 The muxes, the gates (ICGx2) and the trunk and tree buffers (BUFx24) are SLVT.
 
@@ -309,7 +309,7 @@ An SRAM clock pin is a leaf of its region, so the memory is clocked at the depth
 waits on a wire from a distant net.
 
 Balancing is done on placement estimates at the slow corner with ``scan_mode`` held low, by BUFx2 delay buffers
-(``CCP_DELAY_STEP``, about 20 ps each) ahead of a branch.
+ahead of a branch, each counted at 28 ps (``CCP_DELAY_STEP``), the delay that a BUFx2 takes there.
 The spokes of each gate are first brought to the latest of them, because a far top arrives up to 60 ps after a near one.
 Every gate and free-running tap is then brought to within one delay buffer of the latest branch of its own domain.
 A branch is judged by its latest sink (``CCP_BALANCE_QUANTILE`` 1.0), because the insertion limit binds the latest
@@ -456,11 +456,11 @@ Timing is repaired three times, each with its own margins.
      - 20%
    * - ECO on the routed database (``flow/eco.tcl``)
      - extracted
-     - 10
+     - 40
      - 15, and 10 on shift paths between registers
-     - 10%
+     - 20%
 
-Hold buffers stay off paths with less setup slack than the step's setup margin, since in run R2 a hold buffer on a filter
+Hold buffers stay off paths with less setup slack than the step's setup margin (30 ps in the ECO), since in run R2 a hold buffer on a filter
 tag's address took that path from +131 ps to -59.5 ps after routing.
 A shift path from a register's QN to the next SI has no logic, and most such paths hold by a few ps once the tree is
 balanced, so they are repaired to a smaller margin than functional paths and scan inputs fed from ports.
@@ -468,8 +468,8 @@ The 20% slew margin after global routing covers the rise to extracted parasitics
 over the 0.32 ns limit in run R3.
 The ECO repairs with extracted parasitics, and its route, in a session of its own, removes every signal wire and routes
 again from the guides (``ECO_ROUTE_SCOPE`` ``all``, the default).
-The ECO margins cover what that route moves: in run R4, whose ECO repaired to 0 ps with no slew margin, setup went
-from +2.9 ps to -7.5 ps and 3 to 14 pins went just over the slew limit.
+The ECO margins cover what that route moves: in run R14, whose ECO repaired to 10 ps and 10% under the slew limit,
+setup went from +10.1 ps to -20.6 ps and 6 pins went up to 1.6% over the limit.
 The route of the changed nets alone (``ECO_ROUTE_SCOPE`` ``changed``) has not passed sign-off on this block.
 
 On R12's final database sign-off reads +22.2 ps of setup and +6.9 ps of hold at worst over both modes and every corner.
@@ -737,7 +737,7 @@ Clock trunk and budget
 The trunk's head buffers stand 4 um west and north of the keep-out's north-west corner (96.44, 32.08 um), and each arm
 runs horizontally first to its gate at the middle of the bounding box of its tops.
 Arms shrink with the outline (0.896), so the bridge's, the longest, falls from 182 um to about 163 um and keeps two
-segments under ``CCP_TRUNK_SEGMENT`` (100 um).
+segments under ``CCP_TRUNK_SEGMENT`` (110 um).
 The spokes below the engine gate do not shrink with the outline, because the engine spreads beyond its band (above), so
 the budget keeps R12's stage figures as the derivative's planning figures until the tree levels of its first placement
 (``make tree-levels VARIANT=compact``) replace them.
@@ -793,7 +793,7 @@ between registers), and the memory channels keep room for five hold buffers an i
 The denser core shortens wires, so neither data nor clock slew should rise above ``ccp``'s, but ``ccp`` signs off with
 0.319 ns of data pin slew against 0.32 ns and 56.6 ps of clock pin slew against 60 ps at TT.
 ``ccp_compact`` therefore repairs slew to its own margins, 25% under the limit after global routing (20% in ``ccp``)
-and 15% in the ECO (10%), so that its final figures leave at least 5% to the limit.
+and 25% in the ECO (20%), so that its final figures leave at least 5% to the limit.
 Leaves keep at most 36 registers within 32 um.
 
 Grid and drop

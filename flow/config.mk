@@ -76,9 +76,12 @@ export CCP_CTS_ARGS = -sink_clustering_enable -sink_clustering_size 30 -sink_clu
 export CCP_TREE_BUFFER = BUFx24_ASAP7_75t_SL
 export CCP_LEAF_BUFFER = BUFx24_ASAP7_75t_SL
 export CCP_DELAY_BUFFER = BUFx2_ASAP7_75t_L
-export CCP_DELAY_STEP = 20
-# longest trunk segment between repeaters, in um; the repeaters of an arm are spaced evenly
-export CCP_TRUNK_SEGMENT = 100
+# a delay buffer ahead of a spoke or branch is counted at its delay there: a BUFx2 takes 27 to 28 ps, and with a step of
+# 20 ps run R14 put one on seven engine spokes 20.6 to 23.4 ps short of the latest, each of which then arrived later
+export CCP_DELAY_STEP = 28
+# longest trunk segment between repeaters, in um; the repeaters of an arm are spaced evenly. At 100 um the bridge arm of
+# run R14 (211 um) took two repeaters, and its registers arrived 31.6 ps later than R12's, whose 182 um arm took one.
+export CCP_TRUNK_SEGMENT = 110
 # branches are balanced on the arrival that this share of their sinks reach: 1.0, their latest sink, since the
 # insertion limit binds the latest register
 export CCP_BALANCE_QUANTILE = 1.0
@@ -101,7 +104,8 @@ export PRE_DETAIL_ROUTE_TCL = flow/pre_drt.tcl
 export SKIP_REPORT_METRICS = 1
 
 # eco
-# the ECO repairs hold to 15 ps, and shift paths between registers to CCP_SCAN_HOLD_MARGIN, with setup kept at 0
+# the ECO repairs setup to 40 ps, slew to 20% under the limit, hold to 15 ps, and shift paths between registers to
+# CCP_SCAN_HOLD_MARGIN
 
 # final
 

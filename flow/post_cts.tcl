@@ -174,8 +174,8 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 
 # balancing
 # the tree builder balances nothing across the nets it is given, and the trees below the gates are not alike, so each
-# branch gets delay buffers ahead of it until its late arrival is within half a buffer of the latest branch of its
-# domain. The domains are balanced apart, because no timed path crosses between them in a signed-off mode.
+# branch gets delay buffers ahead of it until its late arrival is within one delay step (CCP_DELAY_STEP) of the latest
+# branch of its domain. The domains are balanced apart, because no timed path crosses between them in a signed-off mode.
 # scan_mode is held low meanwhile, so that only the functional clocks arrive.
 for {set pass 1} {$pass <= 6} {incr pass} {
   set changed 0

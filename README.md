@@ -35,7 +35,6 @@ Weaknesses that stay listed:
 - The global router takes the clock layer range as a preference, so `flow/clock_guides.tcl` moves the clock guides above the leaves to M6 and M7 after global routing.
 - Clock pin slew at TT (56.6 of 60 ps) and data pin slew (0.319 of 0.32 ns) in R12 lie near their limits.
 - CI takes 34 minutes on this machine (2,053 s on a clean clone of f761261, alone), over its 20-minute aim: the two placements, side by side at 8 threads each, set its length.
-- Two comments in files that `ccp`'s stage keys hash are out of date and stay so that those keys stay unchanged: `flow/post_cts.tcl` says that balancing stops within half a buffer, where the code stops within one delay step (20 ps), and the ECO part of `flow/config.mk` says that setup is kept at 0, where `flow/eco.tcl` repairs to 10 ps.
 
 Timing, power and drop figures with an SRAM on their path rest on the fakeram macros' typical-only views and are estimates.
 
