@@ -35,3 +35,10 @@ set ::env(SLEW_MARGIN) 20
 source flow/scan_hold.tcl
 set ::scan_hold_pins [register_scan_inputs]
 set_false_path -hold -to $::scan_hold_pins
+
+# layer adjustment
+# the gcells just north of the keep-out's east half carry the nets that go round it, under cells at 54% of the area
+# there (37% north of its west half). At the platform's 25% the router left 5 of those gcells one track over after its
+# 30 extra iterations in run R15 (GRT-0116, which suggests 22%), and R14's reached none only at its 28th. 22% gives each
+# of them about one track more.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.22

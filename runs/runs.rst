@@ -432,6 +432,10 @@ unless the row says otherwise.
      - Steps passed
      - Time
      - Beside it
+   * - 0c07df1
+     - 12 of 12, both placements (860 and 936 s), the bench self-test (790 s) and ``make function`` (488 s) among them
+     - 1,237 s
+     - run R15's tree step and global route
    * - 369bc19
      - 12 of 12, both placements (831 and 900 s), the bench self-test (715 s) and ``make function`` (468 s) among them
      - 1,218 s
