@@ -470,6 +470,8 @@ The ECO repairs with extracted parasitics, and its route, in a session of its ow
 again from the guides (``ECO_ROUTE_SCOPE`` ``all``, the default).
 The ECO margins cover what that route moves: in run R14, whose ECO repaired to 10 ps and 10% under the slew limit,
 setup went from +10.1 ps to -20.6 ps and 6 pins went up to 1.6% over the limit.
+In run R15, repaired to 40 ps and 20%, no pin ended over the slew limit, but setup went from +41.4 ps to -21.1 ps, so
+this margin does not yet cover the route.
 The route of the changed nets alone (``ECO_ROUTE_SCOPE`` ``changed``) has not passed sign-off on this block.
 
 On R12's final database sign-off reads +22.2 ps of setup and +6.9 ps of hold at worst over both modes and every corner.

@@ -405,6 +405,18 @@ Function runs are ``signoff run signoff/ccp.toml --only lock,design,bench,mutant
      - 0 (router, sign-off's routing and DRC checks)
      - 88,102 cells at the final stage
      - ``r14_mended_layout.rst``
+   * - R15
+     - clone of 0c07df1 on R14's placement, global routing from 935e9a4, one ``make -k -j 5 signoff picture-final
+       HANDOFF_ADOPT=1``
+     - final database of the mended RTL; sign-off fails on setup at SS (9 endpoints) and on R14's pending slew row,
+       trunk report passes (``core_clk`` 334.9 / 71.5 ps slow)
+     - -21.1
+     - -56.8
+     - +10.0 after the ECO's repair (fast), +5.7 at sign-off (FF)
+     - 0 at a 22% layer adjustment (5 gcells one track over at 25%)
+     - 0 (router, sign-off's routing and DRC checks)
+     - 87,239 cells at the final stage
+     - ``r15_tree_and_margins.rst``
 
 Stage times
 -----------

@@ -15,9 +15,9 @@ Each is mended at its cause (b14595a to 71939f6) and has a directed test that fa
 On the mended RTL the bench, coverage and mutants pass (`make function`: 17 of 17 bench items, 99.63% of lines and 99.66% of branches, 90% and 100% of mutants caught).
 
 The mended RTL is laid out but **not signed off**.
-Its layout run R14 (`runs/r14_mended_layout.rst`, from commits 71939f6 and 369bc19, `make -k -j 5 signoff picture-final SIGNOFF_FLAGS="--record -j 10" HANDOFF_ADOPT=1`) reached the final database on the same 280.26 x 186.84 um die with no routing violation, and sign-off gives SIGNOFF FAIL with 27 checks passed and two failed: setup at SS misses by 20.6 ps at 132 endpoints, and 6 data pins reach 0.3252 ns against the 0.32 ns slew limit. Bench, coverage, mutants, gate-level simulation, equivalence, crossings, constraints, LVS, DRC, routing and drop passed.
-The project's trunk report also fails at the slow corner (`core_clk` insertion 361.6 ps against 350 ps), because the spoke balancing counts a delay buffer as 20 ps where it takes 27 to 28 ps and the bridge arm gained a repeater.
-All three stand in `signoff/pending`.
+Its latest layout, run R15 (`runs/r15_tree_and_margins.rst`, from commits 0c07df1 and 935e9a4 on R14's placement, `make -k -j 5 signoff picture-final SIGNOFF_FLAGS="--record -j 10" HANDOFF_ADOPT=1`), reached the final database on the same 280.26 x 186.84 um die with no routing violation. Sign-off gives SIGNOFF FAIL with 27 checks passed: setup at SS misses by 21.1 ps at 9 endpoints (from `u_engine.c2_valid_q` into `txdat` flit and tracker line-buffer bits), which stands in `signoff/pending`, and the electrical check failed only because R14's pending slew row had nothing left under it (no pin over the limit, worst 0.2886 ns); that row is removed. Bench, coverage, mutants, gate-level simulation, equivalence, crossings, constraints, clocks, LVS, DRC, routing and drop passed, hold is +5.7 ps at worst.
+The project's own checks pass on R15, the trunk report among them (`core_clk` 334.9 ps insertion and 71.5 ps skew at the slow corner).
+R14 (`runs/r14_mended_layout.rst`) had missed setup by 20.6 ps at 132 endpoints, slew at 6 pins and the trunk report's insertion limit; R15 counts delay buffers at 28 ps, gives the bridge arm one repeater, repairs to larger ECO margins and routes globally at a 22% layer adjustment.
 Until a run passes, the picture, the targets below, the committed views in `views/` and the figures of `doc/integration.rst` are those of run R12, which gave **SIGNOFF PASS** on the RTL of 0a40474 and so carries the six faults.
 Release 1.1 (R12) is therefore withdrawn, and the next release will carry the mended RTL.
 
@@ -27,6 +27,8 @@ Its first placement (K1, `runs/k1_compact_placement.rst`, on the RTL of 0a40474)
 
 Weaknesses that stay listed:
 
+- The ECO's route of every wire cost 31 ps of setup in R14 and 62.5 ps in R15, more than its margin (40 ps since 0c07df1) allows for; R15's last 9 setup endpoints need a further, scripted ECO on its routed database or a delay on the mesh branch, whose registers arrive 31.9 ps before the engine's latest and got no delay buffer because they were within one 28-ps step of the target on placement estimates.
+- Global routing runs at a 22% layer adjustment (`flow/pre_grt.tcl`) because five gcells just north of the keep-out's east half, where cells fill 54% of the area against 37% to the west, stayed one track over at 25% in R15 and cleared only at the 28th extra iteration in R14. A placement that spreads those cells was not tried.
 - The ECO on the routed database routes every signal wire again. Routing only the changed nets missed sign-off three times (R7 with 175 routing markers, R8 with 2, and R9, whose whole-die check did not end; `runs/r6_eco_route_held_wires.rst`, `runs/r8_r9_eco_route.rst`), and why `drt::check_drc` finds markers that sign-off's routing check does not was not read.
 - A copy-back of another set that starts after a snoop's edge 0 can spend the `txdat` credits that the snoop found there, since the engine cannot see the credit count; with only two or three credits at edge 0 the snoop's data would then wait for their return, beyond the 7-cycle bound. This follows from reading the arbitration and was not tested: the bench's home grants more credits.
 - The bench holds to the 7-cycle bound only the snoops that the ports show uncontended at edge 0, which leaves out snoops that may need an invalidation (the paced latency tests bound those at rest) and every snoop of the random runs.
@@ -44,7 +46,7 @@ Timing, power and drop figures with an SRAM on their path rest on the fakeram ma
 | --- | --- | --- | --- | --- |
 | 1.0 | a572ffc | R5 (clean checkout of 3dfa362) | SIGNOFF PASS with `--release` (`runs/v1_release.rst`); the project's trunk report fails (`core_clk` 410.4 ps insertion, 99.7 ps skew, slow) | trunk report |
 | 1.1 | c346311 (documents of the release) | R12 (clean checkout of e49d9e9) | withdrawn before release: R12 gave SIGNOFF PASS with `--record`, the release run R13 was stopped (`runs/r13_release_attempt.rst`), and its RTL has the six faults mended after it | none |
-| next | | R14 (mended RTL, `runs/r14_mended_layout.rst`) | not signed off: setup and data pin slew at SS fail, trunk report fails at slow | `signoff/pending`: slack, electrical, trunk report |
+| next | | R15 (mended RTL, `runs/r15_tree_and_margins.rst`) | not signed off: setup at SS fails at 9 endpoints by up to 21.1 ps | `signoff/pending`: slack |
 
 No document rests on a git tag: each release is named by its commit here and in its record.
 
