@@ -444,6 +444,10 @@ unless the row says otherwise.
      - Steps passed
      - Time
      - Beside it
+   * - 8c29acc
+     - 12 of 12, both placements (871 and 971 s) among them
+     - 1,296 s
+     - nothing
    * - 0c07df1
      - 12 of 12, both placements (860 and 936 s), the bench self-test (790 s) and ``make function`` (488 s) among them
      - 1,237 s
