@@ -102,6 +102,12 @@ module ccp #(
   logic txdat_valid;
   logic txdat_ready;
   dat_flit_t txdat;
+  logic [3:0] snoops_held;
+  logic txrsp_credit_few;
+  logic txdat_credit_few;
+  logic cfg_pending;
+  logic cfg_taken;
+  logic cfg_clear;
 
   logic freq_valid;
   logic freq_ready;
@@ -212,6 +218,7 @@ module ccp #(
     .snp_valid            (snp_valid),
     .snp_ready            (snp_ready),
     .snp                  (snp),
+    .snoops_held          (snoops_held),
     .rsp_valid            (rsp_valid),
     .rsp_ready            (rsp_ready),
     .rsp                  (rsp),
@@ -227,6 +234,11 @@ module ccp #(
     .txdat_valid          (txdat_valid),
     .txdat_ready          (txdat_ready),
     .txdat                (txdat),
+    .txrsp_credit_few     (txrsp_credit_few),
+    .txdat_credit_few     (txdat_credit_few),
+    .cfg_pending          (cfg_pending),
+    .cfg_taken            (cfg_taken),
+    .cfg_clear            (cfg_clear),
     .cfg                  (cfg),
     .wake_mesh_port       (wake_mesh_port),
     .rx_pending           (rx_pending)
@@ -252,6 +264,7 @@ module ccp #(
     .snp_valid     (snp_valid),
     .snp_ready     (snp_ready),
     .snp           (snp),
+    .snoops_held   (snoops_held),
     .rsp_valid     (rsp_valid),
     .rsp_ready     (rsp_ready),
     .rsp           (rsp),
@@ -267,6 +280,11 @@ module ccp #(
     .txdat_valid   (txdat_valid),
     .txdat_ready   (txdat_ready),
     .txdat         (txdat),
+    .txrsp_credit_few (txrsp_credit_few),
+    .txdat_credit_few (txdat_credit_few),
+    .cfg_pending   (cfg_pending),
+    .cfg_taken     (cfg_taken),
+    .cfg_clear     (cfg_clear),
     .freq_valid    (freq_valid),
     .freq_ready    (freq_ready),
     .freq          (freq),

@@ -31,6 +31,7 @@ module ccp_mesh_port (
   output logic snp_valid,
   input  logic snp_ready,
   output ccp_pkg::snp_flit_t snp,
+  output logic [3:0] snoops_held,
   output logic rsp_valid,
   input  logic rsp_ready,
   output ccp_pkg::rsp_flit_t rsp,
@@ -46,6 +47,11 @@ module ccp_mesh_port (
   input  logic txdat_valid,
   output logic txdat_ready,
   input  ccp_pkg::dat_flit_t txdat,
+  output logic txrsp_credit_few,
+  output logic txdat_credit_few,
+  output logic cfg_pending,
+  output logic cfg_taken,
+  input  logic cfg_clear,
 
   output ccp_pkg::cfg_t cfg,
   output logic wake_mesh_port,
@@ -65,6 +71,7 @@ module ccp_mesh_port (
   logic snp_head_valid;
   logic [SNP_W-1:0] snp_head;
   logic snp_pop;
+  logic [3:0] snp_queued;
   logic rsp_in_valid;
   logic rsp_head_valid;
   logic [RSP_W-1:0] rsp_head;
@@ -87,6 +94,8 @@ module ccp_mesh_port (
   logic txrsp_load;
   rsp_flit_t txrsp_flit;
   logic txdat_load;
+  logic [3:0] txrsp_credits;
+  logic [3:0] txdat_credits;
   logic link_change;
 
   // link activation, free running
@@ -120,6 +129,7 @@ module ccp_mesh_port (
     .lcrdv      (mesh_rxsnp_lcrdv),
     .in_valid   (snp_in_valid),
     .head_valid (snp_head_valid),
+    .queued     (snp_queued),
     .head       (snp_head),
     .pop        (snp_pop)
   );
@@ -134,6 +144,7 @@ module ccp_mesh_port (
     .lcrdv      (mesh_rxrsp_lcrdv),
     .in_valid   (rsp_in_valid),
     .head_valid (rsp_head_valid),
+    .queued     (),
     .head       (rsp_head),
     .pop        (rsp_pop)
   );
@@ -148,6 +159,7 @@ module ccp_mesh_port (
     .lcrdv      (mesh_rxdat_lcrdv),
     .in_valid   (dat_in_valid),
     .head_valid (dat_head_valid),
+    .queued     (),
     .head       (dat_head),
     .pop        (dat_pop)
   );
@@ -156,6 +168,7 @@ module ccp_mesh_port (
   assign snp_valid = en_mesh_q && snp_head_valid;
   assign snp = snp_head;
   assign snp_pop = snp_valid && snp_ready;
+  assign snoops_held = 4'(snp_in_valid) + snp_queued;
 
   assign rsp_valid = en_mesh_q && rsp_head_valid;
   assign rsp = rsp_head;
@@ -166,7 +179,9 @@ module ccp_mesh_port (
   assign cfg_head = dat_head_valid && (dat_head_flit.opcode == DAT_CFG_WRITE);
   assign dat_valid = en_mesh_q && dat_head_valid && !cfg_head;
   assign dat = dat_head_flit;
-  assign cfg_take = cfg_head && txrsp_channel_ready;
+  assign cfg_take = cfg_head && txrsp_channel_ready && cfg_clear;
+  assign cfg_pending = cfg_head;
+  assign cfg_taken = cfg_take;
   assign dat_pop = (dat_valid && dat_ready) || cfg_take;
 
   assign cfg_addr = dat_head_flit.data[7:0];
@@ -214,12 +229,13 @@ module ccp_mesh_port (
     .flitv     (mesh_txreq_flitv),
     .flit      (mesh_txreq_flit),
     .ready     (txreq_ready),
+    .credits   (),
     .load      (txreq_load),
     .load_flit (txreq)
   );
 
-  // CfgAck goes ahead of the engine, which sees it through a ready made of registers
-  assign txrsp_ready = txrsp_channel_ready && !cfg_head;
+  // CfgAck goes ahead of the engine unless it waits for older snoops
+  assign txrsp_ready = txrsp_channel_ready && !(cfg_head && cfg_clear);
   assign txrsp_load = cfg_take || (txrsp_valid && txrsp_ready);
   assign txrsp_flit = cfg_take ? cfg_ack : txrsp;
 
@@ -234,11 +250,16 @@ module ccp_mesh_port (
     .flitv     (mesh_txrsp_flitv),
     .flit      (mesh_txrsp_flit),
     .ready     (txrsp_channel_ready),
+    .credits   (txrsp_credits),
     .load      (txrsp_load),
     .load_flit (txrsp_flit)
   );
 
   assign txdat_load = txdat_valid && txdat_ready;
+
+  // a snoop may need one txrsp or two txdat credits beside another sender's
+  assign txrsp_credit_few = txrsp_credits < 4'd2;
+  assign txdat_credit_few = txdat_credits < 4'd4;
 
   ccp_mesh_tx_channel #(.WIDTH(DAT_W)) u_txdat (
     .clk_core  (clk_core),
@@ -251,6 +272,7 @@ module ccp_mesh_port (
     .flitv     (mesh_txdat_flitv),
     .flit      (mesh_txdat_flit),
     .ready     (txdat_ready),
+    .credits   (txdat_credits),
     .load      (txdat_load),
     .load_flit (txdat)
   );

@@ -13,6 +13,7 @@ module ccp_mesh_rx_channel #(
 
   output logic in_valid,
   output logic head_valid,
+  output logic [INDEX_W:0] queued,
   output logic [WIDTH-1:0] head,
   input  logic pop
 );
@@ -100,6 +101,7 @@ module ccp_mesh_rx_channel #(
   end
 
   assign head_valid = (count_q != '0);
+  assign queued = count_q;
   assign head = entry_q[read_q];
 
 endmodule

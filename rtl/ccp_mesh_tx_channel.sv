@@ -13,6 +13,7 @@ module ccp_mesh_tx_channel #(
   output logic [WIDTH-1:0] flit,
 
   output logic ready,
+  output logic [3:0] credits,
   input  logic load,
   input  logic [WIDTH-1:0] load_flit
 );
@@ -43,6 +44,7 @@ module ccp_mesh_tx_channel #(
 
   // ready depends on registers only, and each load spends one credit
   assign ready = en_mesh_q && link_run && (credit_q != 4'd0);
+  assign credits = credit_q;
 
   always_ff @(posedge clk_core) begin
     if (rst) begin
