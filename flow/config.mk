@@ -104,7 +104,7 @@ export PRE_DETAIL_ROUTE_TCL = flow/pre_drt.tcl
 export SKIP_REPORT_METRICS = 1
 
 # eco
-# the ECO repairs setup to 40 ps, slew to 20% under the limit, hold to 15 ps, and shift paths between registers to
+# the ECO repairs setup to 80 ps, slew to 20% under the limit, hold to 15 ps, and shift paths between registers to
 # CCP_SCAN_HOLD_MARGIN
 
 # final

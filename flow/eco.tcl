@@ -77,18 +77,19 @@ puts "eco: [llength $held] clock nets and drivers held"
 # the changed nets get placement estimates while the untouched ones keep their extracted parasitics
 est::set_parasitics_src placement
 global_route -start_incremental
-# margins against the ECO's own route, which redoes every wire: in R14 setup went from +10.1 ps on estimates to -20.6 ps
-# at sign-off, and 6 pins that the repair had left at least 10% under the 0.32 ns slew limit ended up to 1.6% over it
+# margins against the ECO's own route, which redoes every wire: setup went from +10.1 ps on estimates to -20.6 ps at
+# sign-off in R14 and from +41.4 to -21.1 ps in R15, and in R14 6 pins that the repair had left at least 10% under the
+# 0.32 ns slew limit ended up to 1.6% over it
 repair_design -slew_margin 20 -verbose
 # no buffer is removed: the incremental global router here starts from the routes stored in the database, where a net
 # merged by a removed buffer has no segment at its new pins. Without this flag setup repair stopped with GRT-0703 on
 # R2's database (run E1) and with RSZ-0074 ("found route to 1 pins, expected 58", on a placement buffer's output net)
 # on R4's (run E4); with it, R4's ECO changed 1,032 nets without a stop.
-repair_timing -setup -setup_margin 40 -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin 80 -skip_buffer_removal -verbose
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 source flow/scan_hold.tcl
-# hold buffers stay off paths with less than 30 ps of setup slack
-repair_hold 30 15
+# hold buffers stay off paths with less than 50 ps of setup slack
+repair_hold 50 15
 
 # slew misses that the repair leaves
 # repair_design judges a routed net by its Steiner estimate, so a net whose route goes round the keep-out can stay over
