@@ -55,7 +55,7 @@
       "+test=config",
       "+test=credits",
       "+test=pace",
-      "+test=latency,snoop_copyback",
+      "+test=latency,snoop_copyback,snoop_credits",
       "+test=reset_core,stray",
       "+test=reset_fab,orphan_fill,fabric_restart +seed=3",
       "+test=reset_both,slow_fabric_resets",

@@ -55,6 +55,9 @@ module ccp_mesh_home
   int unsigned credit_delay_min /* verilator public_flat_rw */ = 1;
   int unsigned credit_delay_max /* verilator public_flat_rw */ = 3;
   int unsigned tx_credit_grant [3] = '{15, 15, 15};
+  // Credits that the port may hold or be owed on each transmit channel. Returns above the limit are kept by the home,
+  // and a raised limit is made up at once.
+  int unsigned credit_limit [3] /* verilator public_flat_rw */ = '{15, 15, 15};
   bit withhold [3] /* verilator public_flat_rw */ = '{0, 0, 0};
   int unsigned send_stall_pm /* verilator public_flat_rw */ = 0;
   int unsigned shared_unique_pm /* verilator public_flat_rw */ = 0;
@@ -198,6 +201,11 @@ module ccp_mesh_home
   // txdat beat pairing
   bit beat1_expected = 0;
   logic [DAT_W-1:0] beat0_flit = '0;
+  longint beat0_edge = 0;
+
+  // edges at which the port loaded a line's last copy-back beat 0 and CompAck
+  longint copy_back_edge [line_addr_t];
+  longint ack_edge [line_addr_t];
 
   // statistics and logs
   int snoop_responses = 0;
@@ -284,6 +292,25 @@ module ccp_mesh_home
       end
     endcase
     return 0;
+  endfunction
+
+  // credits held by the port, on their way to it, or owed to it
+  function automatic int credits_given(int ch);
+    bit on_wire;
+    case (ch)
+      CH_REQ: on_wire = next_txreq_lcrdv;
+      CH_RSP: on_wire = next_txrsp_lcrdv;
+      default: on_wire = next_txdat_lcrdv;
+    endcase
+    return port_credit[ch] + due_size(ch) + int'(on_wire);
+  endfunction
+
+  function automatic void due_drop(int ch);
+    case (ch)
+      CH_REQ: void'(due_request.pop_back());
+      CH_RSP: void'(due_response.pop_back());
+      default: void'(due_data.pop_back());
+    endcase
   endfunction
 
   function automatic void due_clear();
@@ -605,6 +632,7 @@ module ccp_mesh_home
           int port_txnid = grant_txnid[txnid];
           line_addr_t addr = grant_addr[txnid];
           trace(addr, $sformatf("CompAck dbid %0d", txnid));
+          ack_edge[addr] = edge_now - 1;
           grant_open[txnid] = 0;
           grant_sent[txnid] = 0;
           line_grant[addr] = 0;
@@ -638,7 +666,7 @@ module ccp_mesh_home
           end
           cfg_open[txnid] = 0;
           cfg_acked[txnid] = 1;
-          cfg_ack_edge[txnid] = edge_now;
+          cfg_ack_edge[txnid] = edge_now - 1;
         end
       end
       default: fail($sformatf("unknown txrsp opcode %0d", opcode));
@@ -659,6 +687,7 @@ module ccp_mesh_home
     if (!beat1_expected) begin
       if (dataid != 0) fail($sformatf("txdat beat 1 without beat 0 (opcode %0d txnid %0d)", opcode, txnid));
       beat0_flit = txdat_flit;
+      beat0_edge = edge_now - 1;
       beat1_expected = 1;
       return;
     end
@@ -688,6 +717,7 @@ module ccp_mesh_home
           trace(wb_addr[txnid], $sformatf("copy-back state %0d pass_dirty %0d", state, pass_dirty));
           problem = ccp_ref_model::copy_back(wb_addr[txnid], wb_op[txnid], state, pass_dirty, all_enables, value, $realtime);
           if (problem != "") fail(problem);
+          copy_back_edge[wb_addr[txnid]] = beat0_edge;
           wb_open[txnid] = 0;
           line_writeback[wb_addr[txnid]] = 0;
           line_request[wb_addr[txnid]] = 0;
@@ -985,6 +1015,8 @@ module ccp_mesh_home
       if (tx_run()) begin
         bit give [3];
         for (int ch = 0; ch < 3; ch++) begin
+          while (port_credit[ch] + due_size(ch) > int'(credit_limit[ch]) && due_size(ch) > 0) due_drop(ch);
+          while (port_credit[ch] + due_size(ch) < int'(credit_limit[ch])) due_push(ch, edge_now + 1);
           give[ch] = withhold[ch] ? 1'b0 : due_pop(ch, edge_now);
         end
         next_txreq_lcrdv = give[0];

@@ -2338,6 +2338,195 @@ module ccp_tb;
       end
     endtask
 
+    // The home lowers its credit limit, and snoops make the port spend the credits above it.
+    task limit_credits(int ch, int limit, string what);
+      int tickets [$];
+      int ids [$];
+      line_addr_t lines [$];
+      int ticket, id;
+      home.credit_limit[ch] = limit;
+      while (home.credits_given(ch) > limit) begin
+        int count = ch == CH_DAT ? (home.credits_given(ch) - limit + 1) / 2 : home.credits_given(ch) - limit;
+        lines.delete();
+        tickets.delete();
+        ids.delete();
+        for (int i = 0; i < count; i++) lines.push_back(line_at(fresh_tag(), fresh_set()));
+        if (ch == CH_DAT) begin
+          foreach (lines[i]) begin
+            submit(FOP_WRITE_LINE, lines[i], random_line(), '1, ticket);
+            tickets.push_back(ticket);
+          end
+          foreach (tickets[i]) finish_ticket(tickets[i], $sformatf("%s: dirty line", what));
+        end
+        foreach (lines[i]) begin
+          snoop_start(SNP_SHARED, lines[i], INTENT_NONE, id);
+          ids.push_back(id);
+        end
+        foreach (ids[i]) snoop_finish(ids[i]);
+        cycles(4);
+      end
+      quiesce(what);
+    endtask
+
+    // SnpShared of the dirty line A reaches the port shift cycles after CompDBIDResp for a write-back of another set,
+    // with limit txdat credits in all. Once the port has sampled the snoop, the copy-back must leave it two of them.
+    task credit_copyback(int limit, int shift, inout int bounded, inout int outside, string what);
+      line_addr_t dirty, victim, other, miss;
+      int ticket, id, beat0, latency;
+      int tag = fresh_tag();
+      int first_set = fresh_sets(2);
+      next_tag += 3;
+      dirty = line_at(tag, first_set);
+      victim = line_at(tag + 1, first_set + 1);
+      other = line_at(tag + 2, first_set + 1);
+      miss = line_at(tag + 3, first_set + 1);
+      make_state(dirty, HOLD_M);
+      make_state(victim, HOLD_M);
+      make_state(other, HOLD_M);
+      quiesce(what);
+
+      // write-back and fill wait at the home
+      home.hold_line[victim] = 1;
+      home.hold_line[miss] = 1;
+      submit(FOP_READ_ONCE, miss, '0, '0, ticket);
+      wait_request(victim, REQ_WRITE_BACK_FULL, $sformatf("%s: write-back", what));
+      wait_request(miss, REQ_READ_SHARED, $sformatf("%s: fill request", what));
+      cycles(home.other_latency_max + 2);
+      `CCP_WAIT(home.port_credit[CH_DAT] == limit && home.credits_given(CH_DAT) == limit
+                && home.snoops_outstanding == 0, 200, $sformatf("%s: txdat credits back", what))
+      cycles(4);
+
+      // CompDBIDResp and the snoop
+      if (shift > 0) begin
+        home.hold_line[victim] = 0;
+        cycles(shift);
+      end
+      id = home.snoop_issue(SNP_SHARED, dirty, INTENT_NONE);
+      if (id < 0) begin
+        fail($sformatf("%s: could not issue the snoop", what));
+        return;
+      end
+      if (shift <= 0) begin
+        cycles(-shift);
+        home.hold_line[victim] = 0;
+      end
+      snoop_finish(id);
+      `CCP_WAIT(home.copy_back_edge.exists(victim), 2000, $sformatf("%s: copy-back", what))
+      home.hold_line[miss] = 0;
+      finish_ticket(ticket, what);
+
+      // only a copy-back that started after edge 0 is bound to leave the credits
+      beat0 = int'(home.copy_back_edge[victim] - home.snoop_edge0[id]);
+      latency = home.snoop_latency[id];
+      $display("snoop_credits: %s, copy-back beat 0 at edge %0d, SnpRespData after %0d core_clk cycles", what, beat0,
+               latency);
+      if (beat0 <= 0) begin
+        outside++;
+      end else begin
+        bounded++;
+        check(home.snoop_credit_ok_dat[id], $sformatf("%s: the port held fewer than two txdat credits at edge 0", what));
+        check(home.snoop_data[id] && latency <= 7,
+              $sformatf("snoop_credits: SnpShared answered after %0d core_clk cycles with %0d txdat credits held at edge 0; a copy-back that started later (beat 0 at edge %0d) must not take them",
+                        latency, limit, beat0));
+      end
+      quiesce(what);
+    endtask
+
+    // SnpShared of an absent line reaches the port shift cycles after the fill of another set is released, or after a
+    // configuration write, with one txrsp credit in all. Once the port has sampled the snoop, CompAck and CfgAck must
+    // leave the credit to its SnpResp.
+    task credit_ack(bit configure, int shift, inout int bounded, inout int outside, string what);
+      line_addr_t fill, absent;
+      int ticket, id, cfg_id, acked, latency;
+      string acknowledge = "CompAck";
+      if (configure) acknowledge = "CfgAck";
+      fill = line_at(fresh_tag(), fresh_set());
+      absent = line_at(fresh_tag(), fresh_set());
+
+      // fill waits at the home
+      if (!configure) begin
+        home.hold_line[fill] = 1;
+        submit(FOP_READ_ONCE, fill, '0, '0, ticket);
+        wait_request(fill, REQ_READ_SHARED, $sformatf("%s: fill request", what));
+        cycles(home.fill_latency_max + 2);
+      end
+      `CCP_WAIT(home.port_credit[CH_RSP] == 1 && home.credits_given(CH_RSP) == 1 && home.snoops_outstanding == 0, 200,
+                $sformatf("%s: txrsp credit back", what))
+      cycles(4);
+
+      // CompData or CfgWrite, and the snoop
+      if (shift > 0) begin
+        if (configure) cfg_id = home.cfg_write(CFG_TRACKER_LIMIT, 32'd0);
+        else home.hold_line[fill] = 0;
+        cycles(shift);
+      end
+      id = home.snoop_issue(SNP_SHARED, absent, INTENT_NONE);
+      if (id < 0) begin
+        fail($sformatf("%s: could not issue the snoop", what));
+        return;
+      end
+      if (shift <= 0) begin
+        cycles(-shift);
+        if (configure) cfg_id = home.cfg_write(CFG_TRACKER_LIMIT, 32'd0);
+        else home.hold_line[fill] = 0;
+      end
+      snoop_finish(id);
+      if (configure) begin
+        `CCP_WAIT(home.cfg_acked[cfg_id], 2000, $sformatf("%s: CfgAck", what))
+        acked = int'(home.cfg_ack_edge[cfg_id] - home.snoop_edge0[id]);
+      end else begin
+        finish_ticket(ticket, what);
+        `CCP_WAIT(home.ack_edge.exists(fill), 2000, $sformatf("%s: CompAck", what))
+        acked = int'(home.ack_edge[fill] - home.snoop_edge0[id]);
+      end
+
+      // only an acknowledge that started after edge 0 is bound to leave the credit
+      latency = home.snoop_latency[id];
+      $display("snoop_credits: %s, %s at edge %0d, SnpResp after %0d core_clk cycles", what, acknowledge, acked, latency);
+      if (acked <= 0) begin
+        outside++;
+      end else begin
+        bounded++;
+        check(home.snoop_credit_ok_rsp[id], $sformatf("%s: the port held no txrsp credit at edge 0", what));
+        check(!home.snoop_data[id] && latency <= 7,
+              $sformatf("snoop_credits: SnpShared answered after %0d core_clk cycles with one txrsp credit held at edge 0; a %s that started later (edge %0d) must not take it",
+                        latency, acknowledge, acked));
+      end
+      quiesce(what);
+    endtask
+
+    task test_snoop_credits();
+      int bounded = 0;
+      int outside = 0;
+      home.credit_delay_min = 30;
+      home.credit_delay_max = 40;
+      for (int limit = 2; limit <= 3; limit++) begin
+        limit_credits(CH_DAT, limit, $sformatf("%0d txdat credits", limit));
+        for (int shift = -2; shift <= 6; shift++)
+          credit_copyback(limit, shift, bounded, outside, $sformatf("%0d txdat credits, snoop %0d cycles after CompDBIDResp",
+                                                                     limit, shift));
+      end
+      $display("snoop_credits: %0d copy-backs after the snoop's edge 0, %0d at or before it and outside the bound", bounded,
+               outside);
+      check(bounded >= 6 && outside >= 2, "snoop_credits: the copy-backs did not fall on both sides of edge 0");
+      home.credit_limit[CH_DAT] = 15;
+
+      bounded = 0;
+      outside = 0;
+      limit_credits(CH_RSP, 1, "one txrsp credit");
+      for (int shift = 0; shift <= 12; shift++)
+        credit_ack(1'b0, shift, bounded, outside, $sformatf("one txrsp credit, snoop %0d cycles after CompData", shift));
+      for (int shift = -4; shift <= 4; shift++)
+        credit_ack(1'b1, shift, bounded, outside, $sformatf("one txrsp credit, snoop %0d cycles after CfgWrite", shift));
+      $display("snoop_credits: %0d acknowledges after the snoop's edge 0, %0d at or before it and outside the bound", bounded,
+               outside);
+      check(bounded >= 10 && outside >= 2, "snoop_credits: the acknowledges did not fall on both sides of edge 0");
+      home.credit_limit[CH_RSP] = 15;
+      home.credit_delay_min = 1;
+      home.credit_delay_max = 3;
+      quiesce("credit limits lifted");
+    endtask
+
     task test_workload();
       line_addr_t lines [$], pool [$];
       int tickets [$];
@@ -2528,6 +2717,11 @@ module ccp_tb;
         minimum_requests += 90;
         minimum_snoops += 18;
         tests.test_snoop_copyback();
+      end
+      "snoop_credits": begin
+        minimum_requests += 90;
+        minimum_snoops += 60;
+        tests.test_snoop_credits();
       end
       "slow_fabric_resets": begin
         tests.test_slow_fabric_resets();
