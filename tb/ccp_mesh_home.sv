@@ -181,6 +181,8 @@ module ccp_mesh_home
   bit snoop_bounded [SNOOP_IDS];
   bit snoop_credit_ok_rsp [SNOOP_IDS];
   bit snoop_credit_ok_dat [SNOOP_IDS];
+  int snoop_credits_rsp [SNOOP_IDS];
+  int snoop_credits_dat [SNOOP_IDS];
   bit snoop_uncontended [SNOOP_IDS];
   longint set_snoop_answered [256];
   bit snoop_data [SNOOP_IDS];
@@ -206,6 +208,11 @@ module ccp_mesh_home
   // edges at which the port loaded a line's last copy-back beat 0 and CompAck
   longint copy_back_edge [line_addr_t];
   longint ack_edge [line_addr_t];
+
+  // recent senders beside the snoop responses: copy-backs from beat 0 to beat 1, and CompAck and CfgAck
+  longint copy_first_edges [$];
+  longint copy_last_edges [$];
+  longint ack_edges [$];
 
   // statistics and logs
   int snoop_responses = 0;
@@ -501,7 +508,9 @@ module ccp_mesh_home
     // the last flit sampled at this edge was launched by the port's output register one edge earlier
     int latency = int'(edge_now - snoop_edge0[id]) - 1;
     bit credit_ok = with_data ? snoop_credit_ok_dat[id] : snoop_credit_ok_rsp[id];
-    if ((snoop_bounded[id] && credit_ok) || snoop_uncontended[id]) begin
+    int credits_left = with_data ? snoop_credits_dat[id] : snoop_credits_rsp[id];
+    credits_left -= credits_taken(id, with_data);
+    if ((snoop_bounded[id] && credit_ok) || (snoop_uncontended[id] && credits_left >= (with_data ? 2 : 1))) begin
       latency_checked++;
       if (latency > latency_max_checked) latency_max_checked = latency;
       snoop_latency_bound : assert (latency <= LATENCY_LIMIT)
@@ -535,13 +544,12 @@ module ccp_mesh_home
   endfunction
 
   // Every snoop is held to the bound when the ports show no contention at edge 0: no older snoop open, no snoop of
-  // its set answered in the last four cycles, no transaction of the port and no fabric request open in its set, and
-  // credits for a copy-back beside its own response. A snoop that may have to invalidate a fabric copy is left to the
-  // directed tests, because the ports do not show whether an older word of its line waits to enter the crossing.
+  // its set answered in the last four cycles, and no transaction of the port and no fabric request open in its set.
+  // Once the response shows its channel, that channel must also have held its credits at edge 0, beside those that a
+  // copy-back, CompAck or CfgAck already under way will take. A snoop that may have to invalidate a fabric copy is left
+  // to the directed tests, because the ports do not show whether an older word of its line waits to enter the crossing.
   function automatic bit snoop_quiet(int id);
     logic [7:0] set = snoop_addr[id][7:0];
-    if (withhold[CH_RSP] || withhold[CH_DAT] || credit_delay_max > 4) return 0;
-    if (port_credit[CH_RSP] < 4 || port_credit[CH_DAT] < 5) return 0;
     if (edge_now - set_snoop_answered[set] <= 4 || fabric_set_busy[set]) return 0;
     if (snoop_op[id] != SNP_SHARED && fabric_copy_possible.exists(snoop_addr[id])) return 0;
     for (int i = 0; i < SNOOP_IDS; i++) if (i != id && snoop_open[i] && snoop_sent[i] && snoop_edge0[i] < snoop_edge0[id]) return 0;
@@ -551,6 +559,22 @@ module ccp_mesh_home
         return 0;
     end
     return 1;
+  endfunction
+
+  // Credits counted at edge 0 that other senders still take: a flit loaded at edge 0, and beat 1 of a copy-back whose
+  // beat 0 was loaded at or before edge 0, since it goes ahead of the snoop's data.
+  function automatic int credits_taken(int id, bit with_data);
+    longint edge0 = snoop_edge0[id];
+    int taken = 0;
+    if (with_data) begin
+      foreach (copy_first_edges[i]) begin
+        if (copy_first_edges[i] == edge0) taken += 2;
+        else if (copy_first_edges[i] < edge0 && copy_last_edges[i] >= edge0) taken += 1;
+      end
+    end else begin
+      foreach (ack_edges[i]) if (ack_edges[i] == edge0) taken += 1;
+    end
+    return taken;
   endfunction
 
   function automatic bit port_credit_take(int ch, string name);
@@ -614,6 +638,10 @@ module ccp_mesh_home
     bit pass_dirty = txrsp_flit[2];
     logic [1:0] state = txrsp_flit[1:0];
     void'(port_credit_take(CH_RSP, "txrsp"));
+    if (opcode != RSP_SNP_RESP) begin
+      ack_edges.push_back(edge_now - 1);
+      if (ack_edges.size() > 16) void'(ack_edges.pop_front());
+    end
     case (opcode)
       RSP_SNP_RESP: begin
         if (txnid >= SNOOP_IDS || !snoop_open[txnid] || !snoop_sent[txnid])
@@ -698,6 +726,14 @@ module ccp_mesh_home
     end
     value = {txdat_flit[255:0], beat0_flit[255:0]};
     all_enables = {enables, beat0_flit[287:256]};
+    if (opcode == DAT_COPY_BACK) begin
+      copy_first_edges.push_back(beat0_edge);
+      copy_last_edges.push_back(edge_now - 1);
+      if (copy_first_edges.size() > 16) begin
+        void'(copy_first_edges.pop_front());
+        void'(copy_last_edges.pop_front());
+      end
+    end
     case (opcode)
       DAT_SNP_RESP_DATA: begin
         if (txnid >= SNOOP_IDS || !snoop_open[txnid] || !snoop_sent[txnid])
@@ -925,6 +961,8 @@ module ccp_mesh_home
       foreach (just_sent_snoops[i]) begin
         snoop_credit_ok_rsp[just_sent_snoops[i]] = port_credit[CH_RSP] >= 1;
         snoop_credit_ok_dat[just_sent_snoops[i]] = port_credit[CH_DAT] >= 2;
+        snoop_credits_rsp[just_sent_snoops[i]] = port_credit[CH_RSP];
+        snoop_credits_dat[just_sent_snoops[i]] = port_credit[CH_DAT];
         snoop_uncontended[just_sent_snoops[i]] = snoop_quiet(just_sent_snoops[i]);
       end
       just_sent_snoops.delete();
