@@ -2368,7 +2368,7 @@ module ccp_tb;
       quiesce(what);
     endtask
 
-    // SnpShared of the dirty line A reaches the port shift cycles after CompDBIDResp for a write-back of another set,
+    // SnpShared of a dirty line reaches the port shift cycles after CompDBIDResp for a write-back of another set,
     // with limit txdat credits in all. Once the port has sampled the snoop, the copy-back must leave it two of them.
     task credit_copyback(int limit, int shift, inout int bounded, inout int outside, string what);
       line_addr_t dirty, victim, other, miss;
