@@ -611,6 +611,18 @@ gate's force bit and the domain's reset.
      - ``txdat_valid``, ``txdat_ready``, ``txdat`` (``dat_flit_t``)
      - into the txdat output register
    * - mesh port
+     - engine
+     - ``snoops_held``, ``txrsp_credit_few``, ``txdat_credit_few``
+     - snoops in the receive register and queue; fewer than two txrsp or four txdat credits held
+   * - mesh port
+     - engine
+     - ``cfg_pending``, ``cfg_taken``
+     - CfgWrite at the rxdat head, and its CfgAck sent
+   * - engine
+     - mesh port
+     - ``cfg_clear``
+     - CfgAck may be sent
+   * - mesh port
      - all
      - ``cfg`` (``cfg_t``)
      - configuration registers
@@ -642,6 +654,14 @@ gate's force bit and the domain's reset.
      - bridge
      - ``orphans_left``
      - an orphaned tracker entry remains; holds ``fab_req_ready`` low
+
+Three senders share the transmit channels with the snoop responses: copy-backs on ``txdat``, CompAck and CfgAck on
+``txrsp``.
+When its channel holds fewer credits than a snoop and the sender need together (four on ``txdat``, two on ``txrsp``), a
+sender that would start waits until the snoops sampled before it have sent their responses.
+The engine counts those snoops once, in the receive register and queue, in C2 and C3 and in the reply queue, and counts
+down with each response sent, so that a snoop still finds at edge 0 the credits it needs, and snoops that arrive during
+the wait do not lengthen it.
 
 The engine drives the tag and data macros of the filter and the cache through ports of ``ccp_snoop_filter`` and
 ``ccp_line_cache`` that the engine's author defines.
