@@ -79,9 +79,10 @@ export CCP_DELAY_BUFFER = BUFx2_ASAP7_75t_L
 # a delay buffer ahead of a spoke or branch is counted at its delay there: a BUFx2 takes 27 to 28 ps, and with a step of
 # 20 ps run R14 put one on seven engine spokes 20.6 to 23.4 ps short of the latest, each of which then arrived later
 export CCP_DELAY_STEP = 28
-# longest trunk segment between repeaters, in um; the repeaters of an arm are spaced evenly. At 100 um the bridge arm of
-# run R14 (211 um) took two repeaters, and its registers arrived 31.6 ps later than R12's, whose 182 um arm took one.
-export CCP_TRUNK_SEGMENT = 110
+# longest trunk segment between repeaters, in um; the repeaters of an arm are spaced evenly. A second repeater on the
+# bridge arm costs about 20 ps at its registers: at 100 um R14's arm (211 um) took two and arrived 31.6 ps later than
+# R12's, and at 110 um R16's first tree gave its 222 um arm two and read 337.1 ps there on placement estimates.
+export CCP_TRUNK_SEGMENT = 120
 # branches are balanced on the arrival that this share of their sinks reach: 1.0, their latest sink, since the
 # insertion limit binds the latest register
 export CCP_BALANCE_QUANTILE = 1.0
