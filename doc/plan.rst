@@ -241,7 +241,9 @@ Clock trunk and regional gates
 Its root mux, an AO22 because ASAP7 has no mux cell, stands at the pin and drives, with no buffer between, one head
 buffer for each of the five arms (mesh, engine, sf, lc, bridge) at the keep-out's north-west corner.
 Each arm runs from its head to its gate, horizontally first, and its repeaters are spaced evenly so that no segment
-is longer than 110 um (``CCP_TRUNK_SEGMENT``), so an arm of up to 220 um takes one repeater.
+is longer than 120 um (``CCP_TRUNK_SEGMENT``), so an arm of up to 240 um takes one repeater.
+The bridge arm is the longest, at 211 to 222 um in runs R14 to R16, and a second repeater on it costs about 20 ps at its
+registers.
 ``fab_clk`` enters on the east edge at mid height, and its mux and root buffer drive one arm to the ``fab`` gate.
 The muxes, the gates (ICGx2) and the trunk and tree buffers (BUFx24) are SLVT.
 
@@ -456,11 +458,11 @@ Timing is repaired three times, each with its own margins.
      - 20%
    * - ECO on the routed database (``flow/eco.tcl``)
      - extracted
-     - 40
+     - 80
      - 15, and 10 on shift paths between registers
      - 20%
 
-Hold buffers stay off paths with less setup slack than the step's setup margin (30 ps in the ECO), since in run R2 a hold buffer on a filter
+Hold buffers stay off paths with less setup slack than the step's setup margin (50 ps in the ECO), since in run R2 a hold buffer on a filter
 tag's address took that path from +131 ps to -59.5 ps after routing.
 A shift path from a register's QN to the next SI has no logic, and most such paths hold by a few ps once the tree is
 balanced, so they are repaired to a smaller margin than functional paths and scan inputs fed from ports.
@@ -471,7 +473,7 @@ again from the guides (``ECO_ROUTE_SCOPE`` ``all``, the default).
 The ECO margins cover what that route moves: in run R14, whose ECO repaired to 10 ps and 10% under the slew limit,
 setup went from +10.1 ps to -20.6 ps and 6 pins went up to 1.6% over the limit.
 In run R15, repaired to 40 ps and 20%, no pin ended over the slew limit, but setup went from +41.4 ps to -21.1 ps, so
-this margin does not yet cover the route.
+the setup margin is 80 ps from run R16 on.
 The route of the changed nets alone (``ECO_ROUTE_SCOPE`` ``changed``) has not passed sign-off on this block.
 
 On R12's final database sign-off reads +22.2 ps of setup and +6.9 ps of hold at worst over both modes and every corner.
@@ -759,7 +761,7 @@ Clock trunk and budget
 The trunk's head buffers stand 4 um west and north of the keep-out's north-west corner (96.44, 32.08 um), and each arm
 runs horizontally first to its gate at the middle of the bounding box of its tops.
 Arms shrink with the outline (0.896), so the bridge's, the longest, falls from 182 um to about 163 um and keeps two
-segments under ``CCP_TRUNK_SEGMENT`` (110 um).
+segments under ``CCP_TRUNK_SEGMENT`` (120 um).
 The spokes below the engine gate do not shrink with the outline, because the engine spreads beyond its band (above), so
 the budget keeps R12's stage figures as the derivative's planning figures until the tree levels of its first placement
 (``make tree-levels VARIANT=compact``) replace them.

@@ -12,7 +12,9 @@ It is one flat ASAP7 block of 280.26 x 186.84 um with 22 SRAM macros, a clock tr
 
 After freeze, six faults of the RTL at 0a40474 were found at the ports: responses lost after a fabric reset, a replayed store granted SC merged without ownership, a hang after two close core resets with a slow `fab_clk`, a snoop answered at edge 8 beside a copy-back, a fabric copy recorded for an orphaned ReadShared, and request registers loaded from a FIFO slot still being written.
 Each is mended at its cause (b14595a to 71939f6) and has a directed test that fails on the RTL of 0a40474 and passes now, and `make bench-selftest` keeps a faulty copy for each (`runs/b1_port_repairs.rst`).
-On the mended RTL the bench, coverage and mutants pass (`make function`: 17 of 17 bench items, 99.63% of lines and 99.66% of branches, 90% and 100% of mutants caught).
+A seventh fault of the same kind was found at 1b1496f: a copy-back, CompAck or CfgAck that started after a snoop's edge 0 could spend the `txdat` or `txrsp` credits that the snoop held there, so its response waited 35 to 49 cycles for their return.
+Since edf0c17 such a sender waits, when credits are few, for the snoops sampled before it, and the test `snoop_credits` (run `latency,snoop_copyback,snoop_credits`) fails on 1b1496f in all 16 of its variants that start after edge 0 and passes now; `make bench-selftest` keeps its faulty copy (`tests/cases/bench/snoop_credit_hold.patch`).
+On the mended RTL of d14ac39 the bench, coverage and mutants pass (`make function`: 17 of 17 bench items, 99.64% of lines and 99.66% of branches, 90% and 100% of mutants caught).
 
 The mended RTL is laid out but **not signed off**.
 Its latest layout, run R15 (`runs/r15_tree_and_margins.rst`, from commits 0c07df1 and 935e9a4 on R14's placement, `make -k -j 5 signoff picture-final SIGNOFF_FLAGS="--record -j 10" HANDOFF_ADOPT=1`), reached the final database on the same 280.26 x 186.84 um die with no routing violation. Sign-off gives SIGNOFF FAIL with 27 checks passed: setup at SS misses by 21.1 ps at 9 endpoints (from `u_engine.c2_valid_q` into `txdat` flit and tracker line-buffer bits), which stands in `signoff/pending`, and the electrical check failed only because R14's pending slew row had nothing left under it (no pin over the limit, worst 0.2886 ns); that row is removed. Bench, coverage, mutants, gate-level simulation, equivalence, crossings, constraints, clocks, LVS, DRC, routing and drop passed, hold is +5.7 ps at worst.
@@ -30,8 +32,7 @@ Weaknesses that stay listed:
 - The ECO's route of every wire cost 31 ps of setup in R14 and 62.5 ps in R15, more than its margin (40 ps since 0c07df1) allows for; R15's last 9 setup endpoints need a further, scripted ECO on its routed database or a delay on the mesh branch, whose registers arrive 31.9 ps before the engine's latest and got no delay buffer because they were within one 28-ps step of the target on placement estimates.
 - Global routing runs at a 22% layer adjustment (`flow/pre_grt.tcl`) because five gcells just north of the keep-out's east half, where cells fill 54% of the area against 37% to the west, stayed one track over at 25% in R15 and cleared only at the 28th extra iteration in R14. A placement that spreads those cells was not tried.
 - The ECO on the routed database routes every signal wire again. Routing only the changed nets missed sign-off three times (R7 with 175 routing markers, R8 with 2, and R9, whose whole-die check did not end; `runs/r6_eco_route_held_wires.rst`, `runs/r8_r9_eco_route.rst`), and why `drt::check_drc` finds markers that sign-off's routing check does not was not read.
-- A copy-back of another set that starts after a snoop's edge 0 can spend the `txdat` credits that the snoop found there, since the engine cannot see the credit count; with only two or three credits at edge 0 the snoop's data would then wait for their return, beyond the 7-cycle bound. This follows from reading the arbitration and was not tested: the bench's home grants more credits.
-- The bench holds to the 7-cycle bound only the snoops that the ports show uncontended at edge 0, which leaves out snoops that may need an invalidation (the paced latency tests bound those at rest) and every snoop of the random runs.
+- The bench holds to the 7-cycle bound only the snoops that the ports show uncontended at edge 0, which leaves out snoops that may need an invalidation (the paced latency tests bound those at rest). The random runs hold 48 and 55 snoops to it.
 - Mutants 8, 10 and 21 survive sign-off's mutants check (90% caught, limit 85%). 8 and 21 are caught by the gate and tag-macro checks of `tb/ccp_gate_checks.sv` in `make bench-selftest`, and 10 is argued equivalent in `runs/f1_f2_mutants.rst`.
 - Sign-off's DRC runs the deck on 111 of the die's 551 windows, as the tool draws them. A second draw (`--seed 7`, on R5's database) also passed, and the windows that neither draw took are unchecked.
 - The global router takes the clock layer range as a preference, so `flow/clock_guides.tcl` moves the clock guides above the leaves to M6 and M7 after global routing.
