@@ -13,6 +13,47 @@ foreach name $changed {
   dict set routed_set $name 1
 }
 
+# cells beside the keep-out
+# a cell that abuts the keep-out can have its pin nearer the keep-out's routing obstruction than the M2 spacing, and the
+# router then leaves a marker that none of its iterations clears (place19591 of run R16, a BUFx3 whose right edge
+# touched the keep-out at x = 112.104 um, in both its detailed route and its ECO route). Strips 0.2 um wide along the
+# keep-out's sides keep the legalizer's cells away from it, and the nets of the cells it moves are routed again.
+set dbu [$block getDbUnitsPerMicron]
+set gap [expr {round(0.2 * $dbu)}]
+set locations [dict create]
+foreach inst [$block getInsts] {
+  dict set locations [$inst getName] [$inst getLocation]
+}
+set strips {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+  lappend strips [odb::dbBlockage_create $block [expr {$x0 - $gap}] $y0 $x0 [expr {$y1 + $gap}]]
+  lappend strips [odb::dbBlockage_create $block $x1 $y0 [expr {$x1 + $gap}] [expr {$y1 + $gap}]]
+  lappend strips [odb::dbBlockage_create $block $x0 $y1 $x1 [expr {$y1 + $gap}]]
+}
+if {[llength $strips]} {
+  detailed_placement
+  foreach strip $strips {
+    odb::dbBlockage_destroy $strip
+  }
+  check_placement
+}
+set moved 0
+foreach inst [$block getInsts] {
+  if {[dict get $locations [$inst getName]] ne [$inst getLocation]} {
+    incr moved
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $routed_set [$net getName]]} {
+        dict set routed_set [$net getName] 1
+        lappend changed [$net getName]
+      }
+    }
+  }
+}
+puts "eco route: $moved cells moved off the keep-out's sides, [llength $changed] nets changed in all"
+
 # scope of the route
 # ECO_ROUTE_SCOPE all (the default, run R5's): with any change every signal wire goes and the route starts from the
 # guides, as the flow's own detailed route does. Routing only the changed nets over the kept wires of the others ended
