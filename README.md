@@ -17,9 +17,10 @@ Since edf0c17 such a sender waits, when credits are few, for the snoops sampled 
 On the mended RTL of d14ac39 the bench, coverage and mutants pass (`make function`: 17 of 17 bench items, 99.64% of lines and 99.66% of branches, 90% and 100% of mutants caught).
 
 The mended RTL is laid out but **not signed off**.
-Its latest layout, run R15 (`runs/r15_tree_and_margins.rst`, from commits 0c07df1 and 935e9a4 on R14's placement, `make -k -j 5 signoff picture-final SIGNOFF_FLAGS="--record -j 10" HANDOFF_ADOPT=1`), reached the final database on the same 280.26 x 186.84 um die with no routing violation. Sign-off gives SIGNOFF FAIL with 27 checks passed: setup at SS misses by 21.1 ps at 9 endpoints (from `u_engine.c2_valid_q` into `txdat` flit and tracker line-buffer bits), which stands in `signoff/pending`, and the electrical check failed only because R14's pending slew row had nothing left under it (no pin over the limit, worst 0.2886 ns); that row is removed. Bench, coverage, mutants, gate-level simulation, equivalence, crossings, constraints, clocks, LVS, DRC, routing and drop passed, hold is +5.7 ps at worst.
+Its latest layout, run R15 (`runs/r15_tree_and_margins.rst`, from commits 0c07df1 and 935e9a4 on R14's placement, `make -k -j 5 signoff picture-final SIGNOFF_FLAGS="--record -j 10" HANDOFF_ADOPT=1`), reached the final database on the same 280.26 x 186.84 um die with no routing violation. Sign-off gives SIGNOFF FAIL with 27 checks passed: setup at SS misses by 21.1 ps at 9 endpoints (from `u_engine.c2_valid_q` into `txdat` flit and tracker line-buffer bits), and the electrical check failed only because R14's pending slew row had nothing left under it (no pin over the limit, worst 0.2886 ns); that row is removed. Bench, coverage, mutants, gate-level simulation, equivalence, crossings, constraints, clocks, LVS, DRC, routing and drop passed, hold is +5.7 ps at worst.
 The project's own checks pass on R15, the trunk report among them (`core_clk` 334.9 ps insertion and 71.5 ps skew at the slow corner).
 R14 (`runs/r14_mended_layout.rst`) had missed setup by 20.6 ps at 132 endpoints, slew at 6 pins and the trunk report's insertion limit; R15 counts delay buffers at 28 ps, gives the bridge arm one repeater, repairs to larger ECO margins and routes globally at a 22% layer adjustment.
+Run R16 lays out the RTL of edf0c17, which adds the seventh repair, with the ECO's setup margin of 80 ps (0d1314a), 120-um trunk segments (0d69700) and cells moved off the keep-out's sides before the ECO route (7e52d0e); `signoff/pending` holds no row for it, and its record follows its sign-off.
 Until a run passes, the picture, the targets below, the committed views in `views/` and the figures of `doc/integration.rst` are those of run R12, which gave **SIGNOFF PASS** on the RTL of 0a40474 and so carries the six faults.
 Release 1.1 (R12) is therefore withdrawn, and the next release will carry the mended RTL.
 
