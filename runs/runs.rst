@@ -417,6 +417,18 @@ Function runs are ``signoff run signoff/ccp.toml --only lock,design,bench,mutant
      - 0 (router, sign-off's routing and DRC checks)
      - 87,239 cells at the final stage
      - ``r15_tree_and_margins.rst``
+   * - R16
+     - clone of the main branch from 0d1314a to 7e52d0e, from synthesis, on the RTL of edf0c17; tree step and ECO route
+       run twice (``r16_credit_hold_layout.rst``)
+     - final database of the RTL with the seventh repair; sign-off fails on setup at SS (24 endpoints), trunk report
+       passes (``core_clk`` 339.1 / 75.8 ps slow); later sign-off checks not read
+     - -29.4
+     - -297.1
+     - +10.0 after the ECO's repair (fast)
+     - 0 at a 22% layer adjustment after 7 extra iterations
+     - 0 (router); one marker beside the keep-out in the detailed route and the first ECO route
+     - 88,252 cells at the final stage
+     - ``r16_credit_hold_layout.rst``
 
 Stage times
 -----------
@@ -444,6 +456,11 @@ unless the row says otherwise.
      - Steps passed
      - Time
      - Beside it
+   * - d14ac39
+     - 12 of 12, both placements (1,046 and 906 s), the bench self-test with the snoop credit copy (878 s) and ``make
+       function`` (492 s) among them
+     - 1,314 s
+     - run R16's first tree step and global route
    * - 8c29acc
      - 12 of 12, both placements (871 and 971 s) among them
      - 1,296 s

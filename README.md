@@ -17,10 +17,10 @@ Since edf0c17 such a sender waits, when credits are few, for the snoops sampled 
 On the mended RTL of d14ac39 the bench, coverage and mutants pass (`make function`: 17 of 17 bench items, 99.64% of lines and 99.66% of branches, 90% and 100% of mutants caught).
 
 The mended RTL is laid out but **not signed off**.
-Its latest layout, run R15 (`runs/r15_tree_and_margins.rst`, from commits 0c07df1 and 935e9a4 on R14's placement, `make -k -j 5 signoff picture-final SIGNOFF_FLAGS="--record -j 10" HANDOFF_ADOPT=1`), reached the final database on the same 280.26 x 186.84 um die with no routing violation. Sign-off gives SIGNOFF FAIL with 27 checks passed: setup at SS misses by 21.1 ps at 9 endpoints (from `u_engine.c2_valid_q` into `txdat` flit and tracker line-buffer bits), and the electrical check failed only because R14's pending slew row had nothing left under it (no pin over the limit, worst 0.2886 ns); that row is removed. Bench, coverage, mutants, gate-level simulation, equivalence, crossings, constraints, clocks, LVS, DRC, routing and drop passed, hold is +5.7 ps at worst.
-The project's own checks pass on R15, the trunk report among them (`core_clk` 334.9 ps insertion and 71.5 ps skew at the slow corner).
-R14 (`runs/r14_mended_layout.rst`) had missed setup by 20.6 ps at 132 endpoints, slew at 6 pins and the trunk report's insertion limit; R15 counts delay buffers at 28 ps, gives the bridge arm one repeater, repairs to larger ECO margins and routes globally at a 22% layer adjustment.
-Run R16 lays out the RTL of edf0c17, which adds the seventh repair, with the ECO's setup margin of 80 ps (0d1314a), 120-um trunk segments (0d69700) and cells moved off the keep-out's sides before the ECO route (7e52d0e); `signoff/pending` holds no row for it, and its record follows its sign-off.
+Its latest layout, run R16 (`runs/r16_credit_hold_layout.rst`), lays out the RTL of edf0c17 with all seven repairs from synthesis, in a clone of the main branch from 0d1314a to 7e52d0e (`make -k -j 5 signoff picture-final SIGNOFF_FLAGS="--record -j 10" HANDOFF_ADOPT=1`), on the same 280.26 x 186.84 um die. It repairs to an ECO setup margin of 80 ps (0d1314a), gives the bridge arm one repeater with trunk segments of up to 120 um (0d69700), and moves cells off the keep-out's sides before the ECO route (7e52d0e), where a buffer touching the keep-out had left one spacing marker that no router iteration cleared.
+It reached the final database with no routing violation, and the trunk report passes at every corner (`core_clk` 339.1 ps insertion and 75.8 ps skew at the slow corner), as do gate share, SLVT share, the four-state check and scan shift.
+Sign-off fails setup at SS by 29.4 ps at 24 endpoints, from the fabric reset request synchronizer in the bridge's reset unit into the tracker's line buffers, which stands in `signoff/pending`: the ECO had repaired to +79.8 ps on placement estimates, and its route of every wire took 109 ps on that path. Electrical, LVS, equivalence, crossings, bench and coverage passed; the checks that had not ended when the record was written (gate-level simulation, power, drop, routing, DRC and the constraint checks) and the enable slack and floorplan checks were not read.
+R15 (`runs/r15_tree_and_margins.rst`, on the RTL before the seventh repair) had missed setup by 21.1 ps at 9 endpoints, and R14 by 20.6 ps at 132.
 Until a run passes, the picture, the targets below, the committed views in `views/` and the figures of `doc/integration.rst` are those of run R12, which gave **SIGNOFF PASS** on the RTL of 0a40474 and so carries the six faults.
 Release 1.1 (R12) is therefore withdrawn, and the next release will carry the mended RTL.
 
@@ -30,7 +30,8 @@ Its first placement (K1, `runs/k1_compact_placement.rst`, on the RTL of 0a40474)
 
 Weaknesses that stay listed:
 
-- The ECO's route of every wire cost 31 ps of setup in R14 and 62.5 ps in R15, more than its margin (40 ps since 0c07df1) allows for; R15's last 9 setup endpoints need a further, scripted ECO on its routed database or a delay on the mesh branch, whose registers arrive 31.9 ps before the engine's latest and got no delay buffer because they were within one 28-ps step of the target on placement estimates.
+- The ECO's route of every wire cost 31 ps of setup in R14, 62.5 ps in R15 and 109 ps on R16's worst path, more than its margin (80 ps since 0d1314a) allows for. R16's 24 setup endpoints need a placement that keeps the fabric reset request synchronizer (on the mesh region's free-running tap) near the logic it drives, or a scripted ECO on the routed database that does not route every wire again.
+- The mesh branch of `core_clk` gets no delay buffer when its latest register is within one 28-ps step of the target on placement estimates, and in R16 the domain's skew is 75.8 ps against the 80-ps limit at the slow corner.
 - Global routing runs at a 22% layer adjustment (`flow/pre_grt.tcl`) because five gcells just north of the keep-out's east half, where cells fill 54% of the area against 37% to the west, stayed one track over at 25% in R15 and cleared only at the 28th extra iteration in R14. A placement that spreads those cells was not tried.
 - The ECO on the routed database routes every signal wire again. Routing only the changed nets missed sign-off three times (R7 with 175 routing markers, R8 with 2, and R9, whose whole-die check did not end; `runs/r6_eco_route_held_wires.rst`, `runs/r8_r9_eco_route.rst`), and why `drt::check_drc` finds markers that sign-off's routing check does not was not read.
 - The bench holds to the 7-cycle bound only the snoops that the ports show uncontended at edge 0, which leaves out snoops that may need an invalidation (the paced latency tests bound those at rest). The random runs hold 48 and 55 snoops to it.
@@ -48,7 +49,7 @@ Timing, power and drop figures with an SRAM on their path rest on the fakeram ma
 | --- | --- | --- | --- | --- |
 | 1.0 | a572ffc | R5 (clean checkout of 3dfa362) | SIGNOFF PASS with `--release` (`runs/v1_release.rst`); the project's trunk report fails (`core_clk` 410.4 ps insertion, 99.7 ps skew, slow) | trunk report |
 | 1.1 | c346311 (documents of the release) | R12 (clean checkout of e49d9e9) | withdrawn before release: R12 gave SIGNOFF PASS with `--record`, the release run R13 was stopped (`runs/r13_release_attempt.rst`), and its RTL has the six faults mended after it | none |
-| next | | R15 (mended RTL, `runs/r15_tree_and_margins.rst`) | not signed off: setup at SS fails at 9 endpoints by up to 21.1 ps | `signoff/pending`: slack |
+| next | | R16 (RTL of edf0c17, `runs/r16_credit_hold_layout.rst`) | not signed off: setup at SS fails at 24 endpoints by up to 29.4 ps | `signoff/pending`: slack |
 
 No document rests on a git tag: each release is named by its commit here and in its record.
 
