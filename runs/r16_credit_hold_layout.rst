@@ -134,10 +134,9 @@ buffer (303.1 ps on estimates, 23.4 ps short of the engine's latest) and its ear
 Own checks
 ----------
 
-Gate share 96.1% (13,792 of 14,356 flops), SLVT share 6.9% of 88,252 cells, the four-state check (768 cycles), scan shift
-and the trunk report pass.
-The enable slack and the floorplan and scan check were still running when this record was written, and are not read
-here.
+Gate share 96.1% (13,792 of 14,356 flops), SLVT share 6.9% of 88,252 cells, the four-state check (768 cycles), scan
+shift, the enable slack (``enable slack: PASS (6 gates, 2 modes, 3 corners)``), the floorplan and scan check
+(``floorplan check: all passed``) and the trunk report pass.
 
 Sign-off
 --------
@@ -191,4 +190,4 @@ Left
   it beside the bridge, or an ECO stage on the routed database that repairs without routing every wire again, was not
   tried.
 - The route of every wire in the ECO costs 31 to 109 ps of setup, more than any margin so far predicts.
-- The later sign-off checks of R16 and the enable slack and floorplan checks were not read.
+- The later sign-off checks of R16 were not read.

@@ -18,8 +18,8 @@ On the mended RTL of d14ac39 the bench, coverage and mutants pass (`make functio
 
 The mended RTL is laid out but **not signed off**.
 Its latest layout, run R16 (`runs/r16_credit_hold_layout.rst`), lays out the RTL of edf0c17 with all seven repairs from synthesis, in a clone of the main branch from 0d1314a to 7e52d0e (`make -k -j 5 signoff picture-final SIGNOFF_FLAGS="--record -j 10" HANDOFF_ADOPT=1`), on the same 280.26 x 186.84 um die. It repairs to an ECO setup margin of 80 ps (0d1314a), gives the bridge arm one repeater with trunk segments of up to 120 um (0d69700), and moves cells off the keep-out's sides before the ECO route (7e52d0e), where a buffer touching the keep-out had left one spacing marker that no router iteration cleared.
-It reached the final database with no routing violation, and the trunk report passes at every corner (`core_clk` 339.1 ps insertion and 75.8 ps skew at the slow corner), as do gate share, SLVT share, the four-state check and scan shift.
-Sign-off fails setup at SS by 29.4 ps at 24 endpoints, from the fabric reset request synchronizer in the bridge's reset unit into the tracker's line buffers, which stands in `signoff/pending`: the ECO had repaired to +79.8 ps on placement estimates, and its route of every wire took 109 ps on that path. Electrical, LVS, equivalence, crossings, bench and coverage passed; the checks that had not ended when the record was written (gate-level simulation, power, drop, routing, DRC and the constraint checks) and the enable slack and floorplan checks were not read.
+It reached the final database with no routing violation, and the trunk report passes at every corner (`core_clk` 339.1 ps insertion and 75.8 ps skew at the slow corner), as do gate share, SLVT share, the four-state check, scan shift, the enable slack and the floorplan and scan check.
+Sign-off fails setup at SS by 29.4 ps at 24 endpoints, from the fabric reset request synchronizer in the bridge's reset unit into the tracker's line buffers, which stands in `signoff/pending`: the ECO had repaired to +79.8 ps on placement estimates, and its route of every wire took 109 ps on that path. Electrical, LVS, equivalence, crossings, bench and coverage passed; the checks that had not ended when the record was written (gate-level simulation, power, drop, routing, DRC and the constraint checks) were not read.
 R15 (`runs/r15_tree_and_margins.rst`, on the RTL before the seventh repair) had missed setup by 21.1 ps at 9 endpoints, and R14 by 20.6 ps at 132.
 Until a run passes, the picture, the targets below, the committed views in `views/` and the figures of `doc/integration.rst` are those of run R12, which gave **SIGNOFF PASS** on the RTL of 0a40474 and so carries the six faults.
 Release 1.1 (R12) is therefore withdrawn, and the next release will carry the mended RTL.
