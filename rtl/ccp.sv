@@ -103,10 +103,10 @@ module ccp #(
   logic txdat_ready;
   dat_flit_t txdat;
   logic [3:0] snoops_held;
-  logic txrsp_credit_few;
-  logic txdat_credit_few;
-  logic cfg_pending;
-  logic cfg_taken;
+  logic [4:0] txrsp_credits;
+  logic [4:0] txdat_credits;
+  logic [2:0] reserve_rsp;
+  logic [2:0] reserve_dat;
   logic cfg_clear;
 
   logic freq_valid;
@@ -234,10 +234,10 @@ module ccp #(
     .txdat_valid          (txdat_valid),
     .txdat_ready          (txdat_ready),
     .txdat                (txdat),
-    .txrsp_credit_few     (txrsp_credit_few),
-    .txdat_credit_few     (txdat_credit_few),
-    .cfg_pending          (cfg_pending),
-    .cfg_taken            (cfg_taken),
+    .txrsp_credits        (txrsp_credits),
+    .txdat_credits        (txdat_credits),
+    .reserve_rsp          (reserve_rsp),
+    .reserve_dat          (reserve_dat),
     .cfg_clear            (cfg_clear),
     .cfg                  (cfg),
     .wake_mesh_port       (wake_mesh_port),
@@ -280,10 +280,10 @@ module ccp #(
     .txdat_valid   (txdat_valid),
     .txdat_ready   (txdat_ready),
     .txdat         (txdat),
-    .txrsp_credit_few (txrsp_credit_few),
-    .txdat_credit_few (txdat_credit_few),
-    .cfg_pending   (cfg_pending),
-    .cfg_taken     (cfg_taken),
+    .txrsp_credits (txrsp_credits),
+    .txdat_credits (txdat_credits),
+    .reserve_rsp   (reserve_rsp),
+    .reserve_dat   (reserve_dat),
     .cfg_clear     (cfg_clear),
     .freq_valid    (freq_valid),
     .freq_ready    (freq_ready),

@@ -35,10 +35,10 @@ module ccp_engine #(
   output logic txdat_valid,
   input  logic txdat_ready,
   output ccp_pkg::dat_flit_t txdat,
-  input  logic txrsp_credit_few,
-  input  logic txdat_credit_few,
-  input  logic cfg_pending,
-  input  logic cfg_taken,
+  input  logic [4:0] txrsp_credits,
+  input  logic [4:0] txdat_credits,
+  input  logic [2:0] reserve_rsp,
+  input  logic [2:0] reserve_dat,
   output logic cfg_clear,
   // bridge, core side
   input  logic freq_valid,
@@ -169,18 +169,11 @@ module ccp_engine #(
   logic                    copy_sent;
   logic [INDEX_W-1:0]      copy_index;
 
-  localparam int HOLD_COPY = 0;
-  localparam int HOLD_ACK = 1;
-  localparam int HOLD_CFG = 2;
-
   logic [3:0]              snoops_ahead;
-  logic [2:0]              hold_want;
-  logic [2:0]              hold_few;
-  logic [2:0]              hold_sent;
-  logic [2:0]              hold_clear;
-  logic [2:0]              hold_wait_q;
-  logic [2:0][3:0]         hold_count_q;
-  logic [2:0][3:0]         hold_base;
+  logic [3:0]              reserved_rsp;
+  logic [3:0]              reserved_dat;
+  logic                    rsp_clear;
+  logic                    dat_clear;
 
   logic                    forward_done;
   logic [INDEX_W-1:0]      forward_index;
@@ -1373,7 +1366,7 @@ module ccp_engine #(
     end
   end
 
-  assign txrsp_valid = en_engine_q && (reply_ready || (ack_any && hold_clear[HOLD_ACK]));
+  assign txrsp_valid = en_engine_q && (reply_ready || (ack_any && rsp_clear));
 
   always_comb begin
     if (reply_ready) begin
@@ -1461,7 +1454,7 @@ module ccp_engine #(
   assign reply_go = lock_reply_q || (!lock_copy_q && reply_data_ready);
   // a copy-back does not start while a snoop in C3 will want txdat for its data at C4
   assign copy_go = copy_turn_q && !reply_go && (copy_port || copy_line_held) && entry_copy[copy_pick]
-                   && !copy_blocked[copy_pick] && (lock_copy_q || (!c3_data_need_q && hold_clear[HOLD_COPY]));
+                   && !copy_blocked[copy_pick] && (lock_copy_q || (!c3_data_need_q && dat_clear));
   assign txdat_valid = en_engine_q && (reply_go || copy_go);
   assign txdat_fire = txdat_valid && txdat_ready;
   assign copy_beat = entry_copy_beat[copy_pick];
@@ -1494,36 +1487,15 @@ module ccp_engine #(
   assign copy_index = copy_pick;
 
   // senders beside the snoops
-  // With few credits left, a copy-back, CompAck or CfgAck that would start waits for the snoops
-  // already sampled, up to their replies, so that each snoop still finds the credits it held at
-  // edge 0. Snoops that arrive during the wait do not lengthen it, so a snoop storm cannot
-  // starve a copy-back that the home is waiting for.
-
+  // A copy-back, CompAck or CfgAck starts only into credits that no reserving snoop still needs.
+  // Snoops are answered in order, so the reserving snoops still open are among the newest, and
+  // no more of them are counted than snoops remain unanswered.
   assign snoops_ahead = snoops_held + 4'(c2_snoop) + 4'(c3_snoop) + 4'(reply_count_q);
-  assign hold_want = {cfg_pending, ack_any, copy_turn_q && !lock_copy_q};
-  assign hold_few = {txrsp_credit_few, txrsp_credit_few, txdat_credit_few};
-  assign hold_sent = {cfg_taken, ack_sent, copy_sent};
-
-  always_comb begin
-    for (int s = 0; s < 3; s++) begin
-      hold_base[s] = hold_wait_q[s] ? hold_count_q[s] : snoops_ahead;
-      hold_clear[s] = !hold_few[s] || hold_base[s] == 4'd0;
-    end
-  end
-
-  always_ff @(posedge clk_engine) begin
-    if (rst) begin
-      hold_wait_q <= '0;
-      hold_count_q <= '0;
-    end else begin
-      for (int s = 0; s < 3; s++) begin
-        hold_wait_q[s] <= hold_want[s] && !hold_sent[s] && (hold_wait_q[s] || !hold_clear[s]);
-        hold_count_q[s] <= hold_base[s] - 4'(reply_pop && hold_base[s] != 4'd0);
-      end
-    end
-  end
-
-  assign cfg_clear = hold_clear[HOLD_CFG];
+  assign reserved_rsp = (4'(reserve_rsp) < snoops_ahead) ? 4'(reserve_rsp) : snoops_ahead;
+  assign reserved_dat = (4'(reserve_dat) < snoops_ahead) ? 4'(reserve_dat) : snoops_ahead;
+  assign rsp_clear = (reserved_rsp == 4'd0) || (6'(txrsp_credits) >= 6'd1 + 6'(reserved_rsp));
+  assign dat_clear = (reserved_dat == 4'd0) || (6'(txdat_credits) >= 6'd2 + 6'({reserved_dat, 1'b0}));
+  assign cfg_clear = rsp_clear;
 
   always_ff @(posedge clk_engine) begin
     if (rst) begin

@@ -47,10 +47,10 @@ module ccp_mesh_port (
   input  logic txdat_valid,
   output logic txdat_ready,
   input  ccp_pkg::dat_flit_t txdat,
-  output logic txrsp_credit_few,
-  output logic txdat_credit_few,
-  output logic cfg_pending,
-  output logic cfg_taken,
+  output logic [4:0] txrsp_credits,
+  output logic [4:0] txdat_credits,
+  output logic [2:0] reserve_rsp,
+  output logic [2:0] reserve_dat,
   input  logic cfg_clear,
 
   output ccp_pkg::cfg_t cfg,
@@ -94,8 +94,13 @@ module ccp_mesh_port (
   logic txrsp_load;
   rsp_flit_t txrsp_flit;
   logic txdat_load;
-  logic [3:0] txrsp_credits;
-  logic [3:0] txdat_credits;
+  logic snoop_first;
+  logic reserve_rsp_now;
+  logic reserve_dat_now;
+  logic [5:0] reserve_rsp_q;
+  logic [5:0] reserve_dat_q;
+  logic [2:0] reserve_rsp_count_q;
+  logic [2:0] reserve_dat_count_q;
   logic link_change;
 
   // link activation, free running
@@ -180,8 +185,6 @@ module ccp_mesh_port (
   assign dat_valid = en_mesh_q && dat_head_valid && !cfg_head;
   assign dat = dat_head_flit;
   assign cfg_take = cfg_head && txrsp_channel_ready && cfg_clear;
-  assign cfg_pending = cfg_head;
-  assign cfg_taken = cfg_take;
   assign dat_pop = (dat_valid && dat_ready) || cfg_take;
 
   assign cfg_addr = dat_head_flit.data[7:0];
@@ -257,10 +260,6 @@ module ccp_mesh_port (
 
   assign txdat_load = txdat_valid && txdat_ready;
 
-  // a snoop may need one txrsp or two txdat credits beside another sender's
-  assign txrsp_credit_few = txrsp_credits < 4'd2;
-  assign txdat_credit_few = txdat_credits < 4'd4;
-
   ccp_mesh_tx_channel #(.WIDTH(DAT_W)) u_txdat (
     .clk_core  (clk_core),
     .clk_mesh  (clk_mesh),
@@ -276,6 +275,31 @@ module ccp_mesh_port (
     .load      (txdat_load),
     .load_flit (txdat)
   );
+
+  // snoop credit reservations
+  // A snoop sampled with no older snoop queued keeps the credits it found at edge 0 for the seven
+  // cycles of its bound. The reservation then lapses, because a later answer was contended anyway,
+  // and a sender that waited longer could wait on a snoop that is itself waiting for that sender.
+  assign snoop_first = snp_in_valid && (snp_queued == '0);
+  assign reserve_rsp_now = snoop_first && (txrsp_credits != 5'd0);
+  assign reserve_dat_now = snoop_first && (txdat_credits >= 5'd2);
+
+  always_ff @(posedge clk_core) begin
+    if (rst) begin
+      reserve_rsp_q <= '0;
+      reserve_dat_q <= '0;
+      reserve_rsp_count_q <= '0;
+      reserve_dat_count_q <= '0;
+    end else begin
+      reserve_rsp_q <= {reserve_rsp_q[4:0], reserve_rsp_now};
+      reserve_dat_q <= {reserve_dat_q[4:0], reserve_dat_now};
+      reserve_rsp_count_q <= reserve_rsp_count_q + 3'(reserve_rsp_now) - 3'(reserve_rsp_q[5]);
+      reserve_dat_count_q <= reserve_dat_count_q + 3'(reserve_dat_now) - 3'(reserve_dat_q[5]);
+    end
+  end
+
+  assign reserve_rsp = reserve_rsp_count_q + 3'(reserve_rsp_now);
+  assign reserve_dat = reserve_dat_count_q + 3'(reserve_dat_now);
 
   // wake terms, with raw inputs from mesh registers so that a flit captured at one edge is queued at the next
   assign link_change = (mesh_rxlinkactivereq != rx_request_q) || (mesh_txlinkactiveack != tx_ack_q);

@@ -13,7 +13,7 @@ module ccp_mesh_tx_channel #(
   output logic [WIDTH-1:0] flit,
 
   output logic ready,
-  output logic [3:0] credits,
+  output logic [4:0] credits,
   input  logic load,
   input  logic [WIDTH-1:0] load_flit
 );
@@ -44,7 +44,7 @@ module ccp_mesh_tx_channel #(
 
   // ready depends on registers only, and each load spends one credit
   assign ready = en_mesh_q && link_run && (credit_q != 4'd0);
-  assign credits = credit_q;
+  assign credits = 5'(credit_q) + 5'(lcrdv_q);
 
   always_ff @(posedge clk_core) begin
     if (rst) begin
