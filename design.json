@@ -53,9 +53,9 @@
       "+test=fabric",
       "+test=snoops,compack,compack_idle,replay_shared",
       "+test=config",
-      "+test=credits",
+      "+test=credits,snoop_credit_stop",
       "+test=pace",
-      "+test=latency,snoop_copyback,snoop_credits",
+      "+test=latency,snoop_copyback,snoop_credits,snoop_credit_late",
       "+test=reset_core,stray",
       "+test=reset_fab,orphan_fill,fabric_restart +seed=3",
       "+test=reset_both,slow_fabric_resets",

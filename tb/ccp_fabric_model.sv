@@ -97,6 +97,7 @@ module ccp_fabric_model
   realtime orphaned_fill [line_addr_t];
   bit orphan_set [256];
   int invalidations_of [line_addr_t];
+  realtime invalidated_at [line_addr_t];
 
   // statistics
   longint edge_now = 0;
@@ -375,6 +376,7 @@ module ccp_fabric_model
         trace(fab_rsp_addr, "invalidation");
         if (invalidations_of.exists(fab_rsp_addr)) invalidations_of[fab_rsp_addr]++;
         else invalidations_of[fab_rsp_addr] = 1;
+        invalidated_at[fab_rsp_addr] = $realtime;
         if (orphaned_fill.exists(fab_rsp_addr)) begin
           realtime served = ccp_ref_model::fill_served_after(fab_rsp_addr, orphaned_fill[fab_rsp_addr]);
           if (served > orphaned_fill[fab_rsp_addr] + orphan_margin_ns)

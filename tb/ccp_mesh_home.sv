@@ -54,6 +54,9 @@ module ccp_mesh_home
   int unsigned other_latency_max = 12;
   int unsigned credit_delay_min /* verilator public_flat_rw */ = 1;
   int unsigned credit_delay_max /* verilator public_flat_rw */ = 3;
+  // a channel with a nonzero slow_delay_max returns its credits after slow_delay_min to slow_delay_max cycles instead
+  int unsigned slow_delay_min [3] /* verilator public_flat_rw */ = '{0, 0, 0};
+  int unsigned slow_delay_max [3] /* verilator public_flat_rw */ = '{0, 0, 0};
   int unsigned tx_credit_grant [3] = '{15, 15, 15};
   // Credits that the port may hold or be owed on each transmit channel. Returns above the limit are kept by the home,
   // and a raised limit is made up at once.
@@ -583,7 +586,8 @@ module ccp_mesh_home
       return 0;
     end
     port_credit[ch]--;
-    due_push(ch, edge_now + random_range(credit_delay_min, credit_delay_max));
+    if (slow_delay_max[ch] != 0) due_push(ch, edge_now + random_range(slow_delay_min[ch], slow_delay_max[ch]));
+    else due_push(ch, edge_now + random_range(credit_delay_min, credit_delay_max));
     return 1;
   endfunction
 

@@ -19,6 +19,7 @@ module ccp_tb;
   typedef ccp_ref_model::line_addr_t line_addr_t;
   typedef ccp_ref_model::line_t line_t;
 
+  localparam int TICKET_ACCEPTED = 2;
   localparam int TICKET_DONE = 3;
   localparam int TICKET_CANCELLED = 4;
   localparam int INTENT_NONE = 0;
@@ -2527,6 +2528,271 @@ module ccp_tb;
       quiesce("credit limits lifted");
     endtask
 
+    // Lines of one round of the snoop credit tests: A and C dirty, V and W dirty in a third set with V least recently
+    // used, X a line of that set whose ReadOnce evicts V, Z absent. The write-back of V and the fill of X wait at the
+    // home.
+    task credit_round_lines(output line_addr_t dirty, output line_addr_t cached, output line_addr_t victim,
+                            output line_addr_t miss, output line_addr_t absent, output int miss_ticket, input string what);
+      line_addr_t other;
+      int tag = fresh_tag();
+      int first_set = fresh_sets(4);
+      next_tag += 5;
+      dirty = line_at(tag, first_set);
+      cached = line_at(tag + 1, first_set + 1);
+      victim = line_at(tag + 2, first_set + 2);
+      other = line_at(tag + 3, first_set + 2);
+      miss = line_at(tag + 4, first_set + 2);
+      absent = line_at(tag + 5, first_set + 3);
+      make_state(dirty, HOLD_M);
+      make_state(cached, HOLD_M);
+      make_state(victim, HOLD_M);
+      make_state(other, HOLD_M);
+      quiesce(what);
+
+      home.hold_line[victim] = 1;
+      home.hold_line[miss] = 1;
+      submit(FOP_READ_ONCE, miss, '0, '0, miss_ticket);
+      wait_request(victim, REQ_WRITE_BACK_FULL, $sformatf("%s: write-back", what));
+      wait_request(miss, REQ_READ_SHARED, $sformatf("%s: fill request", what));
+      cycles(home.other_latency_max + 2);
+      `CCP_WAIT(home.port_credit[CH_DAT] == 2 && home.credits_given(CH_DAT) == 2 && home.snoops_outstanding == 0, 200,
+                $sformatf("%s: txdat credits back", what))
+      cycles(4);
+    endtask
+
+    // SnpShared C spends both txdat credits, V's copy-back then waits for a credit while it keeps the line port, and
+    // SnpUnique A must push its invalidation behind A's read data, which waits for that port. Once the credits are
+    // back, the copy-back, the read data, the invalidation and the snoop response must all leave.
+    task credit_stop(int compdbid_shift, int snoop_shift, inout int stopped, string what);
+      int stop_limit = 300;
+      line_addr_t dirty, cached, victim, miss, absent;
+      longint returned;
+      int miss_ticket, read_ticket, first_id, id;
+      string missing;
+      credit_round_lines(dirty, cached, victim, miss, absent, miss_ticket, what);
+
+      // SnpShared C takes both credits
+      snoop_line(SNP_SHARED, cached, INTENT_NONE, first_id);
+      check(home.snoop_data[first_id], $sformatf("%s: SnpShared of a dirty line was answered without data", what));
+      returned = home.edge_now;
+      foreach (home.due_data[i]) if (home.due_data[i] > returned) returned = home.due_data[i];
+
+      // CompDBIDResp for V, ReadShared A and SnpUnique A
+      cycles(compdbid_shift);
+      home.hold_line[victim] = 0;
+      submit(FOP_READ_SHARED, dirty, '0, '0, read_ticket);
+      `CCP_WAIT(fabric.ticket_state[read_ticket] >= TICKET_ACCEPTED, 200, $sformatf("%s: ReadShared accepted", what))
+      cycles(snoop_shift);
+      id = home.snoop_issue(SNP_UNIQUE, dirty, INTENT_PARTIAL);
+      if (id < 0) begin
+        fail($sformatf("%s: could not issue SnpUnique", what));
+        return;
+      end
+
+      // everything leaves within the limit once the credits are back
+      while (home.edge_now < returned + stop_limit
+             && !(home.copy_back_edge.exists(victim) && fabric.finished(read_ticket)
+                  && fabric.invalidated_at.exists(dirty) && home.snoop_done[id]))
+        @(negedge core_clk);
+      missing = "";
+      if (!home.copy_back_edge.exists(victim)) missing = {missing, " the copy-back of V,"};
+      if (!fabric.finished(read_ticket)) missing = {missing, " the read data of A,"};
+      if (!fabric.invalidated_at.exists(dirty)) missing = {missing, " the invalidation of A,"};
+      if (!home.snoop_done[id]) missing = {missing, " the response to SnpUnique A,"};
+      home.hold_line[miss] = 0;
+      if (missing != "") begin
+        stopped++;
+        fail($sformatf("snoop_credit_stop: the port stopped (%s):%s not sent within %0d core_clk cycles after the txdat credits returned; the port must tolerate any delay in their return",
+                       what, missing.substr(0, missing.len() - 2), stop_limit));
+        // the requests of the stopped round end in the recovery resets
+        cancel_allowed = 1;
+        recover(what);
+        return;
+      end
+
+      check(fabric.ticket_done[read_ticket] < fabric.invalidated_at[dirty],
+            $sformatf("snoop_credit_stop: the invalidation of line %h reached the fabric ahead of its older read data (%s)",
+                      dirty, what));
+      check(home.snoop_data[id] && home.snoop_state[id] == ST_I,
+            $sformatf("%s: SnpUnique of a dirty line answered %s state %0d", what,
+                      home.snoop_data[id] ? "SnpRespData" : "SnpResp", home.snoop_state[id]));
+      $display("snoop_credit_stop: %s, copy-back beat 0 at edge %0d, SnpRespData after %0d core_clk cycles", what,
+               home.copy_back_edge[victim] - home.snoop_edge0[id], home.snoop_latency[id]);
+      finish_ticket(miss_ticket, what);
+      quiesce(what);
+    endtask
+
+    task test_snoop_credit_stop();
+      int stopped = 0;
+      int rounds = 0;
+      limit_credits(CH_DAT, 2, "two txdat credits");
+      home.slow_delay_min[CH_DAT] = 30;
+      home.slow_delay_max[CH_DAT] = 40;
+      for (int compdbid_shift = 0; compdbid_shift <= 4; compdbid_shift++) begin
+        for (int snoop_shift = 4; snoop_shift <= 10; snoop_shift++) begin
+          credit_stop(compdbid_shift, snoop_shift, stopped,
+                      $sformatf("CompDBIDResp %0d cycles after SnpRespData C, SnpUnique %0d cycles after ReadShared",
+                                compdbid_shift, snoop_shift));
+          rounds++;
+        end
+      end
+      $display("snoop_credit_stop: the port stopped in %0d of %0d rounds", stopped, rounds);
+      home.slow_delay_max[CH_DAT] = 0;
+      home.credit_limit[CH_DAT] = 15;
+      quiesce("credit limit lifted");
+    endtask
+
+    // CompDBIDResp for V, SnpShared Z of an absent line 1 or 2 cycles later, and SnpShared A 4 to 6 cycles after Z,
+    // with two txdat credits in all. V's copy-back becomes ready while Z is counted and must still leave A the two
+    // credits that it holds at edge 0.
+    task credit_late(int scout_shift, int snoop_shift, inout int bounded, inout int outside, string what);
+      line_addr_t dirty, cached, victim, miss, absent;
+      int miss_ticket, scout, id, beat0, latency;
+      credit_round_lines(dirty, cached, victim, miss, absent, miss_ticket, what);
+
+      home.hold_line[victim] = 0;
+      cycles(scout_shift);
+      scout = home.snoop_issue(SNP_SHARED, absent, INTENT_NONE);
+      cycles(snoop_shift);
+      id = home.snoop_issue(SNP_SHARED, dirty, INTENT_NONE);
+      if (scout < 0 || id < 0) begin
+        fail($sformatf("%s: could not issue the snoops", what));
+        return;
+      end
+      snoop_finish(id);
+      `CCP_WAIT(home.copy_back_edge.exists(victim), 2000, $sformatf("%s: copy-back", what))
+      home.hold_line[miss] = 0;
+      finish_ticket(miss_ticket, what);
+
+      // only a copy-back that started after edge 0 is bound to leave the credits
+      beat0 = int'(home.copy_back_edge[victim] - home.snoop_edge0[id]);
+      latency = home.snoop_latency[id];
+      $display("snoop_credit_late: %s, SnpResp of Z after %0d core_clk cycles, copy-back beat 0 at edge %0d, SnpRespData after %0d core_clk cycles",
+               what, home.snoop_latency[scout], beat0, latency);
+      if (beat0 <= 0) begin
+        outside++;
+      end else begin
+        bounded++;
+        check(home.snoop_credit_ok_dat[id], $sformatf("%s: the port held fewer than two txdat credits at edge 0", what));
+        check(home.snoop_data[id] && latency <= 7,
+              $sformatf("snoop_credit_late: SnpShared answered after %0d core_clk cycles with 2 txdat credits held at edge 0; a copy-back that started later (beat 0 at edge %0d), after waiting for an older snoop, must not take them",
+                        latency, beat0));
+      end
+      quiesce(what);
+    endtask
+
+    // The same shape on txrsp with one credit in all: CfgAck or CompAck becomes ready while SnpShared Z is counted, Z
+    // takes the credit, and SnpShared Y of another absent line is sampled in the cycle in which the home returns it.
+    task credit_late_ack(bit configure, int fill_lead, int release_shift, inout int bounded, inout int outside, string what);
+      line_addr_t fill, first, second;
+      int ticket, scout, id, cfg_id, acked, latency;
+      string acknowledge = configure ? "CfgAck" : "CompAck";
+      fill = line_at(fresh_tag(), fresh_set());
+      first = line_at(fresh_tag(), fresh_set());
+      second = line_at(fresh_tag(), fresh_set());
+      if (!configure) begin
+        home.hold_line[fill] = 1;
+        submit(FOP_READ_ONCE, fill, '0, '0, ticket);
+        wait_request(fill, REQ_READ_SHARED, $sformatf("%s: fill request", what));
+        cycles(home.fill_latency_max + 2);
+      end
+      `CCP_WAIT(home.port_credit[CH_RSP] == 1 && home.credits_given(CH_RSP) == 1 && home.snoops_outstanding == 0, 200,
+                $sformatf("%s: txrsp credit back", what))
+      cycles(4);
+
+      // Z, then the acknowledge while Z is counted
+      home.withhold[CH_RSP] = 1;
+      if (!configure) begin
+        home.hold_line[fill] = 0;
+        cycles(fill_lead);
+      end
+      scout = home.snoop_issue(SNP_SHARED, first, INTENT_NONE);
+      if (configure) begin
+        cycles(1);
+        cfg_id = home.cfg_write(CFG_TRACKER_LIMIT, 32'd0);
+      end
+      snoop_finish(scout);
+      cycles(40);
+
+      // the credit comes back and Y is sampled, release_shift cycles apart
+      if (release_shift < 0) begin
+        home.withhold[CH_RSP] = 0;
+        cycles(-release_shift);
+      end
+      id = home.snoop_issue(SNP_SHARED, second, INTENT_NONE);
+      if (scout < 0 || id < 0) begin
+        fail($sformatf("%s: could not issue the snoops", what));
+        return;
+      end
+      if (release_shift >= 0) begin
+        cycles(release_shift);
+        home.withhold[CH_RSP] = 0;
+      end
+      snoop_finish(id);
+      if (configure) begin
+        `CCP_WAIT(home.cfg_acked[cfg_id], 2000, $sformatf("%s: CfgAck", what))
+        acked = int'(home.cfg_ack_edge[cfg_id] - home.snoop_edge0[id]);
+      end else begin
+        finish_ticket(ticket, what);
+        `CCP_WAIT(home.ack_edge.exists(fill), 2000, $sformatf("%s: CompAck", what))
+        acked = int'(home.ack_edge[fill] - home.snoop_edge0[id]);
+      end
+
+      latency = home.snoop_latency[id];
+      $display("snoop_credit_late: %s, %s at edge %0d, SnpResp after %0d core_clk cycles", what, acknowledge, acked,
+               latency);
+      if (acked <= 0 || !home.snoop_credit_ok_rsp[id]) begin
+        outside++;
+      end else begin
+        bounded++;
+        check(!home.snoop_data[id] && latency <= 7,
+              $sformatf("snoop_credit_late: SnpShared answered after %0d core_clk cycles with one txrsp credit held at edge 0; a %s that started later (edge %0d), after waiting for an older snoop, must not take it",
+                        latency, acknowledge, acked));
+      end
+      quiesce(what);
+    endtask
+
+    task test_snoop_credit_late();
+      int bounded = 0;
+      int outside = 0;
+      limit_credits(CH_DAT, 2, "two txdat credits");
+      home.slow_delay_min[CH_DAT] = 30;
+      home.slow_delay_max[CH_DAT] = 40;
+      for (int scout_shift = 1; scout_shift <= 2; scout_shift++) begin
+        for (int snoop_shift = 4; snoop_shift <= 6; snoop_shift++)
+          credit_late(scout_shift, snoop_shift, bounded, outside,
+                      $sformatf("SnpShared Z %0d cycles after CompDBIDResp, SnpShared A %0d cycles after Z", scout_shift,
+                                snoop_shift));
+      end
+      $display("snoop_credit_late: %0d copy-backs after the snoop's edge 0, %0d at or before it and outside the bound",
+               bounded, outside);
+      check(bounded >= 3, "snoop_credit_late: too few copy-backs started after the snoop's edge 0");
+      home.slow_delay_max[CH_DAT] = 0;
+      home.credit_limit[CH_DAT] = 15;
+
+      bounded = 0;
+      outside = 0;
+      limit_credits(CH_RSP, 1, "one txrsp credit");
+      home.slow_delay_min[CH_RSP] = 30;
+      home.slow_delay_max[CH_RSP] = 40;
+      for (int lead = 4; lead <= 8; lead++) begin
+        for (int shift = -1; shift <= 0; shift++)
+          credit_late_ack(1'b0, lead, shift, bounded, outside,
+                          $sformatf("one txrsp credit, CompData %0d cycles before Z, SnpShared Y %0d cycles after the credit's return",
+                                    lead, shift));
+      end
+      for (int shift = -2; shift <= 1; shift++)
+        credit_late_ack(1'b1, 0, shift, bounded, outside,
+                        $sformatf("one txrsp credit, CfgWrite, SnpShared Y %0d cycles after the credit's return", shift));
+      $display("snoop_credit_late: %0d acknowledges after the snoop's edge 0, %0d at or before it or without the credit",
+               bounded, outside);
+      check(bounded >= 6, "snoop_credit_late: too few acknowledges started after the snoop's edge 0");
+      home.withhold[CH_RSP] = 0;
+      home.slow_delay_max[CH_RSP] = 0;
+      home.credit_limit[CH_RSP] = 15;
+      quiesce("credit limits lifted");
+    endtask
+
     task test_workload();
       line_addr_t lines [$], pool [$];
       int tickets [$];
@@ -2624,7 +2890,7 @@ module ccp_tb;
       case (names[i])
         "workload": watchdog_ns += 40000.0;
         "random": watchdog_ns += 40000.0;
-        "fabric_restart", "slow_fabric_resets": watchdog_ns += 120000.0;
+        "fabric_restart", "slow_fabric_resets", "snoop_credit_stop": watchdog_ns += 120000.0;
         default: watchdog_ns += 60000.0;
       endcase
     end
@@ -2722,6 +2988,16 @@ module ccp_tb;
         minimum_requests += 90;
         minimum_snoops += 60;
         tests.test_snoop_credits();
+      end
+      "snoop_credit_stop": begin
+        minimum_requests += 100;
+        minimum_snoops += 60;
+        tests.test_snoop_credit_stop();
+      end
+      "snoop_credit_late": begin
+        minimum_requests += 40;
+        minimum_snoops += 30;
+        tests.test_snoop_credit_late();
       end
       "slow_fabric_resets": begin
         tests.test_slow_fabric_resets();
