@@ -42,6 +42,7 @@ package ccp_bench_pkg;
   // which the port may record a fabric copy
   bit fabric_set_busy [256];
   bit fabric_copy_possible [logic [37:0]];
+  logic [37:0] reads_accepted [$];
 
   bit trace_on = 0;
   logic [37:0] trace_line = '0;

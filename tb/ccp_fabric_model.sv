@@ -279,6 +279,8 @@ module ccp_fabric_model
       end
     end else begin
       ticket_position[ticket] = ccp_ref_model::read_position(addr);
+      reads_accepted.push_back(addr);
+      if (reads_accepted.size() > 8) void'(reads_accepted.pop_front());
     end
     if (ticket_op[ticket] == FOP_READ_SHARED) begin
       ticket_copy_before[ticket] = fabric_copy_possible.exists(addr);

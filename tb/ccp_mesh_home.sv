@@ -71,6 +71,8 @@ module ccp_mesh_home
   bit latency_bound_on /* verilator public_flat_rw */ = 0;
   int unsigned random_snoop_pm /* verilator public_flat_rw */ = 0;
   int unsigned random_snoop_outstanding = 8;
+  // chance that a random snoop takes the line of a fabric read that the port has just accepted
+  int unsigned follow_pm /* verilator public_flat_rw */ = 0;
   int unsigned snoop_write_pm = 500;
   line_addr_t snoop_pool [$];
   int unsigned tx_ack_delay = 3;
@@ -860,13 +862,16 @@ module ccp_mesh_home
     logic [3:0] opcode;
     int intent = INTENT_NONE;
     int pick;
+    line_addr_t addr;
     if (random_snoop_pm == 0 || snoop_pool.size() == 0 || !rx_run()) return;
     if (snoops_outstanding >= int'(random_snoop_outstanding) || !chance(random_snoop_pm)) return;
     pick = random_range(0, 99);
     opcode = pick < 35 ? SNP_SHARED : pick < 65 ? SNP_UNIQUE : pick < 85 ? SNP_CLEAN_INVALID : SNP_MAKE_INVALID;
     if (opcode == SNP_MAKE_INVALID) intent = INTENT_FULL;
     else if (opcode == SNP_UNIQUE && chance(snoop_write_pm)) intent = INTENT_PARTIAL;
-    void'(snoop_issue(opcode, snoop_pool[random_range(0, snoop_pool.size() - 1)], intent));
+    addr = snoop_pool[random_range(0, snoop_pool.size() - 1)];
+    if (follow_pm != 0 && reads_accepted.size() != 0 && chance(follow_pm)) addr = reads_accepted.pop_back();
+    void'(snoop_issue(opcode, addr, intent));
   endfunction
 
   function automatic void cover_snoops();

@@ -1991,6 +1991,7 @@ module ccp_tb;
 
     task test_random(bit with_resets);
       line_addr_t pool [$];
+      int fabric_pm, snoop_pm;
       random_traffic_pool(6, 8, pool);
       fabric.pool = pool;
       home.snoop_pool = pool;
@@ -2008,18 +2009,28 @@ module ccp_tb;
       fabric.random_outstanding = 14;
       fabric.random_store_pm = 450;
       if (with_resets) cancel_allowed = 1;
-      for (int chunk = 0; chunk < 16; chunk++) begin
+      for (int chunk = 0; chunk < 24; chunk++) begin
+        bit slow = chunk >= 16;
+
+        // The last chunks run with one or two txdat and txrsp credits, each returned 30 to 40 cycles after use. Their
+        // snoops are few, since each takes a scarce credit, and mostly follow fabric reads of the same line.
+        if (slow) slow_credits(chunk % 2 == 0 ? 2 : 1, chunk % 4 < 2 ? 2 : 1);
+        home.follow_pm = slow ? 1000 : 0;
         fabric.data_early = chance(500);
-        fabric.random_pm = random_range(200, 700);
-        home.random_snoop_pm = random_range(20, 200);
-        cycles(random_range(600, 1200));
+        fabric_pm = random_range(200, 700);
+        snoop_pm = slow ? random_range(10, 40) : random_range(20, 200);
+        run_random(slow ? random_range(2000, 3000) : random_range(600, 1200), fabric_pm, snoop_pm);
         if (with_resets && chunk % 2 == 1) begin
           if (chance(500)) pulse_core_reset(real'(random_range(30, 2400)) / 1000.0, random_range(12, 40));
           else pulse_fab_reset(real'(random_range(30, 1100)) / 1000.0, random_range(8, 30));
           traffic_off();
           wait_port_up("port after a random reset");
+
+          // slow chunks go on after their reset, so that a stop after it is seen
+          if (slow) run_random(random_range(1000, 1500), fabric_pm, snoop_pm);
         end
         traffic_off();
+        settle($sformatf("random chunk %0d", chunk));
         quiesce($sformatf("random chunk %0d", chunk));
         if (chunk % 2 == 0) cfg_write(CFG_PACE, chance(500) ? 32'h00 : 32'(8'h31 + 8'(random_range(0, 4) << 4)));
         if (chunk == 4) begin
@@ -2029,7 +2040,38 @@ module ccp_tb;
           `CCP_WAIT(home.rx_run() && home.hold[0] == 8, 2000, "receive link back")
         end
       end
+      for (int ch = CH_RSP; ch <= CH_DAT; ch++) begin
+        home.slow_delay_max[ch] = 0;
+        home.credit_limit[ch] = 15;
+      end
+      home.follow_pm = 0;
       cfg_write(CFG_PACE, 32'h00);
+    endtask
+
+    // A port that is not at rest long after the traffic ended has stopped, and the recovery resets let the run go on
+    // to its verdict.
+    task settle(string where);
+      int waited = 0;
+      while (!(home.idle() && fabric.idle()) && waited < 5000) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      if (!(home.idle() && fabric.idle())) begin
+        fail($sformatf("%s: the port stopped with %0d txdat and %0d txrsp credits in all: %0d snoops and %0d fabric requests still open %0d core_clk cycles after the traffic ended",
+                       where, home.credit_limit[CH_DAT], home.credit_limit[CH_RSP], home.snoops_outstanding,
+                       fabric.open_count() + fabric.issue_queue.size(), waited));
+        cancel_allowed = 1;
+        recover(where);
+      end
+    endtask
+
+    task slow_credits(int data_limit, int response_limit);
+      limit_credits(CH_DAT, data_limit, $sformatf("%0d txdat credits", data_limit));
+      limit_credits(CH_RSP, response_limit, $sformatf("%0d txrsp credits", response_limit));
+      for (int ch = CH_RSP; ch <= CH_DAT; ch++) begin
+        home.slow_delay_min[ch] = 30;
+        home.slow_delay_max[ch] = 40;
+      end
     endtask
 
     // requests accepted after a reset, each answered within the limit; a core reset clears what never ends
@@ -2889,8 +2931,7 @@ module ccp_tb;
     foreach (names[i]) begin
       case (names[i])
         "workload": watchdog_ns += 40000.0;
-        "random": watchdog_ns += 40000.0;
-        "fabric_restart", "slow_fabric_resets", "snoop_credit_stop": watchdog_ns += 120000.0;
+        "random", "random_reset", "fabric_restart", "slow_fabric_resets", "snoop_credit_stop": watchdog_ns += 120000.0;
         default: watchdog_ns += 60000.0;
       endcase
     end
