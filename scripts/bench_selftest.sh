@@ -2,10 +2,11 @@
 # The directed bench tests must pass on the sources and fail on copies with a known fault: the compack tests, busy and
 # idle port, with CompAck sent ahead of the install, the stray test with CompDBIDResp taken as a grant, and the tests of
 # the fabric restart, the slow fabric's reset pairs, orphaned fills, SC-granted store replays, copy-backs beside a data
-# snoop and snoops that find few credits, each against the fault that it was written for. Every build also carries the
-# gate checks (tb/ccp_gate_checks.sv), which read the clock enables, tag macro pins and fabric request registers inside
-# the design and so stay out of the sign-off bench. They must pass in all twelve runs on the sources and fail on copies
-# whose gates, tag macros or request registers break the plan's rules while the ports stay the same.
+# snoop, snoops that find few credits, a copy-back held for a snoop that waits for it, and snoops sampled while a sender
+# waits, each against the fault that it was written for. Every build also carries the gate checks
+# (tb/ccp_gate_checks.sv), which read the clock enables, tag macro pins and fabric request registers inside the design
+# and so stay out of the sign-off bench. They must pass in all twelve runs on the sources and fail on copies whose
+# gates, tag macros or request registers break the plan's rules while the ports stay the same.
 set -eu
 cd "$(dirname "$0")/.."
 work=${BENCH_SELFTEST_WORK:-build/bench-selftest}
@@ -61,7 +62,8 @@ expect_fail() {
 copies="early:compack_early ownership:compdbid_ownership link_wake:mesh_link_wake credit_wake:mesh_credit_wake
   sf_force:sf_gate_force tag_enable:cache_tag_enable walk_rewrite:tag_walk_rewrite restart_skip:fabric_restart_skip
   stop_stale:reset_stop_stale orphan_late:orphan_late sc_merge:sc_store_merge beat_wait:copyback_beat_wait
-  slot_load:request_slot_load credit_hold:snoop_credit_hold"
+  slot_load:request_slot_load credit_hold:snoop_credit_hold reserve_lapse:snoop_reserve_lapse
+  reserve_wait:snoop_reserve_wait"
 build . sources
 for copy in $copies; do
   make_copy "${copy%%:*}" "tests/cases/bench/${copy#*:}.patch"
@@ -98,4 +100,6 @@ expect_fail sc_merge replay_shared 'store completed while the home records the p
 expect_fail beat_wait snoop_copyback 'answered SnpRespData after 8 core_clk cycles'
 expect_fail slot_load fabric 'fabric_head_q loaded from the request FIFO without a pushed word'
 expect_fail credit_hold snoop_credits 'with 2 txdat credits held at edge 0; a copy-back that started later'
+expect_fail reserve_lapse snoop_credit_stop 'snoop_credit_stop: the port stopped'
+expect_fail reserve_wait snoop_credit_late 'snoop_credit_late: SnpShared answered after [0-9]+ core_clk cycles with 2 txdat credits'
 echo "bench selftest: PASS"
