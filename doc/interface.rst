@@ -386,8 +386,9 @@ The port answers every CfgWrite with a CfgAck on ``txrsp`` that carries the CfgW
 from the cycle in which CfgAck is sent.
 A write to an address not listed is acknowledged and ignored, and the other fields of a CfgWrite (``be``, ``dataid``,
 ``dbid``, ``state`` and the other data bits) are ignored.
-A CfgWrite waits at the head of the ``rxdat`` queue until the port holds a ``txrsp`` credit, and later ``rxdat`` flits wait
-behind it.
+A CfgWrite waits at the head of the ``rxdat`` queue until the port holds a ``txrsp`` credit beside one for each snoop that
+was sampled in the last seven cycles with a ``txrsp`` credit held and no older snoop queued and is not yet answered, and
+later ``rxdat`` flits wait behind it.
 
 .. list-table::
    :header-rows: 1

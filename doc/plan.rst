@@ -614,12 +614,16 @@ gate's force bit and the domain's reset.
      - into the txdat output register
    * - mesh port
      - engine
-     - ``snoops_held``, ``txrsp_credit_few``, ``txdat_credit_few``
-     - snoops in the receive register and queue; fewer than two txrsp or four txdat credits held
+     - ``snoops_held``
+     - snoops in the receive register and queue
    * - mesh port
      - engine
-     - ``cfg_pending``, ``cfg_taken``
-     - CfgWrite at the rxdat head, and its CfgAck sent
+     - ``txrsp_credits``, ``txdat_credits``
+     - credits held, with one returned at the last edge
+   * - mesh port
+     - engine
+     - ``reserve_rsp``, ``reserve_dat``
+     - snoops sampled in the last seven cycles that reserved their credits
    * - engine
      - mesh port
      - ``cfg_clear``
@@ -659,11 +663,14 @@ gate's force bit and the domain's reset.
 
 Three senders share the transmit channels with the snoop responses: copy-backs on ``txdat``, CompAck and CfgAck on
 ``txrsp``.
-When its channel holds fewer credits than a snoop and the sender need together (four on ``txdat``, two on ``txrsp``), a
-sender that would start waits until the snoops sampled before it have sent their responses.
-The engine counts those snoops once, in the receive register and queue, in C2 and C3 and in the reply queue, and counts
-down with each response sent, so that a snoop still finds at edge 0 the credits it needs, and snoops that arrive during
-the wait do not lengthen it.
+A snoop sampled in the receive register while no older snoop waits in the queue reserves the credits that it finds there
+(one on ``txrsp``, two on ``txdat``, a credit returned at that edge included) for the seven cycles of its bound.
+A sender starts only while its channel holds its own flits' credits beside those of every reserving snoop not yet
+answered, so that such a snoop still finds at edge 0 the credits it needs.
+The mesh port keeps the reservations in six-stage shift registers on the free-running ``core_clk``, and the engine
+counts no more reserving snoops than snoops remain unanswered, because snoops are answered in order.
+A reservation lapses after seven cycles, so a sender never waits for a snoop whose answer waits in turn for that sender,
+whether through the line port, the stream toward the fabric, the reply queue or a CfgWrite at the ``rxdat`` head.
 
 The engine drives the tag and data macros of the filter and the cache through ports of ``ccp_snoop_filter`` and
 ``ccp_line_cache`` that the engine's author defines.
