@@ -58,7 +58,6 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
 export HOLD_SLACK_MARGIN = 20
-export SETUP_SLACK_MARGIN = 20
 
 # clock tree
 # the trunk and the trees below the gates are placed by flow/trunk.tcl, and the tree builder builds only below the
@@ -86,11 +85,16 @@ export CCP_TRUNK_SEGMENT = 120
 # branches are balanced on the arrival that this share of their sinks reach: 1.0, their latest sink, since the
 # insertion limit binds the latest register
 export CCP_BALANCE_QUANTILE = 1.0
-export CCP_SETUP_MARGIN = 30
+# setup margin of the repair after the tree, on placement estimates: R16's 30 ps gave +32.6 ps there, and global-routing
+# parasitics then read -72.0 ps
+export CCP_SETUP_MARGIN = 60
 export CCP_SCAN_HOLD_MARGIN = 10
 
 # global route
-# repair runs again on global-routing parasitics, with hold buffers kept off paths with less than 20 ps of setup slack.
+# repair runs again on global-routing parasitics, to 50 ps of setup slack, with hold buffers kept off paths with less
+# than that. R16 repaired to +8.1 ps here and read -27.5 ps on the detailed route's extraction, and a repair left to the
+# ECO lost what it gained when the ECO routed every wire again.
+export SETUP_SLACK_MARGIN = 50
 export PRE_GLOBAL_ROUTE_TCL = flow/pre_grt.tcl
 export CCP_CLOCK_LAYERS = M6-M7
 # runs of clock guides above the leaves on lower layers that flow/clock_guides.tcl moves up, and their widening
