@@ -2570,23 +2570,23 @@ module ccp_tb;
       quiesce("credit limits lifted");
     endtask
 
-    // Lines of one round of the snoop credit tests: A and C dirty, V and W dirty in a third set with V least recently
-    // used, X a line of that set whose ReadOnce evicts V, Z absent. The write-back of V and the fill of X wait at the
-    // home.
-    task credit_round_lines(output line_addr_t dirty, output line_addr_t cached, output line_addr_t victim,
+    // Lines of one round of the snoop credit tests: two dirty lines in sets of their own, a dirty victim and a newer
+    // dirty line in a third set, a miss of that set whose ReadOnce evicts the victim, and an absent line in a fourth.
+    // The victim's write-back and the miss's fill wait at the home.
+    task credit_round_lines(output line_addr_t dirty, output line_addr_t snooped, output line_addr_t victim,
                             output line_addr_t miss, output line_addr_t absent, output int miss_ticket, input string what);
       line_addr_t other;
       int tag = fresh_tag();
       int first_set = fresh_sets(4);
       next_tag += 5;
       dirty = line_at(tag, first_set);
-      cached = line_at(tag + 1, first_set + 1);
+      snooped = line_at(tag + 1, first_set + 1);
       victim = line_at(tag + 2, first_set + 2);
       other = line_at(tag + 3, first_set + 2);
       miss = line_at(tag + 4, first_set + 2);
       absent = line_at(tag + 5, first_set + 3);
       make_state(dirty, HOLD_M);
-      make_state(cached, HOLD_M);
+      make_state(snooped, HOLD_M);
       make_state(victim, HOLD_M);
       make_state(other, HOLD_M);
       quiesce(what);
@@ -2602,24 +2602,25 @@ module ccp_tb;
       cycles(4);
     endtask
 
-    // SnpShared C spends both txdat credits, V's copy-back then waits for a credit while it keeps the line port, and
-    // SnpUnique A must push its invalidation behind A's read data, which waits for that port. Once the credits are
-    // back, the copy-back, the read data, the invalidation and the snoop response must all leave.
+    // SnpShared of one dirty line spends both txdat credits, the victim's copy-back then waits for a credit while it
+    // keeps the line port, and SnpUnique of the other dirty line must push its invalidation behind that line's read
+    // data, which waits for the port. Once the credits are back, the copy-back, the read data, the invalidation and the
+    // snoop response must all leave.
     task credit_stop(int compdbid_shift, int snoop_shift, inout int stopped, string what);
       int stop_limit = 300;
-      line_addr_t dirty, cached, victim, miss, absent;
+      line_addr_t dirty, snooped, victim, miss, absent;
       longint returned;
       int miss_ticket, read_ticket, first_id, id;
       string missing;
-      credit_round_lines(dirty, cached, victim, miss, absent, miss_ticket, what);
+      credit_round_lines(dirty, snooped, victim, miss, absent, miss_ticket, what);
 
-      // SnpShared C takes both credits
-      snoop_line(SNP_SHARED, cached, INTENT_NONE, first_id);
+      // the first snoop takes both credits
+      snoop_line(SNP_SHARED, snooped, INTENT_NONE, first_id);
       check(home.snoop_data[first_id], $sformatf("%s: SnpShared of a dirty line was answered without data", what));
       returned = home.edge_now;
       foreach (home.due_data[i]) if (home.due_data[i] > returned) returned = home.due_data[i];
 
-      // CompDBIDResp for V, ReadShared A and SnpUnique A
+      // CompDBIDResp, the fabric read and SnpUnique
       cycles(compdbid_shift);
       home.hold_line[victim] = 0;
       submit(FOP_READ_SHARED, dirty, '0, '0, read_ticket);
@@ -2637,10 +2638,10 @@ module ccp_tb;
                   && fabric.invalidated_at.exists(dirty) && home.snoop_done[id]))
         @(negedge core_clk);
       missing = "";
-      if (!home.copy_back_edge.exists(victim)) missing = {missing, " the copy-back of V,"};
-      if (!fabric.finished(read_ticket)) missing = {missing, " the read data of A,"};
-      if (!fabric.invalidated_at.exists(dirty)) missing = {missing, " the invalidation of A,"};
-      if (!home.snoop_done[id]) missing = {missing, " the response to SnpUnique A,"};
+      if (!home.copy_back_edge.exists(victim)) missing = {missing, " the copy-back,"};
+      if (!fabric.finished(read_ticket)) missing = {missing, " the read data,"};
+      if (!fabric.invalidated_at.exists(dirty)) missing = {missing, " the invalidation,"};
+      if (!home.snoop_done[id]) missing = {missing, " the response to SnpUnique,"};
       home.hold_line[miss] = 0;
       if (missing != "") begin
         stopped++;
@@ -2673,7 +2674,7 @@ module ccp_tb;
       for (int compdbid_shift = 0; compdbid_shift <= 4; compdbid_shift++) begin
         for (int snoop_shift = 4; snoop_shift <= 10; snoop_shift++) begin
           credit_stop(compdbid_shift, snoop_shift, stopped,
-                      $sformatf("CompDBIDResp %0d cycles after SnpRespData C, SnpUnique %0d cycles after ReadShared",
+                      $sformatf("CompDBIDResp %0d cycles after the first SnpRespData, SnpUnique %0d cycles after ReadShared",
                                 compdbid_shift, snoop_shift));
           rounds++;
         end
@@ -2684,13 +2685,13 @@ module ccp_tb;
       quiesce("credit limit lifted");
     endtask
 
-    // CompDBIDResp for V, SnpShared Z of an absent line 1 or 2 cycles later, and SnpShared A 4 to 6 cycles after Z,
-    // with two txdat credits in all. V's copy-back becomes ready while Z is counted and must still leave A the two
-    // credits that it holds at edge 0.
+    // CompDBIDResp, then SnpShared of an absent line, then SnpShared of a dirty line, with two txdat credits in all.
+    // The copy-back becomes ready while the first snoop is counted and must still leave the second the two credits
+    // that it holds at edge 0.
     task credit_late(int scout_shift, int snoop_shift, inout int bounded, inout int outside, string what);
-      line_addr_t dirty, cached, victim, miss, absent;
+      line_addr_t dirty, snooped, victim, miss, absent;
       int miss_ticket, scout, id, beat0, latency;
-      credit_round_lines(dirty, cached, victim, miss, absent, miss_ticket, what);
+      credit_round_lines(dirty, snooped, victim, miss, absent, miss_ticket, what);
 
       home.hold_line[victim] = 0;
       cycles(scout_shift);
@@ -2709,7 +2710,7 @@ module ccp_tb;
       // only a copy-back that started after edge 0 is bound to leave the credits
       beat0 = int'(home.copy_back_edge[victim] - home.snoop_edge0[id]);
       latency = home.snoop_latency[id];
-      $display("snoop_credit_late: %s, SnpResp of Z after %0d core_clk cycles, copy-back beat 0 at edge %0d, SnpRespData after %0d core_clk cycles",
+      $display("snoop_credit_late: %s, SnpResp of the absent line after %0d core_clk cycles, copy-back beat 0 at edge %0d, SnpRespData after %0d core_clk cycles",
                what, home.snoop_latency[scout], beat0, latency);
       if (beat0 <= 0) begin
         outside++;
@@ -2723,9 +2724,11 @@ module ccp_tb;
       quiesce(what);
     endtask
 
-    // The same shape on txrsp with one credit in all: CfgAck or CompAck becomes ready while SnpShared Z is counted, Z
-    // takes the credit, and SnpShared Y of another absent line is sampled in the cycle in which the home returns it.
-    task credit_late_ack(bit configure, int fill_lead, int release_shift, inout int bounded, inout int outside, string what);
+    // The same shape on txrsp with one credit in all: CfgAck or CompAck becomes ready while SnpShared of an absent line
+    // is counted, that snoop takes the credit, and SnpShared of another absent line is sampled in the cycle in which
+    // the home returns it.
+    task credit_late_ack(bit configure, int fill_lead, int release_shift, inout int bounded, inout int outside,
+                         input string what);
       line_addr_t fill, first, second;
       int ticket, scout, id, cfg_id, acked, latency;
       string acknowledge = configure ? "CfgAck" : "CompAck";
@@ -2742,7 +2745,7 @@ module ccp_tb;
                 $sformatf("%s: txrsp credit back", what))
       cycles(4);
 
-      // Z, then the acknowledge while Z is counted
+      // first snoop, and the acknowledge while it is counted
       home.withhold[CH_RSP] = 1;
       if (!configure) begin
         home.hold_line[fill] = 0;
@@ -2756,7 +2759,7 @@ module ccp_tb;
       snoop_finish(scout);
       cycles(40);
 
-      // the credit comes back and Y is sampled, release_shift cycles apart
+      // the credit comes back and the second snoop is sampled, release_shift cycles apart
       if (release_shift < 0) begin
         home.withhold[CH_RSP] = 0;
         cycles(-release_shift);
@@ -2803,8 +2806,8 @@ module ccp_tb;
       for (int scout_shift = 1; scout_shift <= 2; scout_shift++) begin
         for (int snoop_shift = 4; snoop_shift <= 6; snoop_shift++)
           credit_late(scout_shift, snoop_shift, bounded, outside,
-                      $sformatf("SnpShared Z %0d cycles after CompDBIDResp, SnpShared A %0d cycles after Z", scout_shift,
-                                snoop_shift));
+                      $sformatf("SnpShared of an absent line %0d cycles after CompDBIDResp, of a dirty line %0d cycles later",
+                                scout_shift, snoop_shift));
       end
       $display("snoop_credit_late: %0d copy-backs after the snoop's edge 0, %0d at or before it and outside the bound",
                bounded, outside);
@@ -2820,12 +2823,12 @@ module ccp_tb;
       for (int lead = 4; lead <= 8; lead++) begin
         for (int shift = -1; shift <= 0; shift++)
           credit_late_ack(1'b0, lead, shift, bounded, outside,
-                          $sformatf("one txrsp credit, CompData %0d cycles before Z, SnpShared Y %0d cycles after the credit's return",
+                          $sformatf("one txrsp credit, CompData %0d cycles before the first SnpShared, the second %0d cycles after the credit's return",
                                     lead, shift));
       end
       for (int shift = -2; shift <= 1; shift++)
         credit_late_ack(1'b1, 0, shift, bounded, outside,
-                        $sformatf("one txrsp credit, CfgWrite, SnpShared Y %0d cycles after the credit's return", shift));
+                        $sformatf("one txrsp credit, CfgWrite, the second SnpShared %0d cycles after the credit's return", shift));
       $display("snoop_credit_late: %0d acknowledges after the snoop's edge 0, %0d at or before it or without the credit",
                bounded, outside);
       check(bounded >= 6, "snoop_credit_late: too few acknowledges started after the snoop's edge 0");
