@@ -95,6 +95,9 @@ export CCP_SCAN_HOLD_MARGIN = 10
 # than that. R16 repaired to +8.1 ps here and read -27.5 ps on the detailed route's extraction, and a repair left to the
 # ECO lost what it gained when the ECO routed every wire again.
 export SETUP_SLACK_MARGIN = 50
+# only the worst 5% of the endpoints below that margin are worked on after the worst slack. In R17 1,658 endpoints lay
+# below 50 ps, and the repair of all of them passed 100 iterations at 4 s each with the worst slack held at +35.1 ps.
+export TNS_END_PERCENT = 5
 export PRE_GLOBAL_ROUTE_TCL = flow/pre_grt.tcl
 export CCP_CLOCK_LAYERS = M6-M7
 # runs of clock guides above the leaves on lower layers that flow/clock_guides.tcl moves up, and their widening
