@@ -91,12 +91,12 @@ export CCP_SETUP_MARGIN = 60
 export CCP_SCAN_HOLD_MARGIN = 10
 
 # global route
-# repair runs again on global-routing parasitics, to 50 ps of setup slack, with hold buffers kept off paths with less
+# repair runs again on global-routing parasitics, to 35 ps of setup slack, with hold buffers kept off paths with less
 # than that. R16 repaired to +8.1 ps here and read -27.5 ps on the detailed route's extraction, and a repair left to the
-# ECO lost what it gained when the ECO routed every wire again.
-export SETUP_SLACK_MARGIN = 50
-# only the worst 5% of the endpoints below that margin are worked on after the worst slack. In R17 1,658 endpoints lay
-# below 50 ps, and the repair of all of them passed 100 iterations at 4 s each with the worst slack held at +35.1 ps.
+# ECO lost what it gained when the ECO routed every wire again. In R17 the repair reached +35.1 ps in 44 iterations and
+# then stalled: with 1,658 endpoints under a 50-ps margin it passed 100 iterations at 4 s each, at 5% of them as at
+# all of them, with no further change.
+export SETUP_SLACK_MARGIN = 35
 export TNS_END_PERCENT = 5
 export PRE_GLOBAL_ROUTE_TCL = flow/pre_grt.tcl
 export CCP_CLOCK_LAYERS = M6-M7
