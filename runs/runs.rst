@@ -394,6 +394,16 @@ Function runs are ``signoff run signoff/ccp.toml --only lock,design,bench,mutant
      -
      - 10,523 um2 of cells at the floorplan, the same die
      - ``b1_port_repairs.rst``
+   * - B2
+     - 13fd0a5 (RTL of f9bddb8)
+     - bench, coverage and mutants of the snoop credit reservation; the two new directed tests on the RTL of 9065e0a
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``b2_credit_reservation.rst``
    * - R14
      - clone of 71939f6, its ECO from 369bc19, one ``make -k -j 5 signoff picture-final HANDOFF_ADOPT=1``
      - final database of the mended RTL; sign-off fails on setup and data pin slew at SS, trunk report fails
