@@ -13,8 +13,10 @@ It is one flat ASAP7 block of 280.26 x 186.84 um with 22 SRAM macros, a clock tr
 After freeze, six faults of the RTL at 0a40474 were found at the ports: responses lost after a fabric reset, a replayed store granted SC merged without ownership, a hang after two close core resets with a slow `fab_clk`, a snoop answered at edge 8 beside a copy-back, a fabric copy recorded for an orphaned ReadShared, and request registers loaded from a FIFO slot still being written.
 Each is mended at its cause (b14595a to 71939f6) and has a directed test that fails on the RTL of 0a40474 and passes now, and `make bench-selftest` keeps a faulty copy for each (`runs/b1_port_repairs.rst`).
 A seventh fault of the same kind was found at 1b1496f: a copy-back, CompAck or CfgAck that started after a snoop's edge 0 could spend the `txdat` or `txrsp` credits that the snoop held there, so its response waited 35 to 49 cycles for their return.
-Since edf0c17 such a sender waits, when credits are few, for the snoops sampled before it, and the test `snoop_credits` (run `latency,snoop_copyback,snoop_credits`) fails on 1b1496f in all 16 of its variants that start after edge 0 and passes now; `make bench-selftest` keeps its faulty copy (`tests/cases/bench/snoop_credit_hold.patch`).
-On the mended RTL of d14ac39 the bench, coverage and mutants pass (`make function`: 17 of 17 bench items, 99.64% of lines and 99.66% of branches, 90% and 100% of mutants caught).
+Its first mend (edf0c17) made such a sender wait for the snoops sampled before it, which could stop the port for good when one or two credits came back slowly, and still let a snoop sampled during the wait lose its credits.
+Since f9bddb8 a snoop that finds its credits at edge 0, with no older snoop queued, reserves them for the seven cycles of its bound, and senders start only into the credits left; a reservation lapses after those seven cycles, so no sender waits for a snoop that waits for it.
+The tests `snoop_credits` (fails on 1b1496f), `snoop_credit_stop` and `snoop_credit_late` (fail on 9065e0a, where the port stops in 35 of 35 rounds and 16 of 16 late rounds answer after up to 46 cycles) pass now, the random runs end with chunks of one or two `txdat` and `txrsp` credits returned 30 to 40 cycles after use, and `make bench-selftest` keeps a faulty copy for each (`runs/b2_credit_reservation.rst`).
+On the mended RTL of 13fd0a5 the bench, coverage and mutants pass (`make function`: 17 of 17 bench items, 99.64% of lines and 99.66% of branches, 90% and 100% of mutants caught).
 
 The mended RTL is laid out but **not signed off**.
 Its latest layout, run R16 (`runs/r16_credit_hold_layout.rst`), lays out the RTL of edf0c17 with all seven repairs from synthesis, in a clone of the main branch from 0d1314a to 7e52d0e (`make -k -j 5 signoff picture-final SIGNOFF_FLAGS="--record -j 10" HANDOFF_ADOPT=1`), on the same 280.26 x 186.84 um die. It repairs to an ECO setup margin of 80 ps (0d1314a), gives the bridge arm one repeater with trunk segments of up to 120 um (0d69700), and moves cells off the keep-out's sides before the ECO route (7e52d0e), where a buffer touching the keep-out had left one spacing marker that no router iteration cleared.
@@ -34,8 +36,8 @@ Weaknesses that stay listed:
 - The mesh branch of `core_clk` gets no delay buffer when its latest register is within one 28-ps step of the target on placement estimates, and in R16 the domain's skew is 75.8 ps against the 80-ps limit at the slow corner.
 - Global routing runs at a 22% layer adjustment (`flow/pre_grt.tcl`) because five gcells just north of the keep-out's east half, where cells fill 54% of the area against 37% to the west, stayed one track over at 25% in R15 and cleared only at the 28th extra iteration in R14. A placement that spreads those cells was not tried.
 - The ECO on the routed database routes every signal wire again. Routing only the changed nets missed sign-off three times (R7 with 175 routing markers, R8 with 2, and R9, whose whole-die check did not end; `runs/r6_eco_route_held_wires.rst`, `runs/r8_r9_eco_route.rst`), and why `drt::check_drc` finds markers that sign-off's routing check does not was not read.
-- The bench holds to the 7-cycle bound only the snoops that the ports show uncontended at edge 0, which leaves out snoops that may need an invalidation (the paced latency tests bound those at rest). The random runs hold 48 and 55 snoops to it.
-- Mutants 8, 10 and 21 survive sign-off's mutants check (90% caught, limit 85%). 8 and 21 are caught by the gate and tag-macro checks of `tb/ccp_gate_checks.sv` in `make bench-selftest`, and 10 is argued equivalent in `runs/f1_f2_mutants.rst`.
+- The bench holds to the 7-cycle bound only the snoops that the ports show uncontended at edge 0, which leaves out snoops that may need an invalidation (the paced latency tests bound those at rest). The random runs hold 56 snoops each to it.
+- Mutants 10, 21 and 22 survive sign-off's mutants check (90% caught, limit 85%). 21 is caught by the tag-macro checks of `tb/ccp_gate_checks.sv` in `make bench-selftest`, 10 is argued equivalent in `runs/f1_f2_mutants.rst`, and 22 (bit 0 forced in the comparison that picks the smaller of two counts) is equivalent by enumeration of every input pair (`runs/b2_credit_reservation.rst`).
 - Sign-off's DRC runs the deck on 111 of the die's 551 windows, as the tool draws them. A second draw (`--seed 7`, on R5's database) also passed, and the windows that neither draw took are unchecked.
 - The global router takes the clock layer range as a preference, so `flow/clock_guides.tcl` moves the clock guides above the leaves to M6 and M7 after global routing.
 - Clock pin slew at TT (56.6 of 60 ps) and data pin slew (0.319 of 0.32 ns) in R12 lie near their limits.
