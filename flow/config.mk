@@ -112,8 +112,11 @@ export PRE_DETAIL_ROUTE_TCL = flow/pre_drt.tcl
 export SKIP_REPORT_METRICS = 1
 
 # eco
-# the ECO repairs setup to 80 ps, slew to 20% under the limit, hold to 15 ps, and shift paths between registers to
+# the ECO swaps LVT cells to SLVT on paths under CCP_ECO_SWAP_MARGIN of setup slack and at slew misses, then repairs
+# slew to 20% under the limit, setup to CCP_ECO_SETUP_MARGIN, hold to 15 ps, and shift paths between registers to
 # CCP_SCAN_HOLD_MARGIN
+export CCP_ECO_SWAP_MARGIN = 40
+export CCP_ECO_SETUP_MARGIN = 20
 
 # final
 

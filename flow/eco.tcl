@@ -73,19 +73,89 @@ foreach object $held {
 }
 puts "eco: [llength $held] clock nets and drivers held"
 
+# threshold swaps on the extracted parasitics
+# An LVT cell on a path under the swap margin, or driving a pin over the slew limit, takes its SLVT twin. The twins'
+# layouts differ only in their implant layers, so the wires stay as routed and the extracted parasitics stay true. On
+# R16's routed database 705 swaps took setup at the slow corner from -27.5 to +40.0 ps, the same with the SPEF read
+# again, where the buffering repair's +79.8 ps on placement estimates ended at -29.4 ps after the route of every wire.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|SL|R)$} $master {} base
+  return $base
+}
+set swapped [dict create]
+proc swap_to_slvt {name} {
+  global block swapped
+  if {[dict exists $swapped $name]} {
+    return 0
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+    return 0
+  }
+  set master [[$inst getMaster] getName]
+  set base [footprint $master]
+  if {$master ne "${base}_ASAP7_75t_L" || [regexp {^(DFF|SDF|ICG|DHL|DLL|TIE|HB)} $base]} {
+    return 0
+  }
+  set twin [get_lib_cells -quiet */${base}_ASAP7_75t_SL]
+  if {![llength $twin]} {
+    return 0
+  }
+  replace_cell $name [lindex $twin 0]
+  dict set swapped $name $master
+  return 1
+}
+
+set swap_margin $::env(CCP_ECO_SWAP_MARGIN)
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set count 0
+  foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count 2000 -endpoint_path_count 1 \
+                  -slack_max $swap_margin -corner slow] {
+    foreach point [get_property $path points] {
+      set inst [[get_property $point pin] instance]
+      if {$inst ne "NULL"} {
+        incr count [swap_to_slvt [get_full_name $inst]]
+      }
+    }
+  }
+  set report $::env(REPORTS_DIR)/5_4_eco_swap_slew_$pass.rpt
+  report_check_types -scenes slow -max_slew -violators > $report
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $line -> pin]} {
+      set sta_pin [get_pins -quiet [string map [list {[} {\[} {]} {\]}] $pin]]
+      if {[llength $sta_pin] == 1} {
+        set net [[sta::sta_to_db_pin $sta_pin] getNet]
+        if {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+          incr count [swap_to_slvt [[[$net getFirstOutput] getInst] getName]]
+        }
+      }
+    }
+  }
+  puts "eco: swap pass $pass, $count cells to SLVT"
+  if {$count == 0} {
+    break
+  }
+}
+puts "eco: [dict size $swapped] threshold swaps"
+report_figures swapped
+
 # repair
 # the changed nets get placement estimates while the untouched ones keep their extracted parasitics
 est::set_parasitics_src placement
 global_route -start_incremental
-# margins against the ECO's own route, which redoes every wire: setup went from +10.1 ps on estimates to -20.6 ps at
-# sign-off in R14 and from +41.4 to -21.1 ps in R15, and in R14 6 pins that the repair had left at least 10% under the
-# 0.32 ns slew limit ended up to 1.6% over it
+# margins against the ECO's own route, which redoes every wire once a net has changed: setup went from +10.1 ps on
+# estimates to -20.6 ps at sign-off in R14, from +41.4 to -21.1 ps in R15 and from +79.8 to -29.4 ps in R16, and in R14
+# 6 pins that the repair had left at least 10% under the 0.32 ns slew limit ended up to 1.6% over it. Setup is repaired
+# here only below the swaps' reach, since its gains on estimates did not last.
 repair_design -slew_margin 20 -verbose
 # no buffer is removed: the incremental global router here starts from the routes stored in the database, where a net
 # merged by a removed buffer has no segment at its new pins. Without this flag setup repair stopped with GRT-0703 on
 # R2's database (run E1) and with RSZ-0074 ("found route to 1 pins, expected 58", on a placement buffer's output net)
 # on R4's (run E4); with it, R4's ECO changed 1,032 nets without a stop.
-repair_timing -setup -setup_margin 80 -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin $::env(CCP_ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 source flow/scan_hold.tcl
 # hold buffers stay off paths with less than 50 ps of setup slack
@@ -153,7 +223,7 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
-      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+      && [footprint [lindex [dict get $cells_before $name] 0]] eq [footprint [[$inst getMaster] getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -178,9 +248,9 @@ foreach inst [$block getInsts] {
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   if {![dict exists $cells_before $name]} {
     incr added
-  } elseif {[lindex [dict get $cells_before $name] 0] ne [lindex $now 0]} {
+  } elseif {[footprint [lindex [dict get $cells_before $name] 0]] ne [footprint [lindex $now 0]]} {
     incr resized
-  } elseif {[dict get $cells_before $name] ne $now} {
+  } elseif {[lrange [dict get $cells_before $name] 1 end] ne [lrange $now 1 end]} {
     incr moved
   } else {
     continue
