@@ -36,6 +36,8 @@ export SYNTH_MEMORY_MAX_BITS = 16384
 
 # floorplan
 export CCP_UTILIZATION = 52
+# the outline fixed at freeze, which the utilization above gave at the first full pass
+export CCP_DIE = 280.26 186.84
 export CCP_ASPECT = 1.5
 export CCP_CORE_MARGIN = 0.54
 export PRE_FLOORPLAN_TCL = flow/die_size.tcl

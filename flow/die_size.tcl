@@ -33,6 +33,15 @@ set height [expr {(($aspect + 1) * $margin + sqrt(pow(($aspect - 1) * $margin, 2
 # two rows per step keeps the width on the site grid
 set height [expr {ceil($height / 0.54) * 0.54}]
 set width [expr {$aspect * $height}]
+
+# the outline fixed at freeze, where one is given
+# The derived outline follows the synthesized area, which the RTL of f9bddb8 made 166 um2 smaller, and gave run R17 a
+# die of 279.45 x 186.30 um, outside the specification's area and off the feed points of the top.
+if {[info exists ::env(CCP_DIE)] && [llength $::env(CCP_DIE)] == 2} {
+  lassign $::env(CCP_DIE) width height
+  puts [format "die: outline fixed at %.2f x %.2f um, %.1f%% of the core used" $width $height \
+    [expr {100.0 * ($cell_area + $scan_area + $macro_area) / (($width - 2 * $margin) * ($height - 2 * $margin))}]]
+}
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $width $height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
 
