@@ -439,6 +439,17 @@ Function runs are ``signoff run signoff/ccp.toml --only lock,design,bench,mutant
      - 0 (router); one marker beside the keep-out in the detailed route and the first ECO route
      - 88,252 cells at the final stage
      - ``r16_credit_hold_layout.rst``
+   * - R17
+     - clone of the main branch from f9bddb8 to a8e5017, from synthesis, stage by stage
+     - final database of the RTL with the credit reservation on a derived die of 279.45 x 186.30 um, outside the
+       specification's area, so sign-off was not run; the ECO's threshold swaps took setup from -21.5 to +44.9 ps
+     - +41.3 (flow extraction, slow)
+     - 0
+     - +0.7 (flow extraction, fast)
+     - 0 at a 22% layer adjustment
+     - 0 (router)
+     - 237,898 instances with fill
+     - ``r17_vt_swap_eco.rst``
 
 Stage times
 -----------
