@@ -399,7 +399,8 @@ Floorplan
 The die is a rectangle, its width 1.5 times its height.
 The first estimate was 50,000 cells, about 9,000 um2 of cells after scan and 15,359 um2 of macros, so 52% utilization
 gives a core of about 265 x 177 um.
-The outline is recomputed from the first synthesis and fixed at RTL freeze.
+The outline is recomputed from the first synthesis and fixed at RTL freeze, at 280.26 x 186.84 um, which
+``flow/die_size.tcl`` takes from ``CCP_DIE`` rather than from the synthesized area of later RTL.
 
 .. code-block:: text
 
@@ -448,17 +449,17 @@ Timing is repaired three times, each with its own margins.
      - Slew margin
    * - after the tree (``flow/post_cts.tcl``)
      - placement estimates
-     - 30
+     - 60
      - 20, and 10 on shift paths between registers
      - none
    * - after global routing (``flow/grt.tcl``)
      - global routing
-     - 20
+     - 35
      - 20, and 10 on shift paths between registers
      - 20%
    * - ECO on the routed database (``flow/eco.tcl``)
      - extracted
-     - 80
+     - 40 by threshold swaps, then 20
      - 15, and 10 on shift paths between registers
      - 20%
 
@@ -470,10 +471,15 @@ The 20% slew margin after global routing covers the rise to extracted parasitics
 over the 0.32 ns limit in run R3.
 The ECO repairs with extracted parasitics, and its route, in a session of its own, removes every signal wire and routes
 again from the guides (``ECO_ROUTE_SCOPE`` ``all``, the default).
-The ECO margins cover what that route moves: in run R14, whose ECO repaired to 10 ps and 10% under the slew limit,
-setup went from +10.1 ps to -20.6 ps and 6 pins went up to 1.6% over the limit.
-In run R15, repaired to 40 ps and 20%, no pin ended over the slew limit, but setup went from +41.4 ps to -21.1 ps, so
-the setup margin is 80 ps from run R16 on.
+A repair on estimates did not outlast that route: setup went from +10.1 ps to -20.6 ps in run R14, from +41.4 ps to
+-21.1 ps in R15 and from +79.8 ps to -29.4 ps in R16, and in R14 6 pins went up to 1.6% over the slew limit.
+The ECO therefore first swaps LVT cells on paths under 40 ps of setup slack, and the drivers of slew misses, to their
+SLVT twins, whose layouts differ only in their implant layers, so that wires and extraction stay valid and a swapped
+cell is neither legalized nor routed again.
+In run R17 417 swaps took setup from -21.5 to +44.9 ps, and after the route of every wire, which the ECO's hold buffers
+still made necessary, the flow's extraction read +41.3 ps.
+The repairs after the tree and at global route aim high so that the detailed route starts near closure: in R17 the
+global-route repair stopped improving at +35.1 ps, and the extraction after detailed routing read -21.5 ps.
 The route of the changed nets alone (``ECO_ROUTE_SCOPE`` ``changed``) has not passed sign-off on this block.
 
 On R12's final database sign-off reads +22.2 ps of setup and +6.9 ps of hold at worst over both modes and every corner.

@@ -19,10 +19,11 @@ The tests `snoop_credits` (fails on 1b1496f), `snoop_credit_stop` and `snoop_cre
 On the mended RTL of 13fd0a5 the bench, coverage and mutants pass (`make function`: 17 of 17 bench items, 99.64% of lines and 99.66% of branches, 90% and 100% of mutants caught).
 
 The mended RTL is laid out but **not signed off**.
-Its latest layout, run R16 (`runs/r16_credit_hold_layout.rst`), lays out the RTL of edf0c17 with all seven repairs from synthesis, in a clone of the main branch from 0d1314a to 7e52d0e (`make -k -j 5 signoff picture-final SIGNOFF_FLAGS="--record -j 10" HANDOFF_ADOPT=1`), on the same 280.26 x 186.84 um die. It repairs to an ECO setup margin of 80 ps (0d1314a), gives the bridge arm one repeater with trunk segments of up to 120 um (0d69700), and moves cells off the keep-out's sides before the ECO route (7e52d0e), where a buffer touching the keep-out had left one spacing marker that no router iteration cleared.
-It reached the final database with no routing violation, and the trunk report passes at every corner (`core_clk` 339.1 ps insertion and 75.8 ps skew at the slow corner), as do gate share, SLVT share, the four-state check, scan shift, the enable slack and the floorplan and scan check.
-Sign-off fails setup at SS by 29.4 ps at 24 endpoints, from the fabric reset request synchronizer in the bridge's reset unit into the tracker's line buffers, which stands in `signoff/pending`: the ECO had repaired to +79.8 ps on placement estimates, and its route of every wire took 109 ps on that path. Electrical, LVS, equivalence, crossings, bench and coverage passed; the checks that had not ended when the record was written (gate-level simulation, power, drop, routing, DRC and the constraint checks) were not read.
-R15 (`runs/r15_tree_and_margins.rst`, on the RTL before the seventh repair) had missed setup by 21.1 ps at 9 endpoints, and R14 by 20.6 ps at 132.
+Run R17 (`runs/r17_vt_swap_eco.rst`) laid out the RTL of f9bddb8 from synthesis to a final database with no routing violation, but `flow/die_size.tcl` then derived the die from the synthesized area, which the new RTL made smaller, and gave 279.45 x 186.30 um, outside the specification's area and off the top's feed points, so R17 was not signed off.
+Since 23d4966 the die is the outline fixed at freeze, 280.26 x 186.84 um (`CCP_DIE` in `flow/config.mk`).
+R17 showed two flow changes at work. The repairs after the tree and at global route aim at 60 and 35 ps (79b8fff, d9ec02e), which left -21.5 ps of setup at SS after detailed routing, against -27.5 ps in R16. The ECO now swaps LVT cells on paths under 40 ps to their SLVT twins before it buffers (a8e5017); the twins differ only in implant layers, so the wires and the extraction stay valid, and 417 swaps took setup to +44.9 ps. After the ECO's route of every wire the flow's own extraction read +41.3 ps of setup at the slow corner and +0.7 ps of hold at the fast corner, where R16 had lost 109 ps of its buffering repair's setup to that route.
+Run R18 lays out the same RTL on the fixed outline with the same flow, in the main build folder. When this README was written it had passed the tree step (`core_clk` latest 332.5 ps on placement estimates, setup +52.5 ps after the repair) and the global route, and its detailed route, ECO, final stage and sign-off had not run.
+R16 (`runs/r16_credit_hold_layout.rst`, on the RTL of edf0c17, whose hold could stop the port) missed setup at SS by 29.4 ps, R15 by 21.1 ps and R14 by 20.6 ps.
 Until a run passes, the picture, the targets below, the committed views in `views/` and the figures of `doc/integration.rst` are those of run R12, which gave **SIGNOFF PASS** on the RTL of 0a40474 and so carries the six faults.
 Release 1.1 (R12) is therefore withdrawn, and the next release will carry the mended RTL.
 
@@ -32,7 +33,7 @@ Its first placement (K1, `runs/k1_compact_placement.rst`, on the RTL of 0a40474)
 
 Weaknesses that stay listed:
 
-- The ECO's route of every wire cost 31 ps of setup in R14, 62.5 ps in R15 and 109 ps on R16's worst path, more than its margin (80 ps since 0d1314a) allows for. R16's 24 setup endpoints need a placement that keeps the fabric reset request synchronizer (on the mesh region's free-running tap) near the logic it drives, or a scripted ECO on the routed database that does not route every wire again.
+- Any buffer that the ECO adds makes it route every signal wire again (about 60 minutes). In R17 that route took 3.6 ps of setup, since the setup gain came from threshold swaps, but 9.3 ps of the 10 ps of hold margin that the repair had left at the fast corner (+0.7 ps after it, on the flow's extraction). Sign-off's hold after such a route was not read on R17.
 - The mesh branch of `core_clk` gets no delay buffer when its latest register is within one 28-ps step of the target on placement estimates, and in R16 the domain's skew is 75.8 ps against the 80-ps limit at the slow corner.
 - Global routing runs at a 22% layer adjustment (`flow/pre_grt.tcl`) because five gcells just north of the keep-out's east half, where cells fill 54% of the area against 37% to the west, stayed one track over at 25% in R15 and cleared only at the 28th extra iteration in R14. A placement that spreads those cells was not tried.
 - The ECO on the routed database routes every signal wire again. Routing only the changed nets missed sign-off three times (R7 with 175 routing markers, R8 with 2, and R9, whose whole-die check did not end; `runs/r6_eco_route_held_wires.rst`, `runs/r8_r9_eco_route.rst`), and why `drt::check_drc` finds markers that sign-off's routing check does not was not read.
@@ -51,7 +52,7 @@ Timing, power and drop figures with an SRAM on their path rest on the fakeram ma
 | --- | --- | --- | --- | --- |
 | 1.0 | a572ffc | R5 (clean checkout of 3dfa362) | SIGNOFF PASS with `--release` (`runs/v1_release.rst`); the project's trunk report fails (`core_clk` 410.4 ps insertion, 99.7 ps skew, slow) | trunk report |
 | 1.1 | c346311 (documents of the release) | R12 (clean checkout of e49d9e9) | withdrawn before release: R12 gave SIGNOFF PASS with `--record`, the release run R13 was stopped (`runs/r13_release_attempt.rst`), and its RTL has the six faults mended after it | none |
-| next | | R16 (RTL of edf0c17, `runs/r16_credit_hold_layout.rst`) | not signed off: setup at SS fails at 24 endpoints by up to 29.4 ps | `signoff/pending`: slack |
+| next | | R18 (RTL of f9bddb8, fixed outline), in progress | not signed off: detailed route, ECO, final stage and sign-off not run | |
 
 No document rests on a git tag: each release is named by its commit here and in its record.
 
