@@ -698,6 +698,7 @@ Outline and macros
 growth and 15,359 um2 of macros, the synthesis of R12).
 This gives a core of at least 41,362 um2, so the die is 251.10 x 167.40 um (42,034 um2), within the specification's
 42,100 um2 and 80.3% of ``ccp``'s 52,364 um2.
+That outline is fixed in ``flow/compact.mk`` (``CCP_DIE``), as ``ccp``'s is, so later RTL keeps it.
 The floorplan scripts place the macros as in ``ccp``, and only their coordinates change.
 
 .. list-table::

@@ -3,7 +3,7 @@ include flow/config.mk
 
 # floorplan
 export CCP_UTILIZATION = 65
-export CCP_DIE =
+export CCP_DIE = 251.10 167.40
 
 # global route
 # repair after global routing to its own slew margin, and the ECO's margin in flow/compact_eco.tcl
