@@ -477,6 +477,21 @@ unless the row says otherwise.
      - Steps passed
      - Time
      - Beside it
+   * - e115762
+     - 12 of 12, both placements (1,044 and 1,125 s), the bench self-test with the reservation copies (1,055 s) and
+       ``make function`` (582 s) among them
+     - 1,439 s
+     - run R18's detailed route at 12 threads
+   * - 23d4966
+     - stopped after the floorplan check of ``ccp_compact`` failed on its feed points (its die followed the smaller
+       synthesis, 250.29 x 166.86 um), mended in e115762
+     -
+     - run R18's global route and detailed route
+   * - a8e5017
+     - the floorplan check of ``ccp`` failed on its feed points (die 279.45 x 186.30 um, the derived outline of R17),
+       mended in 23d4966
+     - 1,248 s
+     - run R17's ECO route and run R18's first stages
    * - d14ac39
      - 12 of 12, both placements (1,046 and 906 s), the bench self-test with the snoop credit copy (878 s) and ``make
        function`` (492 s) among them
