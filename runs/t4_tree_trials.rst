@@ -1,5 +1,5 @@
 T4: the fourth clock tree, read on run R10's database
-====================================================
+=====================================================
 
 T4 read where run R10's ``core_clk`` tree loses its insertion delay and skew (410.4 and 99.7 ps at the slow corner,
 routed and extracted, against the specification's 350 and 80 ps), changed the tree step and the global route step at

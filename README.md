@@ -22,7 +22,7 @@ The mended RTL is laid out but **not signed off**.
 Run R17 (`runs/r17_vt_swap_eco.rst`) laid out the RTL of f9bddb8 from synthesis to a final database with no routing violation, but `flow/die_size.tcl` then derived the die from the synthesized area, which the new RTL made smaller, and gave 279.45 x 186.30 um, outside the specification's area and off the top's feed points, so R17 was not signed off.
 Since 23d4966 the die is the outline fixed at freeze, 280.26 x 186.84 um (`CCP_DIE` in `flow/config.mk`).
 R17 showed two flow changes at work. The repairs after the tree and at global route aim at 60 and 35 ps (79b8fff, d9ec02e), which left -21.5 ps of setup at SS after detailed routing, against -27.5 ps in R16. The ECO now swaps LVT cells on paths under 40 ps to their SLVT twins before it buffers (a8e5017); the twins differ only in implant layers, so the wires and the extraction stay valid, and 417 swaps took setup to +44.9 ps. After the ECO's route of every wire the flow's own extraction read +41.3 ps of setup at the slow corner and +0.7 ps of hold at the fast corner, where R16 had lost 109 ps of its buffering repair's setup to that route.
-Run R18 lays out the same RTL on the fixed outline with the same flow, in the main build folder. When this README was written it had passed the tree step (`core_clk` latest 332.5 ps on placement estimates, setup +52.5 ps after the repair) and the global route, and its detailed route, ECO, final stage and sign-off had not run.
+Run R18 lays out the same RTL on the fixed outline with the same flow (a clone of 23d4966, in the main build folder), and has reached the ECO's repaired database: `core_clk` latest 332.5 ps on placement estimates after the tree, setup +32.9 ps after the global-route repair with no overflow, no violation after detailed routing, then on the extraction -3.8 ps of setup at the slow corner and -11.6 ps of hold at the fast corner, +40.4 ps after 270 threshold swaps, and +49.4 ps setup and +10.0 ps hold after the repair (258 cells added). Its ECO route, final stage and sign-off have not run, so R18 is not signed off.
 R16 (`runs/r16_credit_hold_layout.rst`, on the RTL of edf0c17, whose hold could stop the port) missed setup at SS by 29.4 ps, R15 by 21.1 ps and R14 by 20.6 ps.
 Until a run passes, the picture, the targets below, the committed views in `views/` and the figures of `doc/integration.rst` are those of run R12, which gave **SIGNOFF PASS** on the RTL of 0a40474 and so carries the six faults.
 Release 1.1 (R12) is therefore withdrawn, and the next release will carry the mended RTL.
@@ -52,7 +52,7 @@ Timing, power and drop figures with an SRAM on their path rest on the fakeram ma
 | --- | --- | --- | --- | --- |
 | 1.0 | a572ffc | R5 (clean checkout of 3dfa362) | SIGNOFF PASS with `--release` (`runs/v1_release.rst`); the project's trunk report fails (`core_clk` 410.4 ps insertion, 99.7 ps skew, slow) | trunk report |
 | 1.1 | c346311 (documents of the release) | R12 (clean checkout of e49d9e9) | withdrawn before release: R12 gave SIGNOFF PASS with `--record`, the release run R13 was stopped (`runs/r13_release_attempt.rst`), and its RTL has the six faults mended after it | none |
-| next | | R18 (RTL of f9bddb8, fixed outline), in progress | not signed off: detailed route, ECO, final stage and sign-off not run | |
+| next | | R18 (RTL of f9bddb8, fixed outline), at the ECO's repaired database | not signed off: ECO route, final stage and sign-off not run | |
 
 No document rests on a git tag: each release is named by its commit here and in its record.
 
