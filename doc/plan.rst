@@ -460,13 +460,16 @@ Timing is repaired three times, each with its own margins.
    * - ECO on the routed database (``flow/eco.tcl``)
      - extracted
      - 40 by threshold swaps, then 20
-     - 15, and 10 on shift paths between registers
+     - 15, shift paths between registers too
      - 20%
 
 Hold buffers stay off paths with less setup slack than the step's setup margin (50 ps in the ECO), since in run R2 a hold buffer on a filter
 tag's address took that path from +131 ps to -59.5 ps after routing.
 A shift path from a register's QN to the next SI has no logic, and most such paths hold by a few ps once the tree is
-balanced, so they are repaired to a smaller margin than functional paths and scan inputs fed from ports.
+balanced, so after the tree and at global route they are repaired to a smaller margin than functional paths and scan
+inputs fed from ports.
+The ECO repairs them to 15 ps as well, since its route of every wire took 9.3 ps of the 10 ps of hold margin at the fast
+corner in run R17.
 The 20% slew margin after global routing covers the rise to extracted parasitics, which took 87 to 151 pins up to 16%
 over the 0.32 ns limit in run R3.
 The ECO repairs with extracted parasitics, and its route, in a session of its own, removes every signal wire and routes
@@ -826,8 +829,8 @@ The trunk report must pass at the slow, typical and fast corners on the final da
 Hold and slew
 ~~~~~~~~~~~~~
 
-Hold repair keeps its margins (20 ps after the tree and after global routing, 15 ps in the ECO, 10 ps on shift paths
-between registers), and the memory channels keep room for five hold buffers an input.
+Hold repair keeps its margins (20 ps after the tree and after global routing, 10 ps on shift paths between registers
+there, and 15 ps on every path in the ECO), and the memory channels keep room for five hold buffers an input.
 The denser core shortens wires, so neither data nor clock slew should rise above ``ccp``'s, but ``ccp`` signs off with
 0.319 ns of data pin slew against 0.32 ns and 56.6 ps of clock pin slew against 60 ps at TT.
 ``ccp_compact`` therefore repairs slew to its own margins, 25% under the limit after global routing (20% in ``ccp``)

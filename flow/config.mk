@@ -116,9 +116,10 @@ export SKIP_REPORT_METRICS = 1
 # eco
 # the ECO swaps LVT cells to SLVT on paths under CCP_ECO_SWAP_MARGIN of setup slack and at slew misses, then repairs
 # slew to 20% under the limit, setup to CCP_ECO_SETUP_MARGIN, hold to 15 ps, and shift paths between registers to
-# CCP_SCAN_HOLD_MARGIN
+# CCP_ECO_SCAN_HOLD_MARGIN, which is 5 ps over the earlier steps' since the ECO's own route took 9.3 ps of hold in R17
 export CCP_ECO_SWAP_MARGIN = 40
 export CCP_ECO_SETUP_MARGIN = 20
+export CCP_ECO_SCAN_HOLD_MARGIN = 15
 
 # final
 

@@ -158,7 +158,11 @@ repair_design -slew_margin 20 -verbose
 repair_timing -setup -setup_margin $::env(CCP_ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 source flow/scan_hold.tcl
-# hold buffers stay off paths with less than 50 ps of setup slack
+# hold buffers stay off paths with less than 50 ps of setup slack. Shift paths between registers are repaired here to
+# CCP_ECO_SCAN_HOLD_MARGIN, not to the 10 ps of the earlier steps: in R17 the ECO's route of every wire took 9.3 ps of
+# the 10.0 ps of hold that this repair had left at the fast corner, and the worst hold after the repair is a shift path
+# at that margin.
+set ::env(CCP_SCAN_HOLD_MARGIN) $::env(CCP_ECO_SCAN_HOLD_MARGIN)
 repair_hold 50 15
 
 # slew misses that the repair leaves
