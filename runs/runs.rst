@@ -450,6 +450,17 @@ Function runs are ``signoff run signoff/ccp.toml --only lock,design,bench,mutant
      - 0 (router)
      - 237,898 instances with fill
      - ``r17_vt_swap_eco.rst``
+   * - R18
+     - the main branch at 23d4966, from synthesis, in one ``make -k -j 5 signoff picture-final HANDOFF_ADOPT=1``
+     - the ECO's repaired database on the fixed outline; stopped during the ECO's route, and its build folder did not
+       survive the machine's replacement; the RTL, flow and outline are R19's up to the ECO
+     - +49.4 after the ECO's repair (estimates, slow)
+     -
+     - +10.0 after the ECO's repair (fast)
+     - 0 at a 22% layer adjustment
+     - 0 (router)
+     -
+     - none; figures in R19's record
 
 Stage times
 -----------
@@ -477,6 +488,11 @@ unless the row says otherwise.
      - Steps passed
      - Time
      - Beside it
+   * - 841b2d1
+     - 12 of 12, both placements (738 and 777 s, at 3 flow threads), the bench self-test (859 s) and ``make
+       function`` (478 s) among them
+     - 1,016 s
+     - run R19's global route
    * - e115762
      - 12 of 12, both placements (1,044 and 1,125 s), the bench self-test with the reservation copies (1,055 s) and
        ``make function`` (582 s) among them
