@@ -56,12 +56,11 @@ builds first.
 The abstract must be equal, and the Liberty figures must agree within 1% or 0.5 ps.
 The committed views of release 1.1 were written from the final database of run R12 (a clean checkout of e49d9e9, see
 ``runs/r12_fourth_tree.rst``), whose RTL predates the six port repairs of ``runs/b1_port_repairs.rst``.
-The layouts of the mended RTL (runs R14 and R15, on one placement) are not yet signed off, so their views are not
-committed.
-Their two abstracts have identical pins.
-Against the committed abstract they keep the die, the keep-out and every pin's layer and edge, but 120 pin shapes lie at
-other positions along their edges (93 on the east edge, 15 on the west and 12 on the south, by up to 14 um), so a top routed to the
-committed abstract must be routed again to the next one.
+The layouts of the mended RTL are not yet signed off, so their views are not committed.
+Against the committed abstract, the abstract of run R19's first final database keeps the die, the keep-out and every
+pin's layer and edge, but 70 pin shapes lie at other positions along their edges (52 on the east edge by up to 12.1 um,
+16 on the west by up to 1.4 um and 2 on the south by up to 14.0 um), so a top routed to the committed abstract must be
+routed again to the next one.
 GDS, netlist, parasitics and constraints are built and never committed.
 
 Timing models

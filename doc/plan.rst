@@ -462,6 +462,11 @@ Timing is repaired three times, each with its own margins.
      - 40 by threshold swaps, then 20
      - 15, shift paths between registers too
      - 20%
+   * - second ECO on the ECO's routed database (``flow/eco_fix.tcl``)
+     - extracted
+     - 40 by threshold swaps only
+     - none; no swap where a pin holds by less than 20 ps
+     - a buffer among the load pins over the limit
 
 Hold buffers stay off paths with less setup slack than the step's setup margin (50 ps in the ECO), since in run R2 a hold buffer on a filter
 tag's address took that path from +131 ps to -59.5 ps after routing.
@@ -483,7 +488,14 @@ In run R17 417 swaps took setup from -21.5 to +44.9 ps, and after the route of e
 still made necessary, the flow's extraction read +41.3 ps.
 The repairs after the tree and at global route aim high so that the detailed route starts near closure: in R17 the
 global-route repair stopped improving at +35.1 ps, and the extraction after detailed routing read -21.5 ps.
-The route of the changed nets alone (``ECO_ROUTE_SCOPE`` ``changed``) has not passed sign-off on this block.
+The route of the changed nets alone (``ECO_ROUTE_SCOPE`` ``changed``) has not passed sign-off on this block after the
+first ECO.
+That route of every wire moves setup, hold and slew again: in run R19 it took setup at SS from +49.4 to +10.5 ps and left
+one net with 20 load pins over the slew limit.
+The second ECO therefore changes only a few nets on the routed ECO database and routes only those
+(``flow/eco_fix_route.tcl``): threshold swaps, which change no wire, a buffer among the loads of each net over the slew
+limit, and the nets that ``CCP_ECO_FIX_NETS`` names, routed again beside the obstructions of ``CCP_ECO_FIX_KEEPOUT`` where
+sign-off found a marker that the router does not report.
 
 On R12's final database sign-off reads +22.2 ps of setup and +6.9 ps of hold at worst over both modes and every corner.
 Both are estimates, because paths through the memories use their typical-only views.

@@ -461,6 +461,18 @@ Function runs are ``signoff run signoff/ccp.toml --only lock,design,bench,mutant
      - 0 (router)
      -
      - none; figures in R19's record
+   * - R19
+     - the main branch at 841b2d1, from synthesis, in one ``make -k -j 5 signoff picture-final HANDOFF_ADOPT=1``; the
+       second ECO in a clone with a copy of the build folder
+     - final database of the mended RTL on the fixed outline; sign-off fails on one net's slew (20 pins, 0.396 ns) and
+       one M4 marker beside VDD, every other check passes; trunk report passes (``core_clk`` 350.0 / 75.5 ps slow)
+     - +10.5
+     - 0
+     - +9.8 (FF)
+     - 0 at a 22% layer adjustment after 9 extra iterations
+     - 0 (router); 1 marker (sign-off's routing and DRC checks)
+     - 89,056 cells
+     - ``r19_mended_layout.rst``
 
 Stage times
 -----------
