@@ -93,6 +93,27 @@ On the final database of the command above, sign-off passed 26 checks and failed
    SIGNOFF FAIL ccp (not signed off): 26 passed; failed: routing, drc, electrical
 
 Setup was +10.5 ps (``func``, SS), hold +9.8 ps (FF), the trunk report and every own check on the final database passed.
+The trunk report at the slow corner (``make handoff``):
+
+.. code-block:: text
+
+   trunk report for 6_final.odb, corner slow, constraints/ccp_func.sdc, parasitics extracted from the routing
+   clock tree built, 750 repeaters on the clock nets, clocks propagated
+   clock     region    gate_in gate_out  flops  srams      min     mean      max     skew
+   core_clk  mesh        138.9    158.2   1973      0    293.6    312.4    320.4     26.8
+   core_clk  engine      107.1    127.7   8587      0    274.5    325.1    350.0     75.5
+   core_clk  sf          169.3    188.6    512      4    305.3    310.2    327.9     22.6
+   core_clk  lc          143.9    164.2    256     10    291.3    300.6    307.3     16.0
+   core_clk  bridge      155.3    175.3    887      8    285.8    310.2    338.1     52.3
+   core_clk  free            -        -    481      0    292.6    300.5    316.0     23.4
+   core_clk  domain          -        -         12718    274.5    320.0    350.0     75.5
+   core_clk: insertion 350.0 ps (limit 350), skew 75.5 ps (limit 80), SRAM clock pins included
+   fab_clk   fab          57.3     76.4   1562      8    191.3    202.8    214.1     22.9
+   fab_clk   free            -        -    101      0    188.7    193.4    195.4      6.7
+   fab_clk   domain          -        -          1671    188.7    202.3    214.1     25.4
+   fab_clk: insertion 214.1 ps (limit 350), skew 25.4 ps (limit 80), SRAM clock pins included
+   trunk report: PASS
+
 All 20 slew pins are loads of one net, ``net23389``: a BUFx8 at (115.2, 49.4) um, just north of the keep-out's west
 end, drives 31 loads spread from x = 132 to 157 um and y = 32 to 70 um through 40 fF of wire.
 In a probe session on the final database (the flow's extraction), a larger or SLVT driver took the worst load's slew only

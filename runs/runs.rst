@@ -500,6 +500,11 @@ unless the row says otherwise.
      - Steps passed
      - Time
      - Beside it
+   * - 10ca7b0
+     - 12 of 12, both placements (822 and 874 s, at 2 flow threads), the bench self-test at one job (1,240 s) and ``make
+       function`` on one core (840 s) among them
+     - 1,242 s
+     - the second ECO's route of R19
    * - 841b2d1
      - 12 of 12, both placements (738 and 777 s, at 3 flow threads), the bench self-test (859 s) and ``make
        function`` (478 s) among them
