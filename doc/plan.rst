@@ -462,7 +462,7 @@ Timing is repaired three times, each with its own margins.
      - 40 by threshold swaps, then 20
      - 15, shift paths between registers too
      - 20%
-   * - second ECO on the ECO's routed database (``flow/eco_fix.tcl``)
+   * - second ECO on the ECO's routed database, a trial (``make eco-fix``)
      - extracted
      - 40 by threshold swaps only
      - none; no swap where a pin holds by less than 20 ps
@@ -492,10 +492,12 @@ The route of the changed nets alone (``ECO_ROUTE_SCOPE`` ``changed``) has not pa
 first ECO.
 That route of every wire moves setup, hold and slew again: in run R19 it took setup at SS from +49.4 to +10.5 ps and left
 one net with 20 load pins over the slew limit.
-The second ECO therefore changes only a few nets on the routed ECO database and routes only those
-(``flow/eco_fix_route.tcl``): threshold swaps, which change no wire, a buffer among the loads of each net over the slew
-limit, and the nets that ``CCP_ECO_FIX_NETS`` names, routed again beside the obstructions of ``CCP_ECO_FIX_KEEPOUT`` where
-sign-off found a marker that the router does not report.
+A second ECO, a trial outside the chain of stages (``make eco-fix``), changes only a few nets on the routed ECO database
+and routes only those (``flow/eco_fix_route.tcl``): threshold swaps, which change no wire, a buffer among the loads of
+each net over the slew limit, and the nets that ``CCP_ECO_FIX_NETS`` names, routed again beside the obstructions of
+``CCP_ECO_FIX_KEEPOUT`` where sign-off found a marker that the router does not report.
+On R19 that route ended every time with the same 29 shorts and spacing markers between the routed nets and their
+neighbours, so the flow's final stage still reads the first ECO's routed database.
 
 On R12's final database sign-off reads +22.2 ps of setup and +6.9 ps of hold at worst over both modes and every corner.
 Both are estimates, because paths through the memories use their typical-only views.

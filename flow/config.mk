@@ -122,12 +122,13 @@ export CCP_ECO_SETUP_MARGIN = 20
 export CCP_ECO_SCAN_HOLD_MARGIN = 15
 
 # final
-# the second ECO on the routed ECO database (flow/eco_fix.tcl): threshold swaps keep the threshold of a cell whose pins
-# hold by less than CCP_SWAP_HOLD_GUARD ps (the fast corner held by 9.8 ps after R19's ECO route), and the nets of
-# sign-off's routing markers on R19's final database are routed again beside obstructions over those markers
-export CCP_SWAP_HOLD_GUARD = 20
-export CCP_ECO_FIX_NETS = cfg\\[10\\]
-export CCP_ECO_FIX_KEEPOUT = M4 71.20 62.88 71.37 62.97
 
 # end
 
+# second ECO
+# a trial outside the chain of stages, make eco-fix (flow/eco_fix.tcl): threshold swaps keep the threshold of a cell
+# whose pins hold by less than CCP_SWAP_HOLD_GUARD ps (the fast corner held by 9.8 ps after R19's ECO route), and the
+# nets of sign-off's routing markers on R19's final database are routed again beside obstructions over those markers
+export CCP_SWAP_HOLD_GUARD = 20
+export CCP_ECO_FIX_NETS = cfg\\[10\\]
+export CCP_ECO_FIX_KEEPOUT = M4 71.20 62.88 71.37 62.97

@@ -1,15 +1,16 @@
 # ECO on the ECO's routed database: threshold swaps, slew buffers and nets routed again
 # The ECO's hold and slew buffers make its route redo every signal wire, and that route moves setup, slew and routing
-# markers again. On R19's final database sign-off read +10.5 ps of setup at SS (+49.4 ps after the ECO's repair), 20 pins
-# of one net (net23389, a BUFx8 at x = 115 um driving 31 loads up to 42 um east) at up to 0.396 ns against the 0.32 ns
-# slew limit, and one marker on M4 between VDD and the net cfg\[10\] at (71.284, 62.925) um, which the router had not
+# markers again. On R19's final database sign-off read +10.5 ps of setup at SS (+49.4 ps after the ECO's repair), 20
+# pins of one net (net23389, a BUFx8 at x = 115 um driving 31 loads up to 42 um east) at up to 0.396 ns against the
+# 0.32 ns slew limit, and one marker on M4 between VDD and the net cfg\[10\] at (71.284, 62.925) um, which the router had not
 # reported. This stage works on the extracted parasitics of that routed database and changes only a few nets:
 # - LVT cells on paths under CCP_ECO_SWAP_MARGIN of setup slack take their SLVT twins, as in flow/eco.tcl, unless a pin
 #   of the cell holds by less than CCP_SWAP_HOLD_GUARD ps (a swap speeds hold paths through the cell too);
 # - each net with load pins over the slew limit gets a BUFx8 at the middle of those loads, which drives them;
 # - the nets named in CCP_ECO_FIX_NETS lose their wires and are routed again, in flow/eco_fix_route.tcl, beside the
 #   routing obstructions of CCP_ECO_FIX_KEEPOUT.
-# The changed nets alone are routed again: a route of every wire would move the rest once more.
+# The changed nets alone are routed again: a route of every wire would move the rest once more. On R19 that route did
+# not end clean (runs/r19_mended_layout.rst), so this stage is a trial outside the chain of stages (make eco-fix).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco.odb 5_route.sdc
 set_thread_count $::env(NUM_CORES)
@@ -148,7 +149,8 @@ foreach corner {slow fast} {
   foreach pin [slew_pins $corner swapped] {
     set sta_pin [get_pins -quiet [string map [list {[} {\[} {]} {\]}] $pin]]
     set iterm [expr {[llength $sta_pin] == 1 ? [sta::sta_to_db_pin $sta_pin] : "NULL"}]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK" || [$iterm isOutputSignal]} {
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"
+        || [$iterm isOutputSignal]} {
       puts "eco fix: slew miss at $pin left to sign-off"
       continue
     }

@@ -18,7 +18,7 @@ ECO repairs shift paths between registers to 15 ps of hold instead of 10.
 
 The final database of that command failed sign-off on the slew of one net and on one routing marker.
 A second ECO on the routed ECO database (``flow/eco_fix.tcl``, ``flow/eco_fix_route.tcl``) then ran in a clone with a
-copy of the build folder; its route of the changed nets has not yet ended clean, so R19 has no second sign-off run.
+copy of the build folder; its route of the changed nets did not end clean, so R19 has no second sign-off run.
 
 Stages
 ------
@@ -63,8 +63,9 @@ Stages
      - 28 swaps, one slew buffer, 3 nets to route; the route stopped twice with DRT-1231, then ended its 64 iterations
        with 29 violations
    * - second ECO, with the nets of those violations routed again
-     - from 22:20
-     - ECO_FIX2_NOTE
+     - 22:20 to 23:21, stopped
+     - the same two DRT-1231 stops, then 29 violations after the third and fourth routes alike, with the 16 nets of
+       the violations routed again in between
 
 The ECO's hold margin on shift paths
 ------------------------------------
@@ -143,14 +144,21 @@ the clock net ``clknet_tree_mesh_leaf61``.
 The router does not rip up the kept wires that block it, as in runs R7 to R9.
 ``flow/eco_fix_route.tcl`` now routes the nets of such violations again too, up to eight routes in all, as
 ``flow/eco_route.tcl`` does for the nets of the markers that its check finds.
-ECO_FIX2_NOTE
+That form ran at 10ca7b0 and did not converge: the third route again ended with 29 violations, the 16 nets named in them
+(two trunk nets, ``clknet_trunk_bridge_run1`` and ``clknet_trunk_sf_head``, and the mesh leaf among them) lost their
+wires, and the fourth route ended with the same 29 violations between the same nets, so the run was stopped there.
+The nets that lose their wires in the route session have no global-route guides of their own, since the incremental
+global route ran in the ECO session before; whether guides for them let the router clear the violations was not
+tried.
 
 Left
 ----
 
 - R19 is not signed off, and the views in ``views/`` and the README's picture and targets stay R12's.
   R19's first final database is drawn in ``runs/r19_final.png``.
-- The second ECO's route of the changed nets has not ended clean, so its final stage, views and sign-off have not run.
+- The second ECO's route of the changed nets does not end clean (29 violations, the same after every route), so its
+  final stage, views and sign-off have not run. The stage stays in the tree as a trial outside the chain of stages
+  (``make eco-fix``), and ``make final`` gives R19's first final database.
 - The route of every wire, which the ECO's 1,816 buffers made necessary, cost 38.9 ps of setup at SS and left the slew
   miss; a smaller hold repair in the ECO (R18's 258 cells) kept setup in R17 but left hold under a picosecond.
 - ``core_clk`` insertion is 350.0 ps at SS against the 350-ps limit.
