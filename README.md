@@ -11,10 +11,10 @@ It is one flat ASAP7 block of 280.26 x 186.84 um with 22 SRAM macros, a clock tr
 ## Status
 
 The mended RTL is laid out but **not signed off**.
-Run R19 (`runs/r19_mended_layout.rst`) laid out the RTL of f9bddb8, which carries every port repair below, from synthesis on the outline fixed at freeze, 280.26 x 186.84 um.
+Run R19 (`runs/r19_mended_layout.rst`) laid out the RTL of f9bddb8, which carries every port repair below, from synthesis on the outline fixed at freeze, 280.26 x 186.84 um, with the flow of 841b2d1; the R19 figures here come from that build.
 On its final database sign-off passed 26 checks and failed three: the slew of one net (20 load pins of `net23389` at up to 0.396 ns against 0.32 ns, on a wire of 40 fF from a BUFx8 just north of the keep-out), and one M4 spacing marker between VDD and `cfg\[10\]` at (71.28, 62.93) um, which the router had not reported (`routing` and `drc`).
 Setup was +10.5 ps (`func`, SS), hold +9.8 ps (FF), and the trunk report and every own check on that database passed, with `core_clk` at 350.0 ps of insertion and 75.5 ps of skew at SS against 350 and 80 ps.
-A second ECO on the routed ECO database (`flow/eco_fix.tcl`: 28 threshold swaps, which took setup on the extraction from +10.5 to +46.6 ps, a buffer among the slow net's loads, and `cfg\[10\]` routed again beside an obstruction over the marker, with only the changed nets routed) does not route clean: every route of the changed nets ends with the same 29 shorts and spacing markers against neighbouring wires. It stays in the tree as a trial outside the chain of stages (`make eco-fix`, from 10ca7b0 on), `make final` gives R19's first final database, and no sign-off of the second ECO has run.
+A second ECO on the routed ECO database (`flow/eco_fix.tcl`: 28 threshold swaps, which took setup on the extraction from +10.5 to +46.6 ps, a buffer among the slow net's loads, and `cfg\[10\]` routed again beside an obstruction over the marker, with only the changed nets routed) does not route clean: every route of the changed nets ends with the same 29 shorts and spacing markers against neighbouring wires. It stays in the tree as a trial outside the chain of stages (`make eco-fix`, at c7fed15 and later), `make final` gives R19's first final database, and no sign-off of the second ECO has run.
 So the last signed-off layout is still run R12, on the RTL of 0a40474: the picture, the targets below, the committed views in `views/` and the figures of `doc/integration.rst` are R12's, and the delivered views carry the six faults mended after it.
 Release 1.1 (R12) is withdrawn, and the next release will carry the mended RTL.
 
