@@ -60,8 +60,8 @@ Stages
      - SIGNOFF FAIL on ``electrical``, ``routing`` and ``drc`` (below); every other check passes
    * - second ECO, first form
      - 21:26 to 22:19
-     - 28 swaps, one slew buffer, 3 nets to route; the route stopped twice with DRT-1231, then ended its 64 iterations
-       with 29 violations
+     - 28 swaps, one slew buffer, 3 nets to route; the route stopped twice with DRT-1231, then ended with 29
+       violations
    * - second ECO, with the nets of those violations routed again
      - 22:20 to 23:21, stopped
      - the same two DRT-1231 stops, then 29 violations after the third and fourth routes alike, with the 16 nets of
@@ -137,7 +137,8 @@ changed nets alone (``flow/eco_fix_route.tcl``) leaves every other wire as sign-
 The router stopped twice with DRT-1231, on the scan-enable pins ``u_engine.inval_addr_q[30]/SE`` and
 ``u_mesh_port.u_rxdat.entry_q[1][212]/SE``, whose nets had not changed; their nets lost their wires too and the route
 ran again, as ``flow/eco_route.tcl`` does.
-The third route then ended the router's 64 iterations with 29 violations, unchanged from the 9th on: 9 shorts, 12
+The third route then ended with 29 violations, a count that it reached within its first ten reports and kept to its
+last iteration: 9 shorts, 12
 end-of-line keep-outs, 6 spacing and 2 end-of-line spacing markers, each between a routed net (``net19051``, a scan
 enable net routed again for DRT-1231, ``net23389`` and the new buffer's net) and a kept wire of another net, among them
 the clock net ``clknet_tree_mesh_leaf61``.
