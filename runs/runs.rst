@@ -500,6 +500,11 @@ unless the row says otherwise.
      - Steps passed
      - Time
      - Beside it
+   * - 775861d
+     - 12 of 12, both placements (620 and 674 s, at 8 flow threads), the bench self-test (566 s) and ``make function``
+       (224 s) among them
+     - 868 s
+     - nothing
    * - 10ca7b0
      - 12 of 12, both placements (822 and 874 s, at 2 flow threads), the bench self-test at one job (1,240 s) and ``make
        function`` on one core (840 s) among them
