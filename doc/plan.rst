@@ -462,11 +462,11 @@ Timing is repaired three times, each with its own margins.
      - 40 by threshold swaps, then 20
      - 15, shift paths between registers too
      - 20%
-   * - second ECO on the ECO's routed database, a trial (``make eco-fix``)
+   * - second ECO on the ECO's routed database (``flow/eco_fix.tcl``)
      - extracted
      - 40 by threshold swaps only
      - none; no swap where a pin holds by less than 20 ps
-     - a buffer among the load pins over the limit
+     - BUFx8s among the load pins over the limit, one for each group within 45 um of half-perimeter
 
 Hold buffers stay off paths with less setup slack than the step's setup margin (50 ps in the ECO), since in run R2 a hold buffer on a filter
 tag's address took that path from +131 ps to -59.5 ps after routing.
@@ -492,12 +492,13 @@ The route of the changed nets alone (``ECO_ROUTE_SCOPE`` ``changed``) has not pa
 first ECO.
 That route of every wire moves setup, hold and slew again: in run R19 it took setup at SS from +49.4 to +10.5 ps and left
 one net with 20 load pins over the slew limit.
-A second ECO, a trial outside the chain of stages (``make eco-fix``), changes only a few nets on the routed ECO database
-and routes only those (``flow/eco_fix_route.tcl``): threshold swaps, which change no wire, a buffer among the loads of
-each net over the slew limit, and the nets that ``CCP_ECO_FIX_NETS`` names, routed again beside the obstructions of
-``CCP_ECO_FIX_KEEPOUT`` where sign-off found a marker that the router does not report.
-On R19 that route ended every time with the same 29 shorts and spacing markers between the routed nets and their
-neighbours, so the flow's final stage still reads the first ECO's routed database.
+A second ECO (``flow/eco_fix.tcl``) therefore works on the extraction of the first ECO's routed database: threshold swaps,
+which change no wire, and BUFx8s among the load pins of each net over the slew limit.
+Its route is ``flow/eco_route.tcl`` again, on its own databases: every signal wire is routed once more from the guides,
+with routing obstructions (``CCP_ECO_FIX_KEEPOUT``) where sign-off found a marker that the router does not report.
+A route of only the changed nets over the kept wires of the others ended every time with the same 29 shorts and spacing
+markers on R19, as such routes had in runs R7 to R9.
+The final stage reads the second ECO's routed database.
 
 On R12's final database sign-off reads +22.2 ps of setup and +6.9 ps of hold at worst over both modes and every corner.
 Both are estimates, because paths through the memories use their typical-only views.

@@ -8,3 +8,7 @@ export CCP_DIE = 251.10 167.40
 # global route
 # repair after global routing to its own slew margin, and the ECO's margin in flow/compact_eco.tcl
 export PRE_GLOBAL_ROUTE_TCL = flow/compact_pre_grt.tcl
+
+# second ECO
+# the obstructions of flow/config.mk cover markers of ccp's layout, not of this outline's
+export CCP_ECO_FIX_KEEPOUT =

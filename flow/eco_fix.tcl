@@ -1,16 +1,14 @@
-# ECO on the ECO's routed database: threshold swaps, slew buffers and nets routed again
-# The ECO's hold and slew buffers make its route redo every signal wire, and that route moves setup, slew and routing
-# markers again. On R19's final database sign-off read +10.5 ps of setup at SS (+49.4 ps after the ECO's repair), 20
-# pins of one net (net23389, a BUFx8 at x = 115 um driving 31 loads up to 42 um east) at up to 0.396 ns against the
-# 0.32 ns slew limit, and one marker on M4 between VDD and the net cfg\[10\] at (71.284, 62.925) um, which the router had not
-# reported. This stage works on the extracted parasitics of that routed database and changes only a few nets:
+# second ECO on the first ECO's routed database: threshold swaps and slew buffers, then a route of every wire
+# The first ECO's hold and slew buffers make its route redo every signal wire, and that route moves setup, slew and
+# routing markers again. This stage works on the extracted parasitics of that routed database:
 # - LVT cells on paths under CCP_ECO_SWAP_MARGIN of setup slack take their SLVT twins, as in flow/eco.tcl, unless a pin
 #   of the cell holds by less than CCP_SWAP_HOLD_GUARD ps (a swap speeds hold paths through the cell too);
-# - each net with load pins over the slew limit gets a BUFx8 at the middle of those loads, which drives them;
-# - the nets named in CCP_ECO_FIX_NETS lose their wires and are routed again, in flow/eco_fix_route.tcl, beside the
-#   routing obstructions of CCP_ECO_FIX_KEEPOUT.
-# The changed nets alone are routed again: a route of every wire would move the rest once more. On R19 that route did
-# not end clean (runs/r19_mended_layout.rst), so this stage is a trial outside the chain of stages (make eco-fix).
+# - the load pins of each net over the slew limit are split into groups whose bounding box has a half-perimeter of at
+#   most CCP_ECO_FIX_GROUP um, and each group gets a BUFx8 at its middle, which drives it.
+# The changed nets get global-route guides here, and flow/eco_route.tcl then routes every signal wire from the guides,
+# with the obstructions of CCP_ECO_FIX_KEEPOUT over the places of sign-off's routing markers. A route of the changed
+# nets alone over the kept wires of the others did not end clean on this block: 29 shorts and spacing markers against
+# kept wires stayed through every route that was tried.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco.odb 5_route.sdc
 set_thread_count $::env(NUM_CORES)
@@ -160,25 +158,55 @@ foreach corner {slow fast} {
     }
   }
 }
+# load pins split in two along the longer side of their bounding box until each group's half-perimeter is at most
+# the given length in um; each group is a list of pins with their locations in um
+proc load_groups {pins limit} {
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lappend xs [lindex $pin 1]
+    lappend ys [lindex $pin 2]
+  }
+  set xs [lsort -real $xs]
+  set ys [lsort -real $ys]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {$width + $height <= $limit || [llength $pins] < 2} {
+    return [list $pins]
+  }
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $index $pins]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [load_groups [lrange $sorted $half end] $limit]]
+}
 set buffers 0
 set dbu [$block getDbUnitsPerMicron]
 dict for {net pins} $loads {
-  set sta_pins {}
-  set sx 0
-  set sy 0
+  set located {}
   foreach pin $pins {
     set sta_pin [get_pins [string map [list {[} {\[} {]} {\]}] $pin]]
-    lappend sta_pins $sta_pin
     lassign [[[sta::sta_to_db_pin $sta_pin] getInst] getLocation] x y
-    incr sx $x
-    incr sy $y
+    lappend located [list $sta_pin [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   }
-  set x [expr {double($sx) / [llength $pins] / $dbu}]
-  set y [expr {double($sy) / [llength $pins] / $dbu}]
-  insert_buffer -load_pins $sta_pins -buffer_cell BUFx8_ASAP7_75t_L -location [list $x $y] \
-    -buffer_name eco_fix_slew_buffer_$buffers -net_name eco_fix_slew_net_$buffers
-  puts [format "eco fix: %s, %d load pins over the slew limit, buffer at (%.1f, %.1f) um" $net [llength $pins] $x $y]
-  incr buffers
+  foreach group [load_groups $located $::env(CCP_ECO_FIX_GROUP)] {
+    set sta_pins {}
+    set sx 0.0
+    set sy 0.0
+    foreach pin $group {
+      lassign $pin sta_pin x y
+      lappend sta_pins $sta_pin
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    set x [expr {$sx / [llength $group]}]
+    set y [expr {$sy / [llength $group]}]
+    insert_buffer -load_pins $sta_pins -buffer_cell BUFx8_ASAP7_75t_L -location [list $x $y] \
+      -buffer_name eco_fix_slew_buffer_$buffers -net_name eco_fix_slew_net_$buffers
+    puts [format "eco fix: %s, %d of %d load pins over the slew limit, buffer at (%.1f, %.1f) um" $net \
+      [llength $group] [llength $pins] $x $y]
+    incr buffers
+  }
 }
 
 foreach inst $held {
@@ -203,7 +231,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# nets on new or moved cells, and the nets named to be routed again, lose their wires
+# nets on new or moved cells lose their wires and get guides of their own
 set changed [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -217,19 +245,17 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach name $::env(CCP_ECO_FIX_NETS) {
-  if {[$block findNet $name] eq "NULL"} {
-    utl::error FLW 960 "eco fix: net $name of CCP_ECO_FIX_NETS is not in the database"
-  }
-  dict set changed $name 1
-}
 foreach name [dict keys $changed] {
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco fix: $buffers slew buffers, [dict size $changed] nets to route: [dict keys $changed]"
+puts "eco fix: [dict size $swapped] threshold swaps, $buffers slew buffers, [dict size $changed] nets changed:\
+  [dict keys $changed]"
 report_figures repaired
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_fix.rpt
+set stream [open $::env(RESULTS_DIR)/5_6_eco_fix_nets.txt w]
+puts $stream [join [lsort [dict keys $changed]] \n]
+close $stream
 orfs_write_db $::env(RESULTS_DIR)/5_6_eco_fix_placed.odb

@@ -1,10 +1,19 @@
+# detailed route of an ECO's repaired database
+# The first ECO (flow/eco.tcl) routes 5_4_eco_repaired.odb into 5_4_eco.odb, the defaults below. The second ECO
+# (flow/eco_fix.tcl) names its own databases: ECO_ROUTE_INPUT and ECO_ROUTE_SDC to load, ECO_ROUTE_NETS for the list of
+# changed nets in the results folder, and ECO_ROUTE_OUTPUT for the stem of the database written and of the reports.
+# ECO_ROUTE_KEEPOUT holds routing obstructions for this route only, each a layer and its corners in um.
+proc eco_route_setting {name default} {
+  return [expr {[env_var_exists_and_non_empty $name] ? $::env($name) : $default}]
+}
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_eco_repaired.odb 5_1_grt.sdc
+set output [eco_route_setting ECO_ROUTE_OUTPUT 5_4_eco]
+load_design [eco_route_setting ECO_ROUTE_INPUT 5_4_eco_repaired.odb] [eco_route_setting ECO_ROUTE_SDC 5_1_grt.sdc]
 set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
 
 # nets that the repair changed
-set stream [open $::env(RESULTS_DIR)/5_4_eco_nets.txt]
+set stream [open $::env(RESULTS_DIR)/[eco_route_setting ECO_ROUTE_NETS 5_4_eco_nets.txt]]
 set changed [split [string trim [read $stream]] \n]
 close $stream
 puts "eco route: [llength $changed] nets changed"
@@ -218,8 +227,8 @@ append_env_var additional_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 append additional_args " -verbose 1"
 set arguments [expr {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS] ? $::env(DETAILED_ROUTE_ARGS) :
   [concat $additional_args {-drc_report_iter_step 5}]}]
-set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-set check_report $::env(REPORTS_DIR)/5_4_eco_check.rpt
+set drc_report $::env(REPORTS_DIR)/${output}_drc.rpt
+set check_report $::env(REPORTS_DIR)/${output}_check.rpt
 
 proc drc_count {report} {
   if {![file exists $report]} {
@@ -242,6 +251,29 @@ proc drc_count {report} {
 # the route of every wire, whose violation counts repeated R5's pass for pass, and R5's final database of that route
 # passed sign-off's routing check with none, so the check does not read the rules as sign-off does and would route
 # again a route that passes.
+# obstructions for this route only
+# a box of ECO_ROUTE_KEEPOUT covers a marker that sign-off's routing check found and the router does not see, so that no
+# wire is drawn there again
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set obstructions {}
+set keepout [eco_route_setting ECO_ROUTE_KEEPOUT ""]
+if {[llength $keepout] % 5} {
+  utl::error FLW 955 "eco route: ECO_ROUTE_KEEPOUT '$keepout' is not a list of layers, each with four coordinates"
+}
+foreach {layer x1 y1 x2 y2} $keepout {
+  set tech_layer [$tech findLayer $layer]
+  if {$tech_layer eq "NULL"} {
+    utl::error FLW 956 "eco route: ECO_ROUTE_KEEPOUT names the layer $layer, which the technology lacks"
+  }
+  set box {}
+  foreach value [list $x1 $y1 $x2 $y2] {
+    lappend box [expr {round($value * $dbu)}]
+  }
+  lappend obstructions [odb::dbObstruction_create $block $tech_layer {*}$box]
+  puts "eco route: obstruction on $layer at $x1 $y1 $x2 $y2 um"
+}
+
 file delete $drc_report $check_report
 for {set attempt 1} {[llength $changed]} {incr attempt} {
   file delete $drc_report $check_report
@@ -287,6 +319,9 @@ for {set attempt 1} {[llength $changed]} {incr attempt} {
   destroy_wires $block $reroute
 }
 
+foreach obstruction $obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
@@ -295,9 +330,9 @@ check_placement
 set violations [expr {[drc_count $drc_report] + [drc_count $check_report]}]
 set routed [design_is_routed -verbose]
 puts "eco: $violations routing violations, design routed: $routed"
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/${output}_antennas.log
 if {$violations > 0 || !$routed} {
-  orfs_write_db $::env(RESULTS_DIR)/5_4_eco-failed.odb
+  orfs_write_db $::env(RESULTS_DIR)/${output}-failed.odb
   utl::error FLW 951 "eco: $violations routing violations remain or nets are unrouted, see $drc_report and $check_report"
 }
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_db $::env(RESULTS_DIR)/${output}.odb

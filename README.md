@@ -14,7 +14,7 @@ The mended RTL is laid out but **not signed off**.
 Run R19 (`runs/r19_mended_layout.rst`) laid out the RTL of f9bddb8, which carries every port repair below, from synthesis on the outline fixed at freeze, 280.26 x 186.84 um, with the flow of 841b2d1; the R19 figures here come from that build.
 On its final database sign-off passed 26 checks and failed three: the slew of one net (20 load pins of `net23389` at up to 0.396 ns against 0.32 ns, on a wire of 40 fF from a BUFx8 just north of the keep-out), and one M4 spacing marker between VDD and `cfg\[10\]` at (71.28, 62.93) um, which the router had not reported (`routing` and `drc`).
 Setup was +10.5 ps (`func`, SS), hold +9.8 ps (FF), and the trunk report and every own check on that database passed, with `core_clk` at 350.0 ps of insertion and 75.5 ps of skew at SS against 350 and 80 ps.
-A second ECO on the routed ECO database (`flow/eco_fix.tcl`: 28 threshold swaps, which took setup on the extraction from +10.5 to +46.6 ps, a buffer among the slow net's loads, and `cfg\[10\]` routed again beside an obstruction over the marker, with only the changed nets routed) does not route clean: every route of the changed nets ends with the same 29 shorts and spacing markers against neighbouring wires. It stays in the tree as a trial outside the chain of stages (`make eco-fix`, at c7fed15 and later), `make final` gives R19's first final database, and no sign-off of the second ECO has run.
+The flow now ends with a second ECO on the routed ECO database (`flow/eco_fix.tcl`, `make eco-fix`): threshold swaps guarded for hold, BUFx8s among the load pins of each net over the slew limit, and a route of every signal wire from the guides beside an M4 obstruction over R19's marker; the final stage reads its database. No layout through that stage has been signed off yet.
 So the last signed-off layout is still run R12, on the RTL of 0a40474: the picture, the targets below, the committed views in `views/` and the figures of `doc/integration.rst` are R12's, and the delivered views carry the six faults mended after it.
 Release 1.1 (R12) is withdrawn, and the next release will carry the mended RTL.
 
@@ -38,9 +38,8 @@ Its first placement (K1, `runs/k1_compact_placement.rst`, on the RTL of 0a40474)
 Weaknesses that stay listed:
 
 - The clock tree is at its limits: in R19 `core_clk` reaches 350.0 ps of insertion at SS (limit 350 ps) in the engine region, and 75.5 ps of skew (limit 80 ps).
-- The ECO's route of every wire, which any added buffer makes necessary, moves setup, hold and slew again: in R19 it took setup at SS from +49.4 to +10.5 ps, hold at FF from +15.0 to +9.8 ps, and one net from no slew miss to 20 load pins over the limit. The second ECO (`flow/eco_fix.tcl`) routes only the nets it changes; routing only the changed nets missed sign-off three times after the first ECO (R7 with 175 routing markers, R8 with 2, and R9, whose whole-die check did not end; `runs/r6_eco_route_held_wires.rst`, `runs/r8_r9_eco_route.rst`), and why `drt::check_drc` finds markers that sign-off's routing check does not was not read.
-- The router does not report an end-of-line spacing marker on M4 beside VDD that sign-off's routing and DRC checks find (R8, R19). The second ECO names R19's net and marker by hand (`CCP_ECO_FIX_NETS`, `CCP_ECO_FIX_KEEPOUT` in `flow/config.mk`), so it serves only this database.
-- The detailed route of a few changed nets over the kept wires stops with DRT-1231 on scan-enable pins of nets it did not change (two in R19); those nets lose their wires and the route runs again, up to eight times.
+- The ECO's route of every wire, which any added buffer makes necessary, moves setup, hold and slew again: in R19 it took setup at SS from +49.4 to +10.5 ps, hold at FF from +15.0 to +9.8 ps, and one net from no slew miss to 20 load pins over the limit. The second ECO routes every wire once more, since routing only the changed nets over the kept wires of the others did not end clean on this block (R7 with 175 routing markers, R8 with 2, R9, and the second ECO's route of its changed nets on R19 with 29; `runs/r6_eco_route_held_wires.rst`, `runs/r8_r9_eco_route.rst`, `runs/r19_mended_layout.rst`), so its route can move them again too.
+- The router does not report an end-of-line spacing marker on M4 beside VDD that sign-off's routing and DRC checks find (R8, R19). The second ECO's obstructions (`CCP_ECO_FIX_KEEPOUT` in `flow/config.mk`) are set by hand from sign-off's report, so they cover only markers that a sign-off run has found.
 - Global routing runs at a 22% layer adjustment (`flow/pre_grt.tcl`) because five gcells just north of the keep-out's east half, where cells fill 54% of the area against 37% to the west, stayed one track over at 25% in R15 and cleared only at the 28th extra iteration in R14. A placement that spreads those cells was not tried.
 - The bench holds to the 7-cycle bound only the snoops that the ports show uncontended at edge 0, which leaves out snoops that may need an invalidation (the paced latency tests bound those at rest). The random runs hold 56 snoops each to it.
 - Mutants 10, 21 and 22 survive sign-off's mutants check (90% caught, limit 85%). 21 is caught by the tag-macro checks of `tb/ccp_gate_checks.sv` in `make bench-selftest`, 10 is argued equivalent in `runs/f1_f2_mutants.rst`, and 22 (bit 0 forced in the comparison that picks the smaller of two counts) is equivalent by enumeration of every input pair (`runs/b2_credit_reservation.rst`).
@@ -105,7 +104,7 @@ Every stage is redone only when its inputs' content changes.
 | `make ci` | the test command that `.ci/run` calls: bench, design rules, coverage and mutants through `signoff`; for `ccp` the flow through placement, `signoff run --early` on the placed database, the floorplan and scan check with its failing case, and the self-tests of the own checks; for `ccp_compact` the flow through placement and its floorplan and scan check with its failing cases; the ECO route case and the bench's self-test |
 | `make -k signoff` | every flow stage to GDS, the full `signoff run` (`SIGNOFF_FLAGS`, `--record` by default, `--release` for a release), the own checks on the final database and the hand-off views; from an empty build folder about 4 hours on 15 cores at `-j 5` with `SIGNOFF_FLAGS="--record -j 10"` (R19: 17:57 to 21:53, about an hour of it sign-off) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | single flow stages into `build/flow/` |
-| `make eco-fix` | the trial second ECO on the routed ECO database, outside the chain of stages, into `5_6_eco_fix.odb` (its route does not end clean on R19) |
+| `make eco-fix` | the second ECO on the routed ECO database, into `5_route.odb`, which the final stage reads |
 | `VARIANT=compact` with any target | the same for `ccp_compact`, into `build/compact/`, with `signoff/ccp_compact.toml` and `views/ccp_compact/` |
 | `make handoff`, `make handoff-commit` | the hand-off views of `doc/integration.rst` into `build/handoff/`, and the LEF and Liberty views copied to `views/` |
 | `make checks`, `make floorplan-check` | the own checks on the latest database |
