@@ -462,7 +462,7 @@ Timing is repaired three times, each with its own margins.
      - 40 by threshold swaps, then 20
      - 15, shift paths between registers too
      - 20%
-   * - second ECO on the ECO's routed database (``flow/eco_fix.tcl``)
+   * - second ECO on the ECO's routed database, a trial (``make eco-fix``)
      - extracted
      - 40 by threshold swaps only
      - none; no swap where a pin holds by less than 20 ps
@@ -492,13 +492,14 @@ The route of the changed nets alone (``ECO_ROUTE_SCOPE`` ``changed``) has not pa
 first ECO.
 That route of every wire moves setup, hold and slew again: in run R19 it took setup at SS from +49.4 to +10.5 ps and left
 one net with 20 load pins over the slew limit.
-A second ECO (``flow/eco_fix.tcl``) therefore works on the extraction of the first ECO's routed database: threshold swaps,
-which change no wire, and BUFx8s among the load pins of each net over the slew limit.
+A second ECO (``flow/eco_fix.tcl``, ``make eco-fix``) works on the extraction of the first ECO's routed database:
+threshold swaps, which change no wire, and BUFx8s among the load pins of each net over the slew limit.
 Its route is ``flow/eco_route.tcl`` again, on its own databases: every signal wire is routed once more from the guides,
 with routing obstructions (``CCP_ECO_FIX_KEEPOUT``) where sign-off found a marker that the router does not report.
 A route of only the changed nets over the kept wires of the others ended every time with the same 29 shorts and spacing
 markers on R19, as such routes had in runs R7 to R9.
-The final stage reads the second ECO's routed database.
+No run of this form has reached the end of its route yet, so it is a trial outside the chain of stages, and the final
+stage reads the first ECO's routed database, whose misses stand in ``signoff/pending``.
 
 On R12's final database sign-off reads +22.2 ps of setup and +6.9 ps of hold at worst over both modes and every corner.
 Both are estimates, because paths through the memories use their typical-only views.

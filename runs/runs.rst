@@ -500,6 +500,11 @@ unless the row says otherwise.
      - Steps passed
      - Time
      - Beside it
+   * - 04dae19
+     - 12 of 12, both placements (1,273 and 1,331 s, at 2 flow threads), the ECO route case (429 s), the bench self-test
+       at one job (1,889 s) and ``make function`` on 2 cores (703 s) among them
+     - 1,893 s
+     - R20's placement and tree step at 8 threads
    * - 775861d
      - 12 of 12, both placements (620 and 674 s, at 8 flow threads), the bench self-test (566 s) and ``make function``
        (224 s) among them

@@ -14,7 +14,8 @@ The mended RTL is laid out but **not signed off**.
 Run R19 (`runs/r19_mended_layout.rst`) laid out the RTL of f9bddb8, which carries every port repair below, from synthesis on the outline fixed at freeze, 280.26 x 186.84 um, with the flow of 841b2d1; the R19 figures here come from that build.
 On its final database sign-off passed 26 checks and failed three: the slew of one net (20 load pins of `net23389` at up to 0.396 ns against 0.32 ns, on a wire of 40 fF from a BUFx8 just north of the keep-out), and one M4 spacing marker between VDD and `cfg\[10\]` at (71.28, 62.93) um, which the router had not reported (`routing` and `drc`).
 Setup was +10.5 ps (`func`, SS), hold +9.8 ps (FF), and the trunk report and every own check on that database passed, with `core_clk` at 350.0 ps of insertion and 75.5 ps of skew at SS against 350 and 80 ps.
-The flow now ends with a second ECO on the routed ECO database (`flow/eco_fix.tcl`, `make eco-fix`): threshold swaps guarded for hold, BUFx8s among the load pins of each net over the slew limit, and a route of every signal wire from the guides beside an M4 obstruction over R19's marker; the final stage reads its database. No layout through that stage has been signed off yet.
+These three misses stand as rows in `signoff/pending` with their figures, so `make signoff` on that layout ends with SIGNOFF OPEN, not PASS.
+A second ECO on the routed ECO database (`flow/eco_fix.tcl`, `make eco-fix`) is the planned mend: threshold swaps guarded for hold, BUFx8s among the load pins of each net over the slew limit, and a route of every signal wire from the guides beside an M4 obstruction over R19's marker (`CCP_ECO_FIX_KEEPOUT`). No run of that form has reached the end of its route yet, so it stays a trial outside the chain of stages and `make final` gives R19's final database. An earlier form that routed only the changed nets ended every route with the same 29 shorts and spacing markers against neighbouring wires (`runs/r19_mended_layout.rst`).
 So the last signed-off layout is still run R12, on the RTL of 0a40474: the picture, the targets below, the committed views in `views/` and the figures of `doc/integration.rst` are R12's, and the delivered views carry the six faults mended after it.
 Release 1.1 (R12) is withdrawn, and the next release will carry the mended RTL.
 
@@ -54,7 +55,7 @@ Timing, power and drop figures with an SRAM on their path rest on the fakeram ma
 | --- | --- | --- | --- | --- |
 | 1.0 | a572ffc | R5 (clean checkout of 3dfa362) | SIGNOFF PASS with `--release` (`runs/v1_release.rst`); the project's trunk report fails (`core_clk` 410.4 ps insertion, 99.7 ps skew, slow) | trunk report |
 | 1.1 | c346311 (documents of the release) | R12 (clean checkout of e49d9e9) | withdrawn before release: R12 gave SIGNOFF PASS with `--record`, the release run R13 was stopped (`runs/r13_release_attempt.rst`), and its RTL has the six faults mended after it | none |
-| next | | R19 (RTL of f9bddb8, fixed outline) | not signed off: its first final database fails sign-off on one net's slew and one routing marker (`runs/r19_mended_layout.rst`), and the second ECO does not route clean | |
+| next | | R19 (RTL of f9bddb8, fixed outline) | not signed off: its final database misses one net's slew and has one routing marker (`runs/r19_mended_layout.rst`), both listed in `signoff/pending`; the second ECO has not run to its end | |
 
 No document rests on a git tag: each release is named by its commit here and in its record.
 
@@ -104,7 +105,7 @@ Every stage is redone only when its inputs' content changes.
 | `make ci` | the test command that `.ci/run` calls: bench, design rules, coverage and mutants through `signoff`; for `ccp` the flow through placement, `signoff run --early` on the placed database, the floorplan and scan check with its failing case, and the self-tests of the own checks; for `ccp_compact` the flow through placement and its floorplan and scan check with its failing cases; the ECO route case and the bench's self-test |
 | `make -k signoff` | every flow stage to GDS, the full `signoff run` (`SIGNOFF_FLAGS`, `--record` by default, `--release` for a release), the own checks on the final database and the hand-off views; from an empty build folder about 4 hours on 15 cores at `-j 5` with `SIGNOFF_FLAGS="--record -j 10"` (R19: 17:57 to 21:53, about an hour of it sign-off) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | single flow stages into `build/flow/` |
-| `make eco-fix` | the second ECO on the routed ECO database, into `5_route.odb`, which the final stage reads |
+| `make eco-fix` | the trial second ECO on the routed ECO database, outside the chain of stages, into `5_6_eco_fix.odb` |
 | `VARIANT=compact` with any target | the same for `ccp_compact`, into `build/compact/`, with `signoff/ccp_compact.toml` and `views/ccp_compact/` |
 | `make handoff`, `make handoff-commit` | the hand-off views of `doc/integration.rst` into `build/handoff/`, and the LEF and Liberty views copied to `views/` |
 | `make checks`, `make floorplan-check` | the own checks on the latest database |
