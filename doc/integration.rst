@@ -54,13 +54,12 @@ Each of these files begins with a comment line that names its generator.
 Sign-off's ``rebuilt`` check compares the committed files with the ones in ``build/handoff/``, which ``make signoff-run``
 builds first.
 The abstract must be equal, and the Liberty figures must agree within 1% or 0.5 ps.
-The committed views of release 1.1 were written from the final database of run R12 (a clean checkout of e49d9e9, see
-``runs/r12_fourth_tree.rst``), whose RTL predates the six port repairs of ``runs/b1_port_repairs.rst``.
-The layouts of the mended RTL are not yet signed off, so their views are not committed.
-Against the committed abstract, the abstract of run R19's first final database keeps the die, the keep-out and every
-pin's layer and edge, but 70 pin shapes lie at other positions along their edges (52 on the east edge by up to 12.1 um,
-16 on the west by up to 1.4 um and 2 on the south by up to 14.0 um), so a top routed to the committed abstract must be
-routed again to the next one.
+The committed views are written from the final database of run R21 (the RTL of f9bddb8 with the second ECO, see
+``runs/r21_second_eco.rst``), whose sign-off is described in the README.
+Against the views of release 1.1 (run R12, whose RTL predates the six port repairs of ``runs/b1_port_repairs.rst``),
+the abstract keeps the die, the keep-out and every pin's layer and edge, but 70 pin shapes lie at other positions along
+their edges (52 on the east edge by up to 12.1 um, 16 on the west by up to 1.4 um and 2 on the south by up to 14.0 um),
+so a top routed to the abstract of release 1.1 must be routed again to this one.
 GDS, netlist, parasitics and constraints are built and never committed.
 
 Timing models
@@ -103,7 +102,7 @@ In scan shift, ``scan_en`` holds every regional clock gate open.
 OpenSTA then passes no rising edge through the kit's clock gate, because the condition on its falling-only arc disables the
 default arc, and the registers behind the gates would have no clock.
 The timers of the hand-off read a copy of each sequential library without that condition, as sign-off does.
-With the mended copy, ``ccp_shift_ss.lib`` of R12 has 679 clock-to-output arcs on ``scan_clk``.
+With the mended copy, ``ccp_shift_ss.lib`` of R21 has 679 clock-to-output arcs on ``scan_clk``, as R12's had.
 
 Constraints
 -----------
@@ -212,7 +211,7 @@ Port budgets count from the mean clock arrival at the block's port registers, so
 ``core_clk`` pin to the mesh's registers less the block's insertion delay from the trunk report.
 ``scan_clk`` drives both domains only in shift mode.
 
-Insertion delays from each clock pin to the registers and memory clock pins of the final database of run R12, with extracted
+Insertion delays from each clock pin to the registers and memory clock pins of the final database of run R21, with extracted
 parasitics (the trunk report of ``make handoff``, one OpenROAD session a corner, in ps):
 
 .. list-table::
@@ -225,39 +224,40 @@ parasitics (the trunk report of ``make handoff``, one OpenROAD session a corner,
      - Skew
    * - ``core_clk``
      - slow
-     - 264.7
-     - 328.4
-     - 63.7
+     - 275.5
+     - 352.5
+     - 77.0
    * - ``core_clk``
      - typical
-     - 205.9
-     - 263.5
-     - 57.6
+     - 213.9
+     - 282.3
+     - 68.3
    * - ``core_clk``
      - fast
-     - 175.3
-     - 229.6
-     - 54.3
+     - 182.1
+     - 247.8
+     - 65.7
    * - ``fab_clk``
      - slow
-     - 193.7
-     - 216.6
-     - 22.9
+     - 188.4
+     - 213.2
+     - 24.9
    * - ``fab_clk``
      - typical
-     - 151.1
-     - 172.6
-     - 21.5
+     - 144.8
+     - 169.8
+     - 25.0
    * - ``fab_clk``
      - fast
-     - 128.7
-     - 150.4
-     - 21.7
+     - 121.4
+     - 147.6
+     - 26.3
 
-At the slow corner the mean arrival of ``core_clk`` is 292.5 ps over the mesh region's registers and between 297.4 and
-314.3 ps over the other regions, and the latest registers lie in the engine region.
-The specification allows at most 350 ps of insertion and 80 ps of skew for each clock, and both clocks meet these limits at
-every corner.
+At the slow corner the mean arrival of ``core_clk`` is 312.4 ps over the mesh region's registers and between 300.5 and
+325.3 ps over the other regions, and the latest registers lie in the engine region.
+The specification allows at most 350 ps of insertion and 80 ps of skew for each clock.
+``fab_clk`` meets both at every corner, and ``core_clk`` meets both at the typical and fast corners, but its latest
+engine register arrives at 352.5 ps at the slow corner, 2.5 ps over the limit (``runs/r21_second_eco.rst``).
 The means of each corner and the arrivals at the reference registers, which set the port budgets, are in each hand-off SDC
 file.
 

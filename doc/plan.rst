@@ -7,8 +7,10 @@ the fabric holds, and moves lines between ``core_clk`` (850 MHz) and ``fab_clk``
 bridge.
 It is hardened once, flat, in ASAP7 with the 7.5-track cells, and is signed off by ``signoff run signoff/ccp.toml``.
 What is seen at the ports is specified in ``doc/interface.rst``.
-Each measured figure names its run, and those of the built design come from run R12 (``runs/r12_fourth_tree.rst``),
-whose final database is that of release 1.1.
+Each measured figure names its run.
+Most figures of the built design come from run R12 (``runs/r12_fourth_tree.rst``), whose final database is that of
+release 1.1, on the RTL before the port repairs; the layout of the mended RTL is run R21 (``runs/r21_second_eco.rst``),
+whose figures are in the README's targets, and the figures below that name R21 are its.
 
 Targets
 -------
@@ -462,7 +464,7 @@ Timing is repaired three times, each with its own margins.
      - 40 by threshold swaps, then 20
      - 15, shift paths between registers too
      - 20%
-   * - second ECO on the ECO's routed database, a trial (``make eco-fix``)
+   * - second ECO on the ECO's routed database (``flow/eco_fix.tcl``)
      - extracted
      - 40 by threshold swaps only
      - none; no swap where a pin holds by less than 20 ps
@@ -498,12 +500,16 @@ Its route is ``flow/eco_route.tcl`` again, on its own databases: every signal wi
 with routing obstructions (``CCP_ECO_FIX_KEEPOUT``) where sign-off found a marker that the router does not report.
 A route of only the changed nets over the kept wires of the others ended every time with the same 29 shorts and spacing
 markers on R19, as such routes had in runs R7 to R9.
-No run of this form has reached the end of its route yet, so it is a trial outside the chain of stages, and the final
-stage reads the first ECO's routed database, whose misses stand in ``signoff/pending``.
+The second ECO is a stage of the chain (``make eco-fix``), and the final stage reads its routed database.
+In run R21 it swapped 28 cells, split the 17 slew pins of R19's net between two BUFx8s, and its route of every wire
+ended clean; sign-off then found no slew pin over the limit and no routing or DRC marker.
+That route draws the clock nets again too, and took ``core_clk``'s latest engine register at SS from 350.0 to 352.5 ps,
+over the 350-ps limit (``runs/r21_second_eco.rst``).
 
-On R12's final database sign-off reads +22.2 ps of setup and +6.9 ps of hold at worst over both modes and every corner.
+On R21's final database sign-off reads +36.4 ps of setup and +8.7 ps of hold at worst over both modes and every corner
+(R12: +22.2 and +6.9 ps).
 Both are estimates, because paths through the memories use their typical-only views.
-The data pin slew is near its limit, at 0.319 ns at worst against 0.32 ns (R12).
+The data pin slew is 0.269 ns at worst against 0.32 ns in R21, after the second ECO's slew buffers (0.319 ns in R12).
 
 Scan and threshold mix
 ----------------------

@@ -126,12 +126,12 @@ export CCP_ECO_SCAN_HOLD_MARGIN = 15
 # end
 
 # second ECO
-# a trial outside the chain of stages, make eco-fix (flow/eco_fix.tcl) on the first ECO's routed database: threshold
-# swaps keep the threshold of a cell whose pins hold by less than CCP_SWAP_HOLD_GUARD ps (the fast corner held by 9.8 ps
-# after the first ECO's route in R19), the load pins of a net over the slew limit are shared among BUFx8s, each over a
-# group whose bounding box has a half-perimeter of at most CCP_ECO_FIX_GROUP um (R19's net23389 had 20 such loads over
-# 25 by 38 um), and every signal wire is routed again beside routing obstructions over the places of sign-off's routing
-# markers on R19's final database (an M4 wire end of cfg\[10\] beside VDD)
+# flow/eco_fix.tcl on the first ECO's routed database, whose result the final stage reads: threshold swaps keep the
+# threshold of a cell whose pins hold by less than CCP_SWAP_HOLD_GUARD ps (the fast corner held by 9.8 ps after the
+# first ECO's route in R19), the load pins of a net over the slew limit are shared among BUFx8s, each over a group whose
+# bounding box has a half-perimeter of at most CCP_ECO_FIX_GROUP um (R19's net23389 had 20 such loads over 25 by 38
+# um), and every signal wire is routed again beside routing obstructions over the places of sign-off's routing markers
+# on R19's final database (an M4 wire end of cfg\[10\] beside VDD)
 export CCP_SWAP_HOLD_GUARD = 20
 export CCP_ECO_FIX_GROUP = 45
 export CCP_ECO_FIX_KEEPOUT = M4 71.20 62.88 71.37 62.97

@@ -42,7 +42,7 @@ ECO_REPAIR_KEY := $(call flow_key,$(ROUTE_KEY),eco,final,$(ECO_REPAIR_INPUTS))
 ECO_KEY := $(call flow_key,$(ECO_REPAIR_KEY),eco,final,flow/eco_route.tcl)
 ECO_FIX_INPUTS = flow/eco_fix_extract.tcl flow/eco_fix.tcl flow/eco_route.tcl
 ECO_FIX_KEY := $(call flow_key,$(ECO_KEY),second ECO,end of file,$(ECO_FIX_INPUTS))
-FINAL_KEY := $(call flow_key,$(ECO_KEY),final,end,/dev/null)
+FINAL_KEY := $(call flow_key,$(ECO_FIX_KEY),final,end,/dev/null)
 
 # a stamp stands only while its database does
 flow_stamp = $(if $(wildcard $(FLOW_RESULTS)/$(2)),$(FLOW_STAMPS)/$(1).$($(3)),$(FLOW_STAMPS)/$(1).missing)
@@ -54,8 +54,8 @@ CTS_STAMP := $(call flow_stamp,cts,4_cts.odb,CTS_KEY)
 GRT_STAMP := $(call flow_stamp,grt,5_1_grt.odb,GRT_KEY)
 ROUTE_STAMP := $(call flow_stamp,route,5_3_fillcell.odb,ROUTE_KEY)
 ECO_REPAIR_STAMP := $(call flow_stamp,eco_repair,5_4_eco_repaired.odb,ECO_REPAIR_KEY)
-ECO_STAMP := $(call flow_stamp,eco,5_route.odb,ECO_KEY)
-ECO_FIX_STAMP := $(call flow_stamp,eco_fix,5_6_eco_fix.odb,ECO_FIX_KEY)
+ECO_STAMP := $(call flow_stamp,eco,5_4_eco.odb,ECO_KEY)
+ECO_FIX_STAMP := $(call flow_stamp,eco_fix,5_route.odb,ECO_FIX_KEY)
 FINAL_STAMP := $(call flow_stamp,final,6_final.gds,FINAL_KEY)
 
 .PHONY: synth floorplan place cts grt route eco eco-fix final floorplan-check floorplan-check-bad tree-levels
@@ -117,19 +117,19 @@ $(ECO_STAMP): $(ECO_REPAIR_STAMP)
 	rm -f $(FLOW_STAMPS)/eco.* && touch $(FLOW_STAMPS)/eco.$(ECO_KEY)
 
 # second ECO on the first ECO's routed database (flow/eco_fix.tcl): extraction, threshold swaps and slew buffers on its
-# parasitics, then flow/eco_route.tcl on its own databases, beside the obstructions of CCP_ECO_FIX_KEEPOUT, into
-# 5_6_eco_fix.odb. It is a trial outside the chain of stages (make eco-fix): no run of it has yet reached its route's
-# end, so the final stage reads the first ECO's routed database. ECO_ROUTE_KEEPOUT is given to the flow's make as the
-# text $(CCP_ECO_FIX_KEEPOUT), which that make expands from flow/config.mk.
+# parasitics, then flow/eco_route.tcl on its own databases, beside the obstructions of CCP_ECO_FIX_KEEPOUT. Its result
+# is the routed database, 5_route.odb, that the final stage reads. ECO_ROUTE_KEEPOUT is given to the flow's make as
+# the text $(CCP_ECO_FIX_KEEPOUT), which that make expands from flow/config.mk.
 $(ECO_FIX_STAMP): $(ECO_STAMP)
 	$(ORFS) run RUN_SCRIPT=flow/eco_fix_extract.tcl RUN_LOG_NAME_STEM=5_6_eco_fix_extract
 	$(ORFS) run RUN_SCRIPT=flow/eco_fix.tcl RUN_LOG_NAME_STEM=5_6_eco_fix
 	$(ORFS) NUM_CORES=$(ROUTE_THREADS) ECO_ROUTE_INPUT=5_6_eco_fix_placed.odb ECO_ROUTE_SDC=5_route.sdc \
 	  ECO_ROUTE_NETS=5_6_eco_fix_nets.txt ECO_ROUTE_OUTPUT=5_6_eco_fix ECO_ROUTE_KEEPOUT='$$(CCP_ECO_FIX_KEEPOUT)' \
 	  run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco_fix_route
+	cp $(FLOW_RESULTS)/5_6_eco_fix.odb $(FLOW_RESULTS)/5_route.odb
 	rm -f $(FLOW_STAMPS)/eco_fix.* && touch $(FLOW_STAMPS)/eco_fix.$(ECO_FIX_KEY)
 
-$(FINAL_STAMP): $(ECO_STAMP)
+$(FINAL_STAMP): $(ECO_FIX_STAMP)
 	$(ORFS) do-6_1_fill
 	$(ORFS) do-6_1_fill.sdc
 	$(ORFS) do-6_final.sdc

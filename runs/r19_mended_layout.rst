@@ -161,7 +161,8 @@ Left
   final stage, views and sign-off have not run. The stage stays in the tree as a trial outside the chain of stages
   (``make eco-fix``), and ``make final`` gives R19's first final database.
   From 04dae19 on, the trial routes every signal wire again with ``flow/eco_route.tcl`` instead, and
-  ``flow/eco_fix_route.tcl`` is gone; R19's three misses stand in ``signoff/pending``.
+  ``flow/eco_fix_route.tcl`` is gone; R19's three misses stood in ``signoff/pending`` from 812c97b.
+  Run R21 ran that form to the end of its route and put the stage in the chain (``r21_second_eco.rst``).
 - The route of every wire, which the ECO's 1,816 buffers made necessary, cost 38.9 ps of setup at SS and left the slew
   miss; a smaller hold repair in the ECO (R18's 258 cells) kept setup in R17 but left hold under a picosecond.
 - ``core_clk`` insertion is 350.0 ps at SS against the 350-ps limit.

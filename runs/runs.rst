@@ -473,6 +473,18 @@ Function runs are ``signoff run signoff/ccp.toml --only lock,design,bench,mutant
      - 0 (router); 1 marker (sign-off's routing and DRC checks)
      - 89,056 cells
      - ``r19_mended_layout.rst``
+   * - R21
+     - 812c97b from synthesis in ``make -k -j 5 signoff picture-final``, then the second ECO and the rest in a second
+       checkout with the chain of stages of 04dae19 and a copy of the build folder (``HANDOFF_ADOPT=1``)
+     - final database of the mended RTL with the second ECO; every sign-off check passes, the run's verdict FAIL only on
+       R19's three stale pending rows; trunk report fails (``core_clk`` 352.5 / 77.0 ps slow)
+     - +36.4
+     - 0
+     - +8.7 (FF)
+     - 0 at a 22% layer adjustment after 9 extra iterations
+     - 0 (router, sign-off's routing and DRC checks)
+     - 89,058 cells
+     - ``r21_second_eco.rst``
 
 Stage times
 -----------
@@ -500,6 +512,11 @@ unless the row says otherwise.
      - Steps passed
      - Time
      - Beside it
+   * - 812c97b
+     - 12 of 12, both placements (673 and 727 s, at 2 flow threads), the ECO route case (216 s), the bench self-test
+       at one job (1,157 s) and ``make function`` on 2 cores (425 s) among them
+     - 1,160 s
+     - R21's synthesis to global route at 8 threads
    * - 04dae19
      - 12 of 12, both placements (1,273 and 1,331 s, at 2 flow threads), the ECO route case (429 s), the bench self-test
        at one job (1,889 s) and ``make function`` on 2 cores (703 s) among them

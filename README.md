@@ -6,18 +6,19 @@ It is one flat ASAP7 block of 280.26 x 186.84 um with 22 SRAM macros, a clock tr
 
 ![final ccp](runs/ccp_final.png)
 
-*Final database of run R12, drawn by `make picture-final`: data macros along the north edge, filter tags west and cache tags east of the keep-out (hatched), bridge macros in two columns in the north-east, flops dark blue, clock trunk buffers and regional gates red.*
+*Final database of run R21, drawn by `make picture-final`: data macros along the north edge, filter tags west and cache tags east of the keep-out (hatched), bridge macros in two columns in the north-east, flops dark blue, clock trunk buffers and regional gates red.*
 
 ## Status
 
-The mended RTL is laid out but **not signed off**.
-Run R19 (`runs/r19_mended_layout.rst`) laid out the RTL of f9bddb8, which carries every port repair below, from synthesis on the outline fixed at freeze, 280.26 x 186.84 um, with the flow of 841b2d1; the R19 figures here come from that build.
-On its final database sign-off passed 26 checks and failed three: the slew of one net (20 load pins of `net23389` at up to 0.396 ns against 0.32 ns, on a wire of 40 fF from a BUFx8 just north of the keep-out), and one M4 spacing marker between VDD and `cfg\[10\]` at (71.28, 62.93) um, which the router had not reported (`routing` and `drc`).
-Setup was +10.5 ps (`func`, SS), hold +9.8 ps (FF), and the trunk report and every own check on that database passed, with `core_clk` at 350.0 ps of insertion and 75.5 ps of skew at SS against 350 and 80 ps.
-These three misses stand as rows in `signoff/pending` with their figures, so `make signoff` on that layout ends with SIGNOFF OPEN, not PASS.
-A second ECO on the routed ECO database (`flow/eco_fix.tcl`, `make eco-fix`) is the planned mend: threshold swaps guarded for hold, BUFx8s among the load pins of each net over the slew limit, and a route of every signal wire from the guides beside an M4 obstruction over R19's marker (`CCP_ECO_FIX_KEEPOUT`). No run of that form has reached the end of its route yet, so it stays a trial outside the chain of stages and `make final` gives R19's final database. An earlier form that routed only the changed nets ended every route with the same 29 shorts and spacing markers against neighbouring wires (`runs/r19_mended_layout.rst`).
-So the last signed-off layout is still run R12, on the RTL of 0a40474: the picture, the targets below, the committed views in `views/` and the figures of `doc/integration.rst` are R12's, and the delivered views carry the six faults mended after it.
-Release 1.1 (R12) is withdrawn, and the next release will carry the mended RTL.
+The mended RTL is laid out with the second ECO in the chain of stages, and every sign-off check passes on its final database, but no full sign-off run on it has yet printed SIGNOFF PASS: the full run ended SIGNOFF FAIL only on the three rows of R19's misses that `signoff/pending` still held, under which nothing failed any more, and with those rows removed a run of the checks concerned (`--only electrical,routing,drc,rebuilt`) passed them all (SIGNOFF PARTIAL).
+One limit of the plan is missed: `core_clk` reaches 352.5 ps of insertion at SS against 350 ps, by the project's trunk report, so `make -k signoff` ends with an error from `make final-checks`; the miss stands as the `trunk-report` row of `signoff/pending`.
+
+Run R21 (`runs/r21_second_eco.rst`) laid out the RTL of f9bddb8, which carries every port repair below, from synthesis on the outline fixed at freeze, 280.26 x 186.84 um, with the flow files of this commit, which are those of 812c97b with the chain of stages of 04dae19; the R21 figures here come from that build.
+Up to the first ECO's routed database it repeats R19 figure for figure, and that database, R19's, failed sign-off on the slew of one net (20 load pins of `net23389` at up to 0.396 ns against 0.32 ns) and one M4 spacing marker between VDD and `cfg\[10\]`, which the router had not reported.
+The second ECO (`flow/eco_fix.tcl`, `make eco-fix`) now mends both on the routed database: on its extraction it swapped 28 LVT cells to SLVT where no pin holds by less than 20 ps, gave the 17 load pins of `net23389` over the limit two BUFx8s, one for each group within 45 um of half-perimeter, and routed every signal wire again from the guides beside an M4 obstruction over R19's marker (`CCP_ECO_FIX_KEEPOUT`), which ended clean.
+On R21's final database sign-off found no pin over the slew limit (worst 0.269 ns) and no routing or DRC marker; setup is +36.4 ps (`func`, SS), hold +8.7 ps (FF), static drop 2.39%, and every own check but the trunk report passes.
+The picture, the targets below, the committed views in `views/` and the figures of `doc/integration.rst` are R21's.
+Release 1.1 (R12, on the RTL of 0a40474 before the repairs) is withdrawn, and the next release will carry the mended RTL.
 
 After freeze, seven faults were found at the ports and are mended at their causes, each with a directed test that fails before its mend and passes now:
 
@@ -30,7 +31,7 @@ After freeze, seven faults were found at the ports and are mended at their cause
 - the port stopped for good by the first mend of the last fault (edf0c17), which f9bddb8 replaces.
 
 `make bench-selftest` keeps a faulty copy for each (`runs/b1_port_repairs.rst`, `runs/b2_credit_reservation.rst`).
-In R19's first sign-off run, on the RTL of f9bddb8, the bench passes 17 of 17 items, coverage is 99.64% of lines and 99.66% of branches, mutants are 90% caught (100% of control), and gate-level simulation of the synthesized and final netlists passes 24 of 24 runs.
+In R21's sign-off run, on the RTL of f9bddb8, the bench passes 17 of 17 items, coverage is 99.64% of lines and 99.66% of branches, mutants are 90% caught (100% of control), and gate-level simulation of the synthesized and final netlists passes 24 of 24 runs.
 
 The derivative `ccp_compact`, the same design in an outline a fifth smaller (251.10 x 167.40 um, `make VARIANT=compact`), is **not signed off**.
 Its plan and review are in `doc/plan.rst` and `doc/design_review.rst` (D-1 to D-10).
@@ -38,9 +39,9 @@ Its first placement (K1, `runs/k1_compact_placement.rst`, on the RTL of 0a40474)
 
 Weaknesses that stay listed:
 
-- The clock tree is at its limits: in R19 `core_clk` reaches 350.0 ps of insertion at SS (limit 350 ps) in the engine region, and 75.5 ps of skew (limit 80 ps).
-- The ECO's route of every wire, which any added buffer makes necessary, moves setup, hold and slew again: in R19 it took setup at SS from +49.4 to +10.5 ps, hold at FF from +15.0 to +9.8 ps, and one net from no slew miss to 20 load pins over the limit. The second ECO routes every wire once more, since routing only the changed nets over the kept wires of the others did not end clean on this block (R7 with 175 routing markers, R8 with 2, R9, and the second ECO's route of its changed nets on R19 with 29; `runs/r6_eco_route_held_wires.rst`, `runs/r8_r9_eco_route.rst`, `runs/r19_mended_layout.rst`), so its route can move them again too.
-- The router does not report an end-of-line spacing marker on M4 beside VDD that sign-off's routing and DRC checks find (R8, R19). The second ECO's obstructions (`CCP_ECO_FIX_KEEPOUT` in `flow/config.mk`) are set by hand from sign-off's report, so they cover only markers that a sign-off run has found.
+- The clock tree is at its limits, and over one of them: in R21 `core_clk` reaches 352.5 ps of insertion at SS (limit 350 ps) in the engine region, and 77.0 ps of skew (limit 80 ps). In R19, whose tree is the same, the first ECO's route had left 350.0 ps; the second ECO's route of every wire draws the clock nets again and added 2.5 ps.
+- The ECO's route of every wire, which any added buffer makes necessary, moves setup, hold and slew again: in R19 it took setup at SS from +49.4 to +10.5 ps, hold at FF from +15.0 to +9.8 ps, and one net from no slew miss to 20 load pins over the limit. The second ECO routes every wire once more, since routing only the changed nets over the kept wires of the others did not end clean on this block (R7 with 175 routing markers, R8 with 2, R9, and the second ECO's route of its changed nets on R19 with 29; `runs/r6_eco_route_held_wires.rst`, `runs/r8_r9_eco_route.rst`, `runs/r19_mended_layout.rst`), so its route moves them again too; in R21 it cost hold at FF 1.1 ps and the clock 2.5 ps of insertion, and a new slew miss or marker from it would need a further round.
+- The router does not report an end-of-line spacing marker on M4 beside VDD that sign-off's routing and DRC checks find (R8, R19). The second ECO's obstructions (`CCP_ECO_FIX_KEEPOUT` in `flow/config.mk`) are set by hand from sign-off's report, so they cover only markers that a sign-off run has found (one, R19's).
 - Global routing runs at a 22% layer adjustment (`flow/pre_grt.tcl`) because five gcells just north of the keep-out's east half, where cells fill 54% of the area against 37% to the west, stayed one track over at 25% in R15 and cleared only at the 28th extra iteration in R14. A placement that spreads those cells was not tried.
 - The bench holds to the 7-cycle bound only the snoops that the ports show uncontended at edge 0, which leaves out snoops that may need an invalidation (the paced latency tests bound those at rest). The random runs hold 56 snoops each to it.
 - Mutants 10, 21 and 22 survive sign-off's mutants check (90% caught, limit 85%). 21 is caught by the tag-macro checks of `tb/ccp_gate_checks.sv` in `make bench-selftest`, 10 is argued equivalent in `runs/f1_f2_mutants.rst`, and 22 (bit 0 forced in the comparison that picks the smaller of two counts) is equivalent by enumeration of every input pair (`runs/b2_credit_reservation.rst`).
@@ -55,39 +56,39 @@ Timing, power and drop figures with an SRAM on their path rest on the fakeram ma
 | --- | --- | --- | --- | --- |
 | 1.0 | a572ffc | R5 (clean checkout of 3dfa362) | SIGNOFF PASS with `--release` (`runs/v1_release.rst`); the project's trunk report fails (`core_clk` 410.4 ps insertion, 99.7 ps skew, slow) | trunk report |
 | 1.1 | c346311 (documents of the release) | R12 (clean checkout of e49d9e9) | withdrawn before release: R12 gave SIGNOFF PASS with `--record`, the release run R13 was stopped (`runs/r13_release_attempt.rst`), and its RTL has the six faults mended after it | none |
-| next | | R19 (RTL of f9bddb8, fixed outline) | not signed off: its final database misses one net's slew and has one routing marker (`runs/r19_mended_layout.rst`), both listed in `signoff/pending`; the second ECO has not run to its end | |
+| next | | R21 (RTL of f9bddb8, fixed outline, second ECO) | every sign-off check passes, no full run has printed SIGNOFF PASS yet; `core_clk` insertion 352.5 ps at SS against 350 (`runs/r21_second_eco.rst`) | trunk report |
 
 No document rests on a git tag: each release is named by its commit here and in its record.
 
 ## Targets
 
-Figures are from run R12 (`runs/r12_fourth_tree.rst`), on the RTL of 0a40474 before the six repairs: sign-off's checks for the sign-off rows and `make -k final-checks` for the own checks, on the final database. The function rows of the mended RTL are in `runs/b1_port_repairs.rst` (snoop response 6 cycles, coverage and mutants as here).
+Figures are from run R21 (`runs/r21_second_eco.rst`), on the RTL of f9bddb8: sign-off's checks for the sign-off rows, from its full run on the final database, and `make -k final-checks` and the trunk report of `make handoff` for the own checks, on the same database.
 
-| Target | Limit | R12 |
+| Target | Limit | R21 |
 | --- | --- | --- |
 | lookups per 100 `core_clk` cycles (snoops to absent lines), `test=workload` | at least 100 (locked goal) | 100 |
 | state-changing lookups per 100 cycles | stated as 50 | 50 |
-| snoop response, port register to port register, `test=latency` | at most 7 cycles | 7 |
-| mutants caught, all and control | 85% and 70% | 90% and 100% (survivors 8, 10, 21) |
-| RTL coverage, lines and branches | 90% each | 99.6% and 99.7% |
+| snoop response, port register to port register, `test=latency` | at most 7 cycles | 6 |
+| mutants caught, all and control | 85% and 70% | 90% and 100% (survivors 10, 21, 22) |
+| RTL coverage, lines and branches | 90% each | 99.64% and 99.66% |
 | gate-level simulation, synthesized and final netlists | every run passes | 24 of 24 |
-| synthesized cells, with 22 macros | 100,000 locked | 82,033 (74,736 logic cells) |
+| synthesized cells, with 22 macros | 100,000 locked | 82,360 (75,016 logic cells) |
 | die, width 1.5 times height | 52,363 to 52,364 um2 (locked goal) | 280.26 x 186.84 um, 52,364 um2 |
-| placed cells, cell area | | 86,386 cells, 12,324 um2 |
-| setup, every corner, both modes | no endpoint below 0 | worst +22.2 ps (estimate) |
-| hold, every corner, both modes | no endpoint below 0 | worst +6.9 ps (estimate) |
-| `core_clk` insertion and skew, SRAM clock pins included | at most 350 ps, 80 ps | 328.4 and 63.7 ps slow, 263.5 and 57.6 typical, 229.6 and 54.3 fast |
-| `fab_clk` insertion and skew | at most 350 ps, 80 ps | 216.6 and 22.9 ps slow, 172.6 and 21.5 typical, 150.4 and 21.7 fast |
-| clock pin slew at TT, port skew | 60 ps, 58.8 ps (`core_clk`) | 56.6 ps, 36.4 ps (`core_clk`, SS) |
-| data pin slew | 0.32 ns | 0.319 ns |
-| regional gate enables, every corner, both modes | slack above 0 | setup 625.4 ps, hold 154.5 ps at worst |
-| flops behind the six regional gates | at least 90% | 96.1% (13,776 of 14,340) |
-| SLVT share of cells | at most 32% | 14.7% |
-| scan chains, shift simulation | 6 and 2 chains, every chain shifts | 2,112 or 2,113 and 830 or 831 flops, all shift |
+| placed cells, cell area | | 89,058 cells, 12,443 um2 |
+| setup, every corner, both modes | no endpoint below 0 | worst +36.4 ps, `func` at SS (estimate) |
+| hold, every corner, both modes | no endpoint below 0 | worst +8.7 ps, FF (estimate) |
+| `core_clk` insertion and skew, SRAM clock pins included | at most 350 ps, 80 ps | **352.5** and 77.0 ps slow (insertion missed), 282.3 and 68.3 typical, 247.8 and 65.7 fast |
+| `fab_clk` insertion and skew | at most 350 ps, 80 ps | 213.2 and 24.9 ps slow, 169.8 and 25.0 typical, 147.6 and 26.3 fast |
+| clock pin slew at TT, port skew | 60 ps, 58.8 ps (`core_clk`) | 44.6 ps, 26.4 ps (`core_clk`, FF) |
+| data pin slew | 0.32 ns | 0.269 ns |
+| regional gate enables, every corner, both modes | slack above 0 | setup 569.4 ps, hold 131.3 ps at worst |
+| flops behind the six regional gates | at least 90% | 95.9% (13,777 of 14,359) |
+| SLVT share of cells | at most 32% | 4.4% |
+| scan chains, shift simulation | 6 and 2 chains, every chain shifts | 2,115 or 2,116 and 830 or 831 flops, all shift |
 | control outputs after reset, four-state | none unknown | none in 768 cycles |
 | static IR drop at the top's feed points | at most 3% | 2.39% VDD, 2.13% VSS (estimate) |
-| power on the workload, TT | | 155.8 mW (estimate) |
-| hold buffers | | 4,012 |
+| power on the workload, TT | | 155.3 mW (estimate) |
+| hold buffers (instances named `hold*` in the final DEF) | | 5,215 |
 | routing, DRC, LVS | clean | 0 violations; DRC pass on 111 of 551 windows; LVS pass |
 | equivalence, crossings, structure, grid, constraints, exceptions, rebuilt views | pass | pass |
 
@@ -103,9 +104,8 @@ Every stage is redone only when its inputs' content changes.
 | Command | Does |
 | --- | --- |
 | `make ci` | the test command that `.ci/run` calls: bench, design rules, coverage and mutants through `signoff`; for `ccp` the flow through placement, `signoff run --early` on the placed database, the floorplan and scan check with its failing case, and the self-tests of the own checks; for `ccp_compact` the flow through placement and its floorplan and scan check with its failing cases; the ECO route case and the bench's self-test |
-| `make -k signoff` | every flow stage to GDS, the full `signoff run` (`SIGNOFF_FLAGS`, `--record` by default, `--release` for a release), the own checks on the final database and the hand-off views; from an empty build folder about 4 hours on 15 cores at `-j 5` with `SIGNOFF_FLAGS="--record -j 10"` (R19: 17:57 to 21:53, about an hour of it sign-off) |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | single flow stages into `build/flow/` |
-| `make eco-fix` | the trial second ECO on the routed ECO database, outside the chain of stages, into `5_6_eco_fix.odb` |
+| `make -k signoff` | every flow stage to GDS, the full `signoff run` (`SIGNOFF_FLAGS`, `--record` by default, `--release` for a release), the own checks on the final database and the hand-off views; from an empty build folder about 5 hours on 15 cores at `-j 5` with `SIGNOFF_FLAGS="--record -j 10"` (R21: synthesis to GDS 00:17 to 03:58 with both ECOs, then views and own checks, and sign-off 04:08 to 05:03) |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `eco-fix`, `final` | single flow stages into `build/flow/`; `eco-fix` is the second ECO, whose routed database (`5_route.odb`) the final stage reads |
 | `VARIANT=compact` with any target | the same for `ccp_compact`, into `build/compact/`, with `signoff/ccp_compact.toml` and `views/ccp_compact/` |
 | `make handoff`, `make handoff-commit` | the hand-off views of `doc/integration.rst` into `build/handoff/`, and the LEF and Liberty views copied to `views/` |
 | `make checks`, `make floorplan-check` | the own checks on the latest database |
