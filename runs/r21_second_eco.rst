@@ -64,7 +64,8 @@ alone (below).
      -
    * - hand-off views, own checks, sign-off run
      - 03:58 to 05:03
-     - SIGNOFF FAIL on the three stale rows of ``signoff/pending`` alone; trunk report fails (below)
+     - SIGNOFF FAIL on the three stale rows of ``signoff/pending`` alone, then SIGNOFF PASS without them; trunk
+       report fails (below)
 
 Second ECO
 ----------
@@ -144,6 +145,18 @@ checkout with the views adopted above and the new ``signoff/pending``:
    PASS  routing      6 of 6 items passed
    PASS  drc          3 of 3 items passed
    SIGNOFF PARTIAL ccp (not signed off): 4 passed; not run: ...
+
+A full run in the same third checkout, whose views and ``signoff/pending`` are those of 8b0e5c1 (04:45 to 05:41,
+beside the partial run and CI):
+
+.. code-block:: text
+
+   signoff run signoff/ccp.toml --record -j 8 --out build/signoff/ccp
+
+   SIGNOFF PASS ccp: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Its ``runs/signoff.csv`` equals the first run's.
+The ``trunk-report`` row of ``signoff/pending`` is the project's own key, which sign-off does not judge.
 
 Trunk report
 ------------

@@ -476,8 +476,8 @@ Function runs are ``signoff run signoff/ccp.toml --only lock,design,bench,mutant
    * - R21
      - 812c97b from synthesis in ``make -k -j 5 signoff picture-final``, then the second ECO and the rest in a second
        checkout with the chain of stages of 04dae19 and a copy of the build folder (``HANDOFF_ADOPT=1``)
-     - final database of the mended RTL with the second ECO; every sign-off check passes, the run's verdict FAIL only on
-       R19's three stale pending rows; trunk report fails (``core_clk`` 352.5 / 77.0 ps slow)
+     - final database of the mended RTL with the second ECO; SIGNOFF PASS once R19's three pending rows, under which
+       nothing failed, were removed; trunk report fails (``core_clk`` 352.5 / 77.0 ps slow)
      - +36.4
      - 0
      - +8.7 (FF)
@@ -512,6 +512,11 @@ unless the row says otherwise.
      - Steps passed
      - Time
      - Beside it
+   * - 8b0e5c1
+     - 12 of 12, both placements (731 and 790 s, at 2 flow threads), the ECO route case (257 s), the bench self-test
+       at one job (1,209 s) and ``make function`` on 2 cores (472 s) among them
+     - 1,212 s
+     - R21's full sign-off run in a third checkout at 8 cores
    * - 812c97b
      - 12 of 12, both placements (673 and 727 s, at 2 flow threads), the ECO route case (216 s), the bench self-test
        at one job (1,157 s) and ``make function`` on 2 cores (425 s) among them

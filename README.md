@@ -10,13 +10,13 @@ It is one flat ASAP7 block of 280.26 x 186.84 um with 22 SRAM macros, a clock tr
 
 ## Status
 
-The mended RTL is laid out with the second ECO in the chain of stages, and every sign-off check passes on its final database, but no full sign-off run on it has yet printed SIGNOFF PASS: the full run ended SIGNOFF FAIL only on the three rows of R19's misses that `signoff/pending` still held, under which nothing failed any more, and with those rows removed a run of the checks concerned (`--only electrical,routing,drc,rebuilt`) passed them all (SIGNOFF PARTIAL).
+The mended RTL is laid out with the second ECO in the chain of stages and **signed off**: on run R21's final database, with the views and `signoff/pending` of 8b0e5c1, a full `signoff run signoff/ccp.toml --record` gave SIGNOFF PASS (29 checks passed; `runs/r21_second_eco.rst`).
 One limit of the plan is missed: `core_clk` reaches 352.5 ps of insertion at SS against 350 ps, by the project's trunk report, so `make -k signoff` ends with an error from `make final-checks`; the miss stands as the `trunk-report` row of `signoff/pending`.
 
 Run R21 (`runs/r21_second_eco.rst`) laid out the RTL of f9bddb8, which carries every port repair below, from synthesis on the outline fixed at freeze, 280.26 x 186.84 um, with the flow files of this commit, which are those of 812c97b with the chain of stages of 04dae19; the R21 figures here come from that build.
 Up to the first ECO's routed database it repeats R19 figure for figure, and that database, R19's, failed sign-off on the slew of one net (20 load pins of `net23389` at up to 0.396 ns against 0.32 ns) and one M4 spacing marker between VDD and `cfg\[10\]`, which the router had not reported.
 The second ECO (`flow/eco_fix.tcl`, `make eco-fix`) now mends both on the routed database: on its extraction it swapped 28 LVT cells to SLVT where no pin holds by less than 20 ps, gave the 17 load pins of `net23389` over the limit two BUFx8s, one for each group within 45 um of half-perimeter, and routed every signal wire again from the guides beside an M4 obstruction over R19's marker (`CCP_ECO_FIX_KEEPOUT`), which ended clean.
-On R21's final database sign-off found no pin over the slew limit (worst 0.269 ns) and no routing or DRC marker; setup is +36.4 ps (`func`, SS), hold +8.7 ps (FF), static drop 2.39%, and every own check but the trunk report passes.
+On R21's final database sign-off finds no pin over the slew limit (worst 0.269 ns) and no routing or DRC marker; setup is +36.4 ps (`func`, SS), hold +8.7 ps (FF), static drop 2.39%, and every own check but the trunk report passes.
 The picture, the targets below, the committed views in `views/` and the figures of `doc/integration.rst` are R21's.
 Release 1.1 (R12, on the RTL of 0a40474 before the repairs) is withdrawn, and the next release will carry the mended RTL.
 
@@ -56,7 +56,7 @@ Timing, power and drop figures with an SRAM on their path rest on the fakeram ma
 | --- | --- | --- | --- | --- |
 | 1.0 | a572ffc | R5 (clean checkout of 3dfa362) | SIGNOFF PASS with `--release` (`runs/v1_release.rst`); the project's trunk report fails (`core_clk` 410.4 ps insertion, 99.7 ps skew, slow) | trunk report |
 | 1.1 | c346311 (documents of the release) | R12 (clean checkout of e49d9e9) | withdrawn before release: R12 gave SIGNOFF PASS with `--record`, the release run R13 was stopped (`runs/r13_release_attempt.rst`), and its RTL has the six faults mended after it | none |
-| next | | R21 (RTL of f9bddb8, fixed outline, second ECO) | every sign-off check passes, no full run has printed SIGNOFF PASS yet; `core_clk` insertion 352.5 ps at SS against 350 (`runs/r21_second_eco.rst`) | trunk report |
+| next | | R21 (RTL of f9bddb8, fixed outline, second ECO) | SIGNOFF PASS with `--record` (`runs/r21_second_eco.rst`), no `--release` run yet; the project's trunk report fails (`core_clk` insertion 352.5 ps at SS against 350) | trunk report |
 
 No document rests on a git tag: each release is named by its commit here and in its record.
 
