@@ -122,6 +122,13 @@ export CCP_ECO_SETUP_MARGIN = 20
 export CCP_ECO_SCAN_HOLD_MARGIN = 15
 
 # final
+# the clock trim ahead of the final stage (flow/clock_trim.tcl) swaps clock repeaters to SLVT on the paths of clock pins
+# later than CCP_TRIM_INSERTION ps at the slow corner, 5 ps under the specification's 350, so that each branch it can
+# reach keeps that margin. A swap stands only while the hold slack behind it stays at least CCP_TRIM_HOLD_GUARD ps and
+# its setup slack at least CCP_TRIM_SETUP_GUARD ps (the first ECO's setup margin), or where each was before.
+export CCP_TRIM_INSERTION = 345
+export CCP_TRIM_HOLD_GUARD = 10
+export CCP_TRIM_SETUP_GUARD = 20
 
 # end
 

@@ -42,7 +42,9 @@ ECO_REPAIR_KEY := $(call flow_key,$(ROUTE_KEY),eco,final,$(ECO_REPAIR_INPUTS))
 ECO_KEY := $(call flow_key,$(ECO_REPAIR_KEY),eco,final,flow/eco_route.tcl)
 ECO_FIX_INPUTS = flow/eco_fix_extract.tcl flow/eco_fix.tcl flow/eco_route.tcl
 ECO_FIX_KEY := $(call flow_key,$(ECO_KEY),second ECO,end of file,$(ECO_FIX_INPUTS))
-FINAL_KEY := $(call flow_key,$(ECO_FIX_KEY),final,end,/dev/null)
+CLOCK_TRIM_INPUTS = flow/clock_trim_extract.tcl flow/clock_trim.tcl scripts/clock_network.tcl
+CLOCK_TRIM_KEY := $(call flow_key,$(ECO_FIX_KEY),final,end,$(CLOCK_TRIM_INPUTS))
+FINAL_KEY := $(call flow_key,$(CLOCK_TRIM_KEY),final,end,/dev/null)
 
 # a stamp stands only while its database does
 flow_stamp = $(if $(wildcard $(FLOW_RESULTS)/$(2)),$(FLOW_STAMPS)/$(1).$($(3)),$(FLOW_STAMPS)/$(1).missing)
@@ -55,10 +57,11 @@ GRT_STAMP := $(call flow_stamp,grt,5_1_grt.odb,GRT_KEY)
 ROUTE_STAMP := $(call flow_stamp,route,5_3_fillcell.odb,ROUTE_KEY)
 ECO_REPAIR_STAMP := $(call flow_stamp,eco_repair,5_4_eco_repaired.odb,ECO_REPAIR_KEY)
 ECO_STAMP := $(call flow_stamp,eco,5_4_eco.odb,ECO_KEY)
-ECO_FIX_STAMP := $(call flow_stamp,eco_fix,5_route.odb,ECO_FIX_KEY)
+ECO_FIX_STAMP := $(call flow_stamp,eco_fix,5_6_eco_fix.odb,ECO_FIX_KEY)
+CLOCK_TRIM_STAMP := $(call flow_stamp,clock_trim,5_7_clock_trim.odb,CLOCK_TRIM_KEY)
 FINAL_STAMP := $(call flow_stamp,final,6_final.gds,FINAL_KEY)
 
-.PHONY: synth floorplan place cts grt route eco eco-fix final floorplan-check floorplan-check-bad tree-levels
+.PHONY: synth floorplan place cts grt route eco eco-fix clock-trim final floorplan-check floorplan-check-bad tree-levels
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
@@ -68,6 +71,7 @@ grt: $(GRT_STAMP)
 route: $(ROUTE_STAMP)
 eco: $(ECO_STAMP)
 eco-fix: $(ECO_FIX_STAMP)
+clock-trim: $(CLOCK_TRIM_STAMP)
 final: $(FINAL_STAMP)
 
 $(SYNTH_STAMP):
@@ -118,7 +122,7 @@ $(ECO_STAMP): $(ECO_REPAIR_STAMP)
 
 # second ECO on the first ECO's routed database (flow/eco_fix.tcl): extraction, threshold swaps and slew buffers on its
 # parasitics, then flow/eco_route.tcl on its own databases, beside the obstructions of CCP_ECO_FIX_KEEPOUT. Its result
-# is the routed database, 5_route.odb, that the final stage reads. ECO_ROUTE_KEEPOUT is given to the flow's make as
+# is the routed database, 5_6_eco_fix.odb, that the clock trim reads. ECO_ROUTE_KEEPOUT is given to the flow's make as
 # the text $(CCP_ECO_FIX_KEEPOUT), which that make expands from flow/config.mk.
 $(ECO_FIX_STAMP): $(ECO_STAMP)
 	$(ORFS) run RUN_SCRIPT=flow/eco_fix_extract.tcl RUN_LOG_NAME_STEM=5_6_eco_fix_extract
@@ -129,7 +133,16 @@ $(ECO_FIX_STAMP): $(ECO_STAMP)
 	cp $(FLOW_RESULTS)/5_6_eco_fix.odb $(FLOW_RESULTS)/5_route.odb
 	rm -f $(FLOW_STAMPS)/eco_fix.* && touch $(FLOW_STAMPS)/eco_fix.$(ECO_FIX_KEY)
 
-$(FINAL_STAMP): $(ECO_FIX_STAMP)
+# clock trim on the second ECO's routed database (flow/clock_trim.tcl): extraction, then threshold swaps of clock
+# repeaters, which change no wire. Its result is the routed database, 5_route.odb, that the final stage reads; it reads
+# 5_6_eco_fix.odb, so that it gives the same result each time it runs.
+$(CLOCK_TRIM_STAMP): $(ECO_FIX_STAMP)
+	$(ORFS) run RUN_SCRIPT=flow/clock_trim_extract.tcl RUN_LOG_NAME_STEM=5_7_clock_trim_extract
+	$(ORFS) run RUN_SCRIPT=flow/clock_trim.tcl RUN_LOG_NAME_STEM=5_7_clock_trim
+	cp $(FLOW_RESULTS)/5_7_clock_trim.odb $(FLOW_RESULTS)/5_route.odb
+	rm -f $(FLOW_STAMPS)/clock_trim.* && touch $(FLOW_STAMPS)/clock_trim.$(CLOCK_TRIM_KEY)
+
+$(FINAL_STAMP): $(CLOCK_TRIM_STAMP)
 	$(ORFS) do-6_1_fill
 	$(ORFS) do-6_1_fill.sdc
 	$(ORFS) do-6_final.sdc

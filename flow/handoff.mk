@@ -67,6 +67,11 @@ HANDOFF_FINAL ?= $(if $(filter $(FLOW_RESULTS)/6_final.odb,$(HANDOFF_ODB)),$(FIN
 $(HANDOFF_ODB) $(HANDOFF_GDS): | $(HANDOFF_FINAL)
 	@test -f $@ || { echo "handoff: $@ is missing, and only the flow's final stage writes it"; exit 1; }
 
+# Each view depends on the stamp too: make reads a database's date before the final stage rewrites it, and since the
+# database's own rule runs no recipe it keeps that date, so in run R22 the new 6_final.gds left the hand-off GDS of the
+# run before. A view written after the stamp is newer than it, so this redoes nothing at the next make.
+HANDOFF_DATABASE = $(HANDOFF_ODB) $(HANDOFF_FINAL)
+
 # clock gates in the kit's Liberty
 # A clock gate that is held open by SE (scan shift) passes no rising edge in OpenSTA, because the condition on its
 # falling-only arc disables the default arc. The timers here read a copy of each sequential library without that
@@ -81,26 +86,26 @@ $(HANDOFF_WORK)/lib/%.lib: $(HANDOFF_PLATFORM)/lib/NLDM/%.lib
 	mv $@.part $@
 
 # layout
-$(HANDOFF_DIR)/ccp.gds: $(HANDOFF_GDS) | $(HANDOFF_DIR)
+$(HANDOFF_DIR)/ccp.gds: $(HANDOFF_GDS) $(HANDOFF_FINAL) | $(HANDOFF_DIR)
 	test -s $<
 	cp $< $@.part && mv $@.part $@
 
 # abstract and netlist
 # The abstract is checked against the database before it is handed off: the die, every port, the supply pins on the
 # M7 straps, obstructions over the keep-out on M1 to M7, and nothing on M8 or M9.
-$(HANDOFF_DIR)/ccp.lef: $(HANDOFF_ODB) scripts/handoff_views.tcl | $(HANDOFF_DIR) $(HANDOFF_WORK)
+$(HANDOFF_DIR)/ccp.lef: $(HANDOFF_DATABASE) scripts/handoff_views.tcl | $(HANDOFF_DIR) $(HANDOFF_WORK)
 	HANDOFF_VIEW=lef HANDOFF_OUT=$@.part $(HANDOFF_OPENROAD) > $(HANDOFF_WORK)/lef.log 2>&1 \
 	  || $(call handoff_failed,$(HANDOFF_WORK)/lef.log,$@)
 	mv $@.part $@
 
-$(HANDOFF_DIR)/ccp.v: $(HANDOFF_ODB) scripts/handoff_views.tcl | $(HANDOFF_DIR) $(HANDOFF_WORK)
+$(HANDOFF_DIR)/ccp.v: $(HANDOFF_DATABASE) scripts/handoff_views.tcl | $(HANDOFF_DIR) $(HANDOFF_WORK)
 	HANDOFF_VIEW=netlist HANDOFF_OUT=$@.part $(HANDOFF_OPENROAD) > $(HANDOFF_WORK)/netlist.log 2>&1 \
 	  || $(call handoff_failed,$(HANDOFF_WORK)/netlist.log,$@)
 	mv $@.part $@
 
 # parasitics of each corner
 ifeq ($(HANDOFF_SPEF_DIR),)
-$(HANDOFF_DIR)/ccp_%.spef: $(HANDOFF_ODB) scripts/handoff_views.tcl | $(HANDOFF_DIR) $(HANDOFF_WORK)
+$(HANDOFF_DIR)/ccp_%.spef: $(HANDOFF_DATABASE) scripts/handoff_views.tcl | $(HANDOFF_DIR) $(HANDOFF_WORK)
 	HANDOFF_VIEW=spef HANDOFF_CORNER=$(call handoff_corner_name,$*) HANDOFF_PARASITICS=$(HANDOFF_PARASITICS) \
 	  HANDOFF_RCX_RULES=$(HANDOFF_RCX_RULES) HANDOFF_OUT=$@.part $(HANDOFF_OPENROAD) > $(HANDOFF_WORK)/spef_$*.log 2>&1 \
 	  || $(call handoff_failed,$(HANDOFF_WORK)/spef_$*.log,$@)
@@ -125,14 +130,14 @@ $(HANDOFF_WORK)/ccp_%_model.sdc: constraints/ccp_%.sdc | $(HANDOFF_WORK)
 
 # $(1) mode, $(2) corner
 define handoff_timing
-$(HANDOFF_DIR)/ccp_$(1)_$(2).lib: $(HANDOFF_ODB) $(HANDOFF_DIR)/ccp_$(2).spef $(HANDOFF_WORK)/ccp_$(1)_model.sdc \
+$(HANDOFF_DIR)/ccp_$(1)_$(2).lib: $(HANDOFF_DATABASE) $(HANDOFF_DIR)/ccp_$(2).spef $(HANDOFF_WORK)/ccp_$(1)_model.sdc \
 		scripts/handoff_views.tcl $(HANDOFF_SEQ_LIBS)
 	HANDOFF_VIEW=lib HANDOFF_MODE=$(1) HANDOFF_CORNER=$(call handoff_corner_name,$(2)) HANDOFF_SPEF=$(HANDOFF_DIR)/ccp_$(2).spef \
 	  HANDOFF_SDC=$(HANDOFF_WORK)/ccp_$(1)_model.sdc HANDOFF_OUT=$$@.part $(HANDOFF_OPENROAD) \
 	  > $(HANDOFF_WORK)/lib_$(1)_$(2).log 2>&1 || $$(call handoff_failed,$(HANDOFF_WORK)/lib_$(1)_$(2).log,$$@)
 	mv $$@.part $$@
 
-$(HANDOFF_WORK)/ccp_$(1)_$(2).sdc: $(HANDOFF_ODB) $(HANDOFF_DIR)/ccp_$(2).spef constraints/ccp_$(1).sdc \
+$(HANDOFF_WORK)/ccp_$(1)_$(2).sdc: $(HANDOFF_DATABASE) $(HANDOFF_DIR)/ccp_$(2).spef constraints/ccp_$(1).sdc \
 		scripts/handoff_views.tcl $(HANDOFF_SEQ_LIBS)
 	HANDOFF_VIEW=sdc HANDOFF_MODE=$(1) HANDOFF_CORNER=$(call handoff_corner_name,$(2)) HANDOFF_SPEF=$(HANDOFF_DIR)/ccp_$(2).spef \
 	  HANDOFF_SDC=constraints/ccp_$(1).sdc HANDOFF_SLACKS=$(HANDOFF_WORK)/slack_$(1)_$(2).txt HANDOFF_OUT=$$@.part \
@@ -151,7 +156,7 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(cal
 # The report is handed off whether the tree meets its limits or not, since its last line gives the verdict and the
 # limits it misses. A session that ends without that line (no tree, a script error) stops the hand-off. make
 # final-checks fails on a missed limit.
-$(HANDOFF_WORK)/trunk_%.txt: $(HANDOFF_ODB) scripts/trunk_report.tcl constraints/ccp_func.sdc | $(HANDOFF_WORK)
+$(HANDOFF_WORK)/trunk_%.txt: $(HANDOFF_DATABASE) scripts/trunk_report.tcl constraints/ccp_func.sdc | $(HANDOFF_WORK)
 	CHECK_ODB=$(HANDOFF_ODB) CORNER=$* openroad -no_init -exit -threads $(HANDOFF_THREADS) scripts/trunk_report.tcl \
 	  < /dev/null > $(HANDOFF_WORK)/trunk_$*.log 2>&1 || grep -q '^trunk report: FAIL (' $(HANDOFF_WORK)/trunk_$*.log \
 	  || $(call handoff_failed,$(HANDOFF_WORK)/trunk_$*.log,$@)

@@ -52,53 +52,8 @@ foreach library [dict keys $libraries] {
 }
 
 # clock network from the ports, through the root muxes, gates and repeaters
-proc is_repeater {inst} {
-  return [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]
-}
-
-set sinks {}
-set gates [dict create]
-set repeaters 0
-foreach clock [dict keys $regions] {
-  set pending [list [list [[$block findBTerm $clock] getNet] free 0]]
-  set seen [dict create]
-  while {[llength $pending]} {
-    set pending [lassign $pending entry]
-    lassign $entry net region rooted
-    if {$net eq "NULL" || [dict exists $seen $net]} {
-      continue
-    }
-    dict set seen $net 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      set gclk [$inst findITerm GCLK]
-      if {$gclk ne "NULL" && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
-        if {![regexp {u_gate_([a-z]+)} [$inst getName] -> gate_region]} {
-          set gate_region "[$inst getName]"
-        }
-        dict set gates $clock $gate_region $inst
-        lappend pending [list [$gclk getNet] $gate_region 1]
-      } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
-        lappend sinks [list $clock $region $iterm [$master isBlock]]
-      } elseif {![$master isSequential]} {
-        # repeaters count from the root mux on, so that a port buffer alone is not taken for a tree
-        set repeater [is_repeater $inst]
-        if {$repeater && $rooted} {
-          incr repeaters
-        }
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal]} {
-            lappend pending [list [$output getNet] $region [expr {$rooted || !$repeater}]]
-          }
-        }
-      }
-    }
-  }
-}
+source [file join [file dirname [info script]] clock_network.tcl]
+clock_network $block [dict keys $regions]
 if {[llength $sinks] == 0} {
   stop "no clock pin reached from core_clk or fab_clk"
 }
@@ -180,6 +135,46 @@ proc figures {values} {
   return [list $low [expr {$sum / [llength $values]}] $high [expr {$high - $low}]]
 }
 
+# the clock path of a domain's latest pin: each instance from the port on with its input and output arrival, and the
+# half-perimeter of the net that it drives in um
+proc half_perimeter {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    lappend xs $x
+    lappend ys $y
+  }
+  set dbu [$::block getDbUnitsPerMicron]
+  return [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
+    - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+}
+proc clock_path {clock latest} {
+  foreach sink $::sinks {
+    lassign $sink sink_clock region iterm
+    set value [arrival $iterm]
+    if {$sink_clock ne $clock || $value eq "" || $value != $latest} {
+      continue
+    }
+    puts [format "%s: path of the latest pin %s/%s" $clock [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    puts [format "  %-40s %-22s %8s %8s %8s" instance cell in out net_hp_um]
+    foreach stage [clock_path_stages $iterm] {
+      lassign $stage inst input output
+      set times {}
+      foreach pin [list $input $output] {
+        set time [expr {$pin eq "" ? "" : [arrival $pin]}]
+        lappend times [expr {$time eq "" ? "-" : [format %.1f $time]}]
+      }
+      puts [format "  %-40s %-22s %8s %8s %8.1f" [$inst getName] [[$inst getMaster] getName] {*}$times \
+        [half_perimeter [$output getNet]]]
+    }
+    return
+  }
+}
+
 puts "trunk report for $database, corner $corner, $sdc, parasitics $parasitics"
 puts [expr {$built ? "clock tree built, $repeaters repeaters on the clock nets, clocks propagated" \
   : "clock tree not built, no repeater below the root muxes, so the clocks are ideal and every figure below is zero"}]
@@ -246,6 +241,7 @@ foreach clock [dict keys $regions] {
   lassign [figures $domain] low mean high skew
   puts [format "%-9s %-8s %8s %8s %13d %8.1f %8.1f %8.1f %8.1f" $clock domain - - [llength $domain] $low $mean $high $skew]
   puts [format "%s: insertion %.1f ps (limit %g), skew %.1f ps (limit %g), SRAM clock pins included" $clock $high $insertion_limit $skew $skew_limit]
+  clock_path $clock $high
   if {$high > $insertion_limit} {
     lappend failures "$clock insertion"
   }
