@@ -100,11 +100,12 @@ First review
      - medium
      - The trunk round the keep-out makes insertion about 388 ps against 350.
      - Each arm has a head buffer of its own at the keep-out's north-west corner, the tree below each gate has
-       spokes, tops, middles and leaves, and the budget is that of the plan's section Clock budget.
-     - per-region trunk report at three corners. ``core_clk`` reads 328.4 ps of insertion and 63.7 ps of skew at the
-       slow corner, 263.5 and 57.6 ps typical and 229.6 and 54.3 ps fast, and ``fab_clk`` 216.6 and 22.9 ps slow.
+       spokes, tops, middles and leaves, and the budget is that of the plan's section Clock budget. After the last
+       route, the clock trim swaps a late branch's delay buffer to SLVT (``flow/clock_trim.tcl``).
+     - per-region trunk report at three corners. ``core_clk`` reads 349.6 ps of insertion and 74.1 ps of skew at the
+       slow corner, 282.3 and 68.3 ps typical and 247.8 and 65.7 ps fast, and ``fab_clk`` 213.2 and 24.9 ps slow.
        Earlier trees and their figures are in ``runs/clock_tree_history.rst``
-     - R12 (trunk report at the slow, typical and fast corners)
+     - R22 (trunk report at the slow, typical and fast corners)
    * - DR-12
      - medium
      - The write-data strobe sideband makes the bridge and fabric port about 10,700 cells.

@@ -46,16 +46,16 @@ For example::
    * - trunk report
      - ``ccp_trunk.rpt``
      - ``scripts/trunk_report.tcl``: insertion delay and skew for each region and each clock at the slow, typical and
-       fast corners, one OpenROAD session a corner, with a last line per corner that gives the verdict against the
-       plan's limits and names any limit missed
+       fast corners, one OpenROAD session a corner, the clock path of each clock's latest pin, and a last line per
+       corner that gives the verdict against the plan's limits and names any limit missed
 
 The abstract and the six timing models are also committed in ``views/``, where ``make handoff-commit`` copies them.
 Each of these files begins with a comment line that names its generator.
 Sign-off's ``rebuilt`` check compares the committed files with the ones in ``build/handoff/``, which ``make signoff-run``
 builds first.
 The abstract must be equal, and the Liberty figures must agree within 1% or 0.5 ps.
-The committed views are written from the final database of run R21 (the RTL of f9bddb8 with the second ECO, see
-``runs/r21_second_eco.rst``), whose sign-off is described in the README.
+The committed views are written from the final database of run R22 (the RTL of f9bddb8 with the second ECO and the
+clock trim, see ``runs/r22_clock_trim.rst``), whose sign-off is described in the README.
 Against the views of release 1.1 (run R12, whose RTL predates the six port repairs of ``runs/b1_port_repairs.rst``),
 the abstract keeps the die, the keep-out and every pin's layer and edge, but 70 pin shapes lie at other positions along
 their edges (52 on the east edge by up to 12.1 um, 16 on the west by up to 1.4 um and 2 on the south by up to 14.0 um),
@@ -102,7 +102,7 @@ In scan shift, ``scan_en`` holds every regional clock gate open.
 OpenSTA then passes no rising edge through the kit's clock gate, because the condition on its falling-only arc disables the
 default arc, and the registers behind the gates would have no clock.
 The timers of the hand-off read a copy of each sequential library without that condition, as sign-off does.
-With the mended copy, ``ccp_shift_ss.lib`` of R21 has 679 clock-to-output arcs on ``scan_clk``, as R12's had.
+With the mended copy, ``ccp_shift_ss.lib`` of R22 has 679 clock-to-output arcs on ``scan_clk``, as R12's had.
 
 Constraints
 -----------
@@ -211,7 +211,7 @@ Port budgets count from the mean clock arrival at the block's port registers, so
 ``core_clk`` pin to the mesh's registers less the block's insertion delay from the trunk report.
 ``scan_clk`` drives both domains only in shift mode.
 
-Insertion delays from each clock pin to the registers and memory clock pins of the final database of run R21, with extracted
+Insertion delays from each clock pin to the registers and memory clock pins of the final database of run R22, with extracted
 parasitics (the trunk report of ``make handoff``, one OpenROAD session a corner, in ps):
 
 .. list-table::
@@ -225,8 +225,8 @@ parasitics (the trunk report of ``make handoff``, one OpenROAD session a corner,
    * - ``core_clk``
      - slow
      - 275.5
-     - 352.5
-     - 77.0
+     - 349.6
+     - 74.1
    * - ``core_clk``
      - typical
      - 213.9
@@ -254,10 +254,10 @@ parasitics (the trunk report of ``make handoff``, one OpenROAD session a corner,
      - 26.3
 
 At the slow corner the mean arrival of ``core_clk`` is 312.4 ps over the mesh region's registers and between 300.5 and
-325.3 ps over the other regions, and the latest registers lie in the engine region.
-The specification allows at most 350 ps of insertion and 80 ps of skew for each clock.
-``fab_clk`` meets both at every corner, and ``core_clk`` meets both at the typical and fast corners, but its latest
-engine register arrives at 352.5 ps at the slow corner, 2.5 ps over the limit (``runs/r21_second_eco.rst``).
+325.0 ps over the other regions, and the latest registers lie in the engine region.
+The specification allows at most 350 ps of insertion and 80 ps of skew for each clock, and both clocks meet both at
+every corner; ``core_clk``'s latest engine register arrives at 349.6 ps at the slow corner, 0.4 ps under the limit
+(``runs/r22_clock_trim.rst``).
 The means of each corner and the arrivals at the reference registers, which set the port budgets, are in each hand-off SDC
 file.
 

@@ -8,9 +8,9 @@ bridge.
 It is hardened once, flat, in ASAP7 with the 7.5-track cells, and is signed off by ``signoff run signoff/ccp.toml``.
 What is seen at the ports is specified in ``doc/interface.rst``.
 Each measured figure names its run.
-Most figures of the built design come from run R12 (``runs/r12_fourth_tree.rst``), whose final database is that of
-release 1.1, on the RTL before the port repairs; the layout of the mended RTL is run R21 (``runs/r21_second_eco.rst``),
-whose figures are in the README's targets, and the figures below that name R21 are its.
+The figures of the built design come from run R22 (``runs/r22_clock_trim.rst``), the layout of the mended RTL whose
+figures are in the README's targets; figures that name R12 (``runs/r12_fourth_tree.rst``, the final database of release
+1.1, on the RTL before the port repairs) or another run are that run's.
 
 Targets
 -------
@@ -151,8 +151,8 @@ An SC fill of a store whose data has already arrived is installed S in the tags 
 store's bytes over the fill, and the line is written whole by the commit that follows CleanUnique.
 The data macros have no write mask, so a partial store reads the old line into its buffer before merging.
 Tracker depth is the parameter ``TRACKER_DEPTH``, set from the first synthesis within 8 to 24, and is 8.
-The workload run of R12's sign-off measures 66 fills per 1,000 cycles at that depth, with a fill round trip of about
-110 cycles.
+The workload run of R22's sign-off measures 66 fills per 1,000 cycles at that depth, with a fill round trip of about
+111 cycles.
 
 Credits and queues
 ~~~~~~~~~~~~~~~~~~
@@ -253,8 +253,8 @@ Each regional gate is placed at the middle of the bounding box of its tops, with
 A gate sees the clock a third to a half of the insertion delay before its flops.
 Its enable is a register on the region's free-running branch and drives only a short wire into the gate, so the early
 gate clock costs it no more than that wire's slack.
-In run R12 the worst enable slack is 625.4 ps for setup (engine, ``func``, SS) and 154.5 ps for hold (fab, FF), and
-96.1% of flops (13,776 of 14,340) sit behind the gates.
+In run R22 the worst enable slack is 569.4 ps for setup (bridge, ``func``, SS) and 131.3 ps for hold (fab, FF), and
+95.9% of flops (13,777 of 14,359) sit behind the gates.
 
 A few registers run free so that nothing that arrives is lost while a region sleeps: the input registers of both ports,
 the ``lcrdv`` capture and transmit credit counters, the link activation state, the gate enable registers, and the
@@ -320,58 +320,74 @@ A branch is judged by its latest sink (``CCP_BALANCE_QUANTILE`` 1.0), because th
 register and a branch's mean hides the spread inside its subtrees.
 The two domains are balanced apart, because no timed path crosses between them in a signed-off mode.
 Delay buffers ahead of the ``core_clk`` mux's scan input make ``scan_clk`` reach both muxes together.
+The delay buffers are LVT, so that the routes after the tree leave a step that can speed a branch without touching a
+wire: the clock trim (``flow/clock_trim.tcl``, ``make clock-trim``, under Timing repair) swaps such a repeater for its
+SLVT twin where a clock pin behind it arrives too late.
 
 Clock budget
 ------------
 
-The budget meets the insertion limit at the slow corner with the 5% late derate along the engine branch (8,586
+The budget meets the insertion limit at the slow corner with the 5% late derate along the engine branch (8,587
 registers), whose tree is the deepest, and its stages add up to 307 ps.
-Run R12 is read on its routed database before the ECO, extracted, along the path to the latest ``core_clk`` register.
+Run R22 is read on its final database, extracted, along the path to the latest ``core_clk`` register (the trunk report
+of ``make handoff``).
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - Budget (ps)
-     - R12, latest register (ps)
+     - R22, latest register (ps)
    * - mux and arm to the gate input
      - 115
-     - 106
+     - 107.3
    * - gate
      - 20
-     - 20
+     - 20.6
    * - root
      - 28
-     - 28
+     - 27.6
    * - spoke and its wire
      - 45
-     - 74 (root wire 7, spoke 28, its 134 um wire 39)
+     - 70.6 (root wire 8.9, spoke 28.7, its 134.8 um wire 33.0)
    * - top and its wire
      - 35
-     - 42 (39 and 3)
+     - 51.3 (42.2 and 9.1)
    * - middle and its wire
      - 32
-     - 28 (27 and 1)
+     - 35.7 (31.9 and 3.8)
    * - leaf and its wire
      - 32
-     - 31 (26 and 5)
+     - 36.5 (28.0 and 8.5)
    * - insertion, latest register
      - 350
-     - 329.2
+     - 349.6
    * - skew in each domain, SRAM clock pins included
      - 80
-     - 62.5 (``core_clk``), 22.9 (``fab_clk``)
+     - 74.1 (``core_clk``), 24.9 (``fab_clk``)
 
 .. code-block:: text
 
-   329.2 | root in127 out154 h26 | spoke11 in161 out189 h134 | top11 in228 out267 h54 | middle58 in270 out297 h10 | leaf276 in298 out324 h15
+   core_clk: path of the latest pin u_engine.u_tracker.g_buffer\[2\].line_q\[75\]$_DFFE_PP_/CLK
+     instance                                 cell                         in      out net_hp_um
+     u_clock_ctrl.u_mux_core/u_mux            AO22x2_ASAP7_75t_SL         1.1     52.2     37.6
+     clkbuf_trunk_engine_head                 BUFx24_ASAP7_75t_SL        61.3     98.2     78.1
+     u_clock_ctrl.u_gate_engine/u_icg         ICGx2_ASAP7_75t_SL        107.3    127.9      1.4
+     clkbuf_tree_engine_root                  BUFx24_ASAP7_75t_SL       128.2    155.5     27.8
+     clkbuf_tree_engine_spoke4                BUFx24_ASAP7_75t_SL       164.4    193.1    134.8
+     clkbuf_tree_engine_top4                  BUFx24_ASAP7_75t_SL       226.1    268.3     77.9
+     clkbuf_tree_engine_middle17              BUFx24_ASAP7_75t_SL       277.4    309.3     25.3
+     clkbuf_tree_engine_leaf84                BUFx24_ASAP7_75t_SL       313.1    341.1     19.7
 
-The spoke and top of that path exceed their budgets by 29 and 7 ps, because ``spoke11`` spans 134 um.
-The path still meets the limit with 20.8 ps to spare, since the budget keeps 43 ps in reserve.
-The other gates take their clock later (gate inputs 111.8 to 150.3 ps in R12) but drive smaller regions, and their latest
-registers arrive by 327.0 ps.
+The spoke, top, middle and leaf of that path exceed their budgets by 25.6, 16.3, 3.7 and 4.5 ps, because ``spoke4``
+drives a 134.8-um wire to its top and ``top4`` spans 77.9 um.
+The path meets the limit with 0.4 ps to spare: the budget's 43 ps of reserve is spent.
+Every repeater on it is SLVT and none is a delay buffer, so the clock trim has nothing left to swap there; more margin
+would take a shorter engine spoke or one level less, in a new tree.
+The other gates take their clock later (gate inputs 138.9 to 169.3 ps in R22) but drive smaller regions, and their
+latest registers arrive by 339.2 ps (bridge).
 
-The figures of record are the trunk report's on the routed and extracted database (``make trunk-report``), here R12's
+The figures of record are the trunk report's on the routed and extracted database (``make trunk-report``), here R22's
 final database.
 
 .. list-table::
@@ -381,18 +397,19 @@ final database.
      - ``core_clk`` insertion / skew (ps)
      - ``fab_clk`` insertion / skew (ps)
    * - slow
-     - 328.4 / 63.7
-     - 216.6 / 22.9
+     - 349.6 / 74.1
+     - 213.2 / 24.9
    * - typical
-     - 263.5 / 57.6
-     - 172.6 / 21.5
+     - 282.3 / 68.3
+     - 169.8 / 25.0
    * - fast
-     - 229.6 / 54.3
-     - 150.4 / 21.7
+     - 247.8 / 65.7
+     - 147.6 / 26.3
 
-At the slow corner every ``core_clk`` region's latest register arrives at most 21 ps after the region's mean.
-The clock pin slew is near its limit, at 56.6 ps at worst against sign-off's 60 ps at TT (R12).
-``core_clk`` port skew is 36.4 ps at SS against a limit of 58.8 ps.
+At the slow corner every ``core_clk`` region's latest register arrives at most 28.1 ps after the region's mean (bridge;
+engine 24.6 ps).
+The clock pin slew is 44.6 ps at worst against sign-off's 60 ps at TT.
+``core_clk`` port skew is 26.3 ps at worst (FF) against a limit of 58.8 ps.
 How the tree came to this form is recorded in ``runs/clock_tree_history.rst``.
 
 Floorplan
@@ -433,13 +450,14 @@ For the static drop, macro power is counted as 6 mW for each 256x128, 2 mW for e
 in all.
 The block is fed only where the top's M8 straps cross its M7 pins, at the pitch given in ``doc/integration.rst``.
 The limit is 3% on each rail, 21 mV at the typical 0.7 V supply.
-In run R12 the static drop is 2.39% on VDD and 2.13% on VSS, and the workload draws 155.8 mW at TT.
+In run R22 the static drop is 2.39% on VDD and 2.13% on VSS, and the workload draws 155.3 mW at TT.
 These are estimates, because the memories have typical-only views.
 
 Timing repair
 -------------
 
-Timing is repaired three times, each with its own margins.
+Timing is repaired after the tree, after global routing and in two ECOs, each with its own margins, and the clock
+trim after the last route keeps margins of its own.
 
 .. list-table::
    :header-rows: 1
@@ -469,6 +487,11 @@ Timing is repaired three times, each with its own margins.
      - 40 by threshold swaps only
      - none; no swap where a pin holds by less than 20 ps
      - BUFx8s among the load pins over the limit, one for each group within 45 um of half-perimeter
+   * - clock trim on the second ECO's routed database (``flow/clock_trim.tcl``)
+     - extracted
+     - none; a swap keeps 20 ps, or what there was
+     - none; a swap keeps 10 ps, or what there was
+     - none
 
 Hold buffers stay off paths with less setup slack than the step's setup margin (50 ps in the ECO), since in run R2 a hold buffer on a filter
 tag's address took that path from +131 ps to -59.5 ps after routing.
@@ -500,16 +523,30 @@ Its route is ``flow/eco_route.tcl`` again, on its own databases: every signal wi
 with routing obstructions (``CCP_ECO_FIX_KEEPOUT``) where sign-off found a marker that the router does not report.
 A route of only the changed nets over the kept wires of the others ended every time with the same 29 shorts and spacing
 markers on R19, as such routes had in runs R7 to R9.
-The second ECO is a stage of the chain (``make eco-fix``), and the final stage reads its routed database.
-In run R21 it swapped 28 cells, split the 17 slew pins of R19's net between two BUFx8s, and its route of every wire
-ended clean; sign-off then found no slew pin over the limit and no routing or DRC marker.
+The second ECO is a stage of the chain (``make eco-fix``).
+In run R22, as in R21, it swapped 28 cells, split the 17 slew pins of R19's net between two BUFx8s, and its route of
+every wire ended clean; sign-off then found no slew pin over the limit and no routing or DRC marker.
 That route draws the clock nets again too, and took ``core_clk``'s latest engine register at SS from 350.0 to 352.5 ps,
-over the 350-ps limit (``runs/r21_second_eco.rst``).
+over the 350-ps limit.
 
-On R21's final database sign-off reads +36.4 ps of setup and +8.7 ps of hold at worst over both modes and every corner
+The clock trim (``flow/clock_trim.tcl``, ``make clock-trim``) therefore follows the second ECO, and the final stage
+reads its database.
+On the extraction of the second ECO's routed database it reads each clock pin's late rise arrival in the functional
+mode at SS, as the trunk report does, and for the latest pin over 345 ps (``CCP_TRIM_INSERTION``, 5 ps under the limit)
+swaps the LVT or RVT repeater nearest to the pin on its clock path for its SLVT twin, which changes no wire.
+A swap stands only if, in the flow's SDC at the slow and fast corners, the paths launched by the registers behind it
+still hold by 10 ps and the paths they capture keep 20 ps of setup (or what each had, if less), the block's worst
+slacks likewise, and the domain's skew does not grow.
+In run R22 it swapped one delay buffer, ``clkbuf_delay_5`` ahead of the engine's ``spoke11`` (575 clock pins), and took
+the latest register from 352.5 to 349.6 ps; hold behind it stayed at 10.7 ps and the block's at FF at 8.7 ps, and setup
+at SS went from +36.4 to +35.3 ps (``runs/r22_clock_trim.rst``).
+The latest register is then behind ``spoke4``, whose path holds no repeater left to swap, so the limit is met with
+0.4 ps to spare (Clock budget).
+
+On R22's final database sign-off reads +35.3 ps of setup and +8.7 ps of hold at worst over both modes and every corner
 (R12: +22.2 and +6.9 ps).
 Both are estimates, because paths through the memories use their typical-only views.
-The data pin slew is 0.269 ns at worst against 0.32 ns in R21, after the second ECO's slew buffers (0.319 ns in R12).
+The data pin slew is 0.269 ns at worst against 0.32 ns in R22, after the second ECO's slew buffers (0.319 ns in R12).
 
 Scan and threshold mix
 ----------------------
@@ -519,7 +556,7 @@ No chain crosses a domain, so no lockup latch is needed, and no chain ends on a 
 Flops are swapped to SDFH after the floorplan and stitched by location after global placement, one gate's flops after
 another, so that a chain does not see the skew between two trees at every hop.
 Flops are LVT, the clock trunk and tree buffers SLVT for the insertion budget, and other cells SLVT only where timing
-needs it, at most 32% of cells (14.7% of 86,386 in run R12).
+needs it, at most 32% of cells (4.4% of 89,058 in run R22).
 
 Size
 ----
@@ -853,8 +890,8 @@ Hold and slew
 
 Hold repair keeps its margins (20 ps after the tree and after global routing, 10 ps on shift paths between registers
 there, and 15 ps on every path in the ECO), and the memory channels keep room for five hold buffers an input.
-The denser core shortens wires, so neither data nor clock slew should rise above ``ccp``'s, but ``ccp`` signs off with
-0.319 ns of data pin slew against 0.32 ns and 56.6 ps of clock pin slew against 60 ps at TT.
+The denser core shortens wires, so neither data nor clock slew should rise above ``ccp``'s, but ``ccp`` signed off in
+R12 with 0.319 ns of data pin slew against 0.32 ns and 56.6 ps of clock pin slew against 60 ps at TT.
 ``ccp_compact`` therefore repairs slew to its own margins, 25% under the limit after global routing (20% in ``ccp``)
 and 25% in the ECO (20%), so that its final figures leave at least 5% to the limit.
 Leaves keep at most 36 registers within 32 um.

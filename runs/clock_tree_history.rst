@@ -145,6 +145,13 @@ The clock guide step moved 109 runs of 26 nets (1,078.4 um), and the spoke of ``
 The path line is from the routed database before the ECO, and the trunk report lines from the final database.
 ``signoff/pending`` lost the trunk report's row before R12.
 
+R19 to R22 keep this tree on the mended RTL and the fixed outline.
+Each route of every wire after it draws the clock nets below the gates again: the latest ``core_clk`` register at SS
+read 350.0 ps after the first ECO's route (R19, ``r19_mended_layout.rst``) and 352.5 ps after the second ECO's
+(R21, ``r21_second_eco.rst``).
+The clock trim after the last route (``flow/clock_trim.tcl``) swapped the LVT delay buffer ahead of the engine's
+``spoke11`` to SLVT and took it to 349.6 ps, with 74.1 ps of skew (R22, ``r22_clock_trim.rst``).
+
 Not checked
 -----------
 

@@ -485,6 +485,18 @@ Function runs are ``signoff run signoff/ccp.toml --only lock,design,bench,mutant
      - 0 (router, sign-off's routing and DRC checks)
      - 89,058 cells
      - ``r21_second_eco.rst``
+   * - R22
+     - R21's build up to the second ECO's routed database, then ``make clock-trim`` and ``make -k -j 5 signoff
+       picture-final`` at 308e925
+     - final database with the clock trim (one delay buffer to SLVT); SIGNOFF PASS; trunk report passes (``core_clk``
+       349.6 / 74.1 ps slow)
+     - +35.3
+     - 0
+     - +8.7 (FF)
+     - 0 at a 22% layer adjustment after 9 extra iterations
+     - 0 (router, sign-off's routing and DRC checks)
+     - 89,058 cells
+     - ``r22_clock_trim.rst``
 
 Stage times
 -----------
@@ -512,6 +524,11 @@ unless the row says otherwise.
      - Steps passed
      - Time
      - Beside it
+   * - 308e925
+     - 12 of 12, both placements (807 and 860 s, at 2 flow threads), the ECO route case (303 s), the bench self-test
+       at one job (1,260 s) and ``make function`` on 2 cores (529 s) among them
+     - 1,264 s
+     - R22's second make (clock trim, final stage, hand-off views, own checks and sign-off at 8 cores)
    * - 8b0e5c1
      - 12 of 12, both placements (731 and 790 s, at 2 flow threads), the ECO route case (257 s), the bench self-test
        at one job (1,209 s) and ``make function`` on 2 cores (472 s) among them
@@ -636,4 +653,4 @@ unless the row says otherwise.
      - 19 minutes 54 seconds
      - a sign-off run
 
-The CI of the stop at 5e42d9a passed in 618 s.
+The CI of the stop at 5e42d9a passed in 618 s, and that of the stop at 49c0fd6 in 959 s.

@@ -11,8 +11,8 @@ ccp,exceptions,14
 ccp,hold_slack_ns,0.008702
 ccp,max_delays_ns,1
 ccp,period_ns,1.176
-ccp,power_mw,155.3
-ccp,setup_slack_ns,0.036415
+ccp,power_mw,155.301
+ccp,setup_slack_ns,0.035291
 ccp,synth_cells,82360
 ccp,timed_endpoints,62774
 ccp,wire_length_um,822814
