@@ -524,6 +524,11 @@ unless the row says otherwise.
      - Steps passed
      - Time
      - Beside it
+   * - 35a6b2e
+     - 12 of 12, both placements (609 and 649 s, at 2 flow threads), the ECO route case (192 s), the bench self-test
+       at one job (1,042 s) and ``make function`` on 2 cores (390 s) among them
+     - 1,045 s
+     - nothing
    * - 308e925
      - 12 of 12, both placements (807 and 860 s, at 2 flow threads), the ECO route case (303 s), the bench self-test
        at one job (1,260 s) and ``make function`` on 2 cores (529 s) among them
